@@ -256,7 +256,7 @@ gives at most one candidate.
 Candidate list
 ~~~~~~~~~~~~~~
 
-The list holds up to N = ``CANDIDATE_ENTRIES`` candidates (N = 8 in this
+The list holds up to N = ``CANDIDATE_ENTRIES`` candidates (N = 4 in this
 design) in decreasing metric. A new candidate goes behind every entry of
 equal or greater metric. With the list full, a candidate whose metric is
 greater than the last entry's evicts that entry; otherwise it is dropped.
@@ -390,7 +390,7 @@ sample or report transfer.
 Partition ports
 ---------------
 
-``drd_port`` has one parameter, ``CANDIDATE_ENTRIES`` (4 to 16, default 8).
+``drd_port`` has one parameter, ``CANDIDATE_ENTRIES`` (4 to 16, set to 4 in this design).
 Every port but ``lclk``, ``lrst_n``, ``clock_enable``, ``test_mode``,
 ``scan_en`` and ``sample`` is registered at the partition's edge, and the top
 registers its side too. ``sample`` is registered only in the partition.
