@@ -1,0 +1,210 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(PROJECT_ROOT)/build
+THREADS := 6
+export FLOW_HOME PDK_ROOT PROJECT_ROOT
+
+SYNTHESIS := gatesyn
+ROUTER := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+VIEWER := openroad
+SIGNOFF := signoff
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PORT_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+PORT_RTL := $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/port/*.sv)
+TOP_RTL := $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/top/*.sv) $(PROJECT_ROOT)/rtl/port/drd_port.sv
+
+results = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base
+macros = $(if $(filter drd_port,$(1)),$(PORT_MACROS),$(TOP_MACROS))
+
+# the stock flow takes the netlist and constraints as its synthesis results
+# and must never try to remake them
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+.PHONY: synth-port place-port abstract-port equivalence-port early-port picture-port
+.PHONY: synth-top place-top early-top picture-top
+.PHONY: cts-port route-port final-port cts-top route-top final-top
+.PHONY: check-floorplan check-floorplan-port check-floorplan-top check-cases
+
+# synthesis
+$(BUILD)/drd_port/synth/drd_port.v: $(PORT_RTL) $(PROJECT_ROOT)/constraints/drd_port/func.sdc $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(@D)
+	cd $(PROJECT_ROOT) && $(SYNTHESIS) --run-record $(@D)/run.json tools/synth.tcl drd_port $(@D) > $(@D)/synth.log 2>&1 \
+		|| { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells" $(@D)/synth.log
+
+$(BUILD)/drd_top/synth/drd_top.v: $(TOP_RTL) $(PROJECT_ROOT)/constraints/drd_top/func.sdc $(PROJECT_ROOT)/tools/synth.tcl $(BUILD)/drd_port/abstract/drd_port_slow.lib
+	mkdir -p $(@D)
+	cd $(PROJECT_ROOT) && $(SYNTHESIS) --run-record $(@D)/run.json tools/synth.tcl drd_top $(@D) $(BUILD)/drd_port/abstract/drd_port_slow.lib > $(@D)/synth.log 2>&1 \
+		|| { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells" $(@D)/synth.log
+
+$(BUILD)/drd_port/outline.mk: $(BUILD)/drd_port/synth/drd_port.v $(PROJECT_ROOT)/flow/scripts/outline.tcl
+	tclsh $(PROJECT_ROOT)/flow/scripts/outline.tcl drd_port $(BUILD)/drd_port/synth/cells.txt $@
+
+$(BUILD)/drd_top/outline.mk: $(BUILD)/drd_top/synth/drd_top.v $(PROJECT_ROOT)/flow/scripts/outline.tcl $(BUILD)/drd_port/abstract/drd_port.lef
+	tclsh $(PROJECT_ROOT)/flow/scripts/outline.tcl drd_top $(BUILD)/drd_top/synth/cells.txt $@ $(BUILD)/drd_port/placed.def
+
+# a new netlist or constraints file restarts the flow at its first stage,
+# a changed floorplan or placement hook at that stage
+define handover
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v
+	mkdir -p $$(@D)
+	cp $$< $$@
+	rm -f $$(@D)/1_synth.odb
+
+$(call results,$(1))/1_2_yosys.sdc: $(PROJECT_ROOT)/constraints/$(1)/flow.sdc $(PROJECT_ROOT)/constraints/$(1)/func.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+	rm -f $$(@D)/1_synth.odb
+
+$(call results,$(1))/floorplan.stamp: $(PROJECT_ROOT)/flow/$(1)/config.mk $(BUILD)/$(1)/outline.mk \
+		$(addprefix $(PROJECT_ROOT)/flow/scripts/,scan_swap.tcl tracks.tcl routing.tcl)
+	mkdir -p $$(@D)
+	rm -f $$(@D)/2_1_floorplan.odb
+	touch $$@
+
+$(call results,$(1))/place.stamp: $(addprefix $(PROJECT_ROOT)/flow/scripts/,scan_stitch.tcl pins_port.tcl pins_top.tcl port_buffers.tcl place_repair.tcl)
+	mkdir -p $$(@D)
+	rm -f $$(@D)/3_1_place_gp_skip_io.odb
+	touch $$@
+endef
+$(eval $(call handover,drd_port))
+$(eval $(call handover,drd_top))
+
+synth-port: $(addprefix $(call results,drd_port)/,1_2_yosys.v 1_2_yosys.sdc floorplan.stamp place.stamp)
+synth-top: $(addprefix $(call results,drd_top)/,1_2_yosys.v 1_2_yosys.sdc floorplan.stamp place.stamp)
+
+# placement, its views and the checks that every landing must pass
+define place_level
+	$(call orfs,$(1)) place
+	cd $(PROJECT_ROOT) && LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1) MACROS="$(call macros,$(1))" \
+		$(ROUTER) -exit flow/scripts/export_placed.tcl > $(BUILD)/$(1)/export_placed.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/export_placed.log; exit 1; }
+	grep -E "^(wns|tns|worst)" $(BUILD)/$(1)/reports/placed_summary.txt
+	cd $(PROJECT_ROOT) && for mode in func shift; do \
+		LEVEL=$(1) MODE=$$mode RESULTS=$(call results,$(1)) MACROS="$(call macros,$(1))" \
+			MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(if $(filter drd_port,$(1)),Metal5,TopMetal1) \
+			$(ROUTER) -exit scripts/check_placed.tcl > $(BUILD)/$(1)/check_placed_$$mode.log 2>&1; \
+		status=$$?; \
+		grep -E "^(check|FAIL)" $(BUILD)/$(1)/check_placed_$$mode.log; \
+		if grep -E "STA-[0-9]+.*(not found|does nothing)" $(BUILD)/$(1)/check_placed_$$mode.log; then status=1; fi; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+	cd $(PROJECT_ROOT) && RESULTS=$(call results,$(1)) REPORT=$(BUILD)/$(1)/reports/placed_routability.rpt \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(if $(filter drd_port,$(1)),Metal5,TopMetal1) \
+		$(ROUTER) -exit tools/routability.tcl > $(BUILD)/$(1)/routability.log 2>&1; \
+		status=$$?; grep -E "^check" $(BUILD)/$(1)/routability.log; exit $$status
+endef
+
+place-port: synth-port
+	$(call place_level,drd_port)
+
+place-top: synth-top
+	$(call place_level,drd_top)
+
+# pictures of the placed levels
+picture-port picture-top: picture-%:
+	$(eval level := $(if $(filter port,$*),drd_port,drd_top))
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen LEVEL=$(level) OUT=$(BUILD)/$(level) MACROS="$(call macros,$(level))" \
+		$(VIEWER) -exit flow/scripts/picture.tcl > $(BUILD)/$(level)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(level)/picture.log; exit 1; }
+	ls -l $(BUILD)/$(level)/placed.png
+
+# floorplan and scan targets, held on the placed DEF
+check-floorplan: check-floorplan-port check-floorplan-top
+
+check-floorplan-port check-floorplan-top: check-floorplan-%:
+	$(eval level := $(if $(filter port,$*),drd_port,drd_top))
+	cd $(PROJECT_ROOT) && LEVEL=$(level) DEF=$(BUILD)/$(level)/placed.def MACROS="$(call macros,$(level))" \
+		$(ROUTER) -exit scripts/check_floorplan.tcl > $(BUILD)/$(level)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E "^(check|FAIL|PASS|region|chain|west|south|north|central)" $(BUILD)/$(level)/check_floorplan.log; exit $$status
+
+# each own check must fail on its bad cases
+check-cases:
+	mkdir -p $(BUILD)/cases
+	cd $(PROJECT_ROOT) && for case in tests/cases/floorplan_*.def; do \
+		level=$$(sed -n 's/^DESIGN \(drd_[a-z]*\) ;/\1/p' $$case); \
+		log=$(BUILD)/cases/$$(basename $$case .def).log; \
+		if LEVEL=$$level DEF=$$case MACROS="$(PORT_MACROS) $(TOP_MACROS)" $(ROUTER) -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+			echo "$$case: the check passed a bad layout"; exit 1; \
+		fi; \
+		echo "$$case: fails as it must"; grep -m4 "^FAIL" $$log; \
+	done
+	cd $(PROJECT_ROOT) && for case in tests/cases/constraints_*_port.sdc; do \
+		log=$(BUILD)/cases/$$(basename $$case .sdc).log; \
+		LEVEL=drd_port MODE=func SDC=$$case RESULTS=$(call results,drd_port) MACROS="$(PORT_MACROS)" \
+			$(ROUTER) -exit scripts/check_placed.tcl > $$log 2>&1; \
+		status=$$?; \
+		if grep -E "STA-[0-9]+.*(not found|does nothing)" $$log; then status=1; fi; \
+		if [ $$status -eq 0 ]; then echo "$$case: the check passed bad constraints"; exit 1; fi; \
+		echo "$$case: fails as it must"; grep -m4 "^FAIL" $$log; \
+	done
+
+# clock tree, routing and the final views
+define finish_level
+cts-$(2): place-$(2)
+	$$(call orfs,$(1)) cts
+
+route-$(2): cts-$(2)
+	$$(call orfs,$(1)) route
+
+final-$(2): route-$(2)
+	$$(call orfs,$(1)) finish
+	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+endef
+$(eval $(call finish_level,drd_port,port))
+$(eval $(call finish_level,drd_top,top))
+
+# partition views: each corner in a run of its own and from constraints
+# without driving cells, which the views would count into every arc
+ABSTRACT_STAGE ?= 3_place
+ABSTRACT_FROM = $(call results,drd_port)/$(ABSTRACT_STAGE)
+$(BUILD)/drd_port/abstract/drd_port_slow.lib $(BUILD)/drd_port/abstract/drd_port.lef &: $(ABSTRACT_FROM).odb $(ABSTRACT_FROM).sdc
+	mkdir -p $(BUILD)/drd_port/abstract
+	grep -v "^set_driving_cell" $(ABSTRACT_FROM).sdc > $(call results,drd_port)/7_abstract.sdc
+	cp $(ABSTRACT_FROM).odb $(call results,drd_port)/7_abstract.odb
+	rm -f $(call results,drd_port)/7_abstract.spef
+	if [ -f $(ABSTRACT_FROM).spef ]; then cp $(ABSTRACT_FROM).spef $(call results,drd_port)/7_abstract.spef; fi
+	for corner in slow typ fast; do \
+		$(call orfs,drd_port) do-generate_abstract ABSTRACT_SOURCE=7_abstract CORNERS=$$corner || exit 1; \
+		cp $(call results,drd_port)/drd_port_$$corner.lib $(BUILD)/drd_port/abstract/; \
+	done
+	tclsh $(PROJECT_ROOT)/flow/scripts/abstract_lef.tcl $(call results,drd_port)/drd_port.lef $(BUILD)/drd_port/abstract/drd_port.lef
+
+abstract-port: $(BUILD)/drd_port/abstract/drd_port_slow.lib
+
+# equivalence of the placed partition: the checker refuses linked paths and
+# inputs in its own folder, so it runs in the real folder with its inputs
+# one level down, scan outputs off both sides and scan_en held at 0
+EQ_DIR = $(realpath $(BUILD))/drd_port/eqcheck
+PORT_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(PORT_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+equivalence-port: place-port
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cd $(PROJECT_ROOT) && $(SYNTHESIS) ref --top drd_port \
+		$(addprefix --lib ,$(PORT_SLOW_LIBS)) \
+		--remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v \
+		rtl/common/drd_pkg.sv $(filter-out %/drd_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/port/*.sv)
+	tclsh $(PROJECT_ROOT)/tools/drop_output.tcl $(BUILD)/drd_port/placed.v scan_out $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/drd_port/synth/stages $(EQ_DIR)/in/stages
+	libs=$$(printf "'%s', " $(PORT_SLOW_LIBS) | sed 's/, $$//'); \
+		sed "s|@SLOW_LIBS@|$$libs|" $(PROJECT_ROOT)/tools/eqcheck_port.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# early sign-off of the constraints and taps on each placed level
+early-port: place-port
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_port.toml --early $(BUILD)/drd_port/placed.def
+
+early-top: place-top
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_top.toml --early $(BUILD)/drd_top/placed.def
