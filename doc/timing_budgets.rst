@@ -1,0 +1,268 @@
+Ashore-DRD timing budgets
+=========================
+
+The Ashore-DRD is timed as two levels: the port partition ``drd_port``,
+hardened once and placed four times, and the top ``drd_top``. The top's port
+budgets are fixed by the specification. This manual derives from them the
+budgets at the partition's ports, the clock latency that both levels assume,
+the gate-enable path, the outlines of both levels and the split of the IR
+drop. The constraints that carry these figures are ``constraints/drd_port``
+and ``constraints/drd_top``, one file for each mode.
+
+All times are in ns at the slow corner (1.08 V, 125 C) with 5% early and late
+derates on cells and nets. Port delays count from the mean clock arrival at
+the registers of the level, as the sign-off command measures them. Before the
+clock tree is built that reference is the ideal clock.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Defined on
+   * - ``lclk``
+     - 8.037
+     - 0.242
+     - 0.05
+     - port ``lclk`` of both levels, mode ``func``
+   * - ``hclk``
+     - 10.0
+     - 0.30
+     - 0.05
+     - port ``hclk`` of the top, mode ``func``
+   * - ``tclk``
+     - 40.0
+     - 1.2
+     - 0.05
+     - port ``tclk`` of the top and port ``lclk`` of the partition, mode
+       ``shift``
+
+LCLK and HCLK are asynchronous. Their crossings are bounded, not grouped
+(see Exceptions).
+
+Clock latency
+-------------
+
+The LCLK insertion delay is budgeted as 1.5 ns of trunk from the top's clock
+pin to each partition's clock pin and to the top's regional gates, and 2.0 ns
+of tree below each partition's clock pin. The top's own leaf trees are built
+to the same 3.5 ns, so a register in the top and a register in a partition
+see the same mean arrival. The 3.5 ns leave 1.6 ns of the specification's
+insertion target of 5.1 ns.
+
+Because both levels count port delays from their own mean arrival, and the
+two means coincide, a boundary path is split between the levels without a
+latency term: the top's share and the partition's share add up to the period
+less the setup uncertainty. Skew between the two trees comes out of the
+margins below.
+
+Top ports
+---------
+
+These are the specification's budgets, written as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Driver, load
+   * - ``fe<p>_sample``, ``fe<p>_window_*``, ``fe<p>_phase_preset``
+     - lclk
+     - 3.6
+     - 3.2
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``rpt_*``
+     - lclk
+     - 4.4
+     - 4.4
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``ahb_*``, ``hrst_n``
+     - hclk
+     - 5.0
+     - 5.0
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``scan_in``, ``scan_out`` in function
+     - lclk
+     - 4.4
+     - 4.4
+     - ``sg13g2_buf_2``, 20 fF
+
+Every minimum delay is 0. ``hrst_n`` is released synchronously to HCLK, so it
+is timed as an AHB input and its recovery and removal are checked.
+``test_mode`` and ``scan_en`` are held by case analysis in each mode, and the
+clock pins are driven by ``sg13g2_buf_8``.
+
+Partition ports
+---------------
+
+The partition's budgets are the top's allocation seen from the partition
+pin. The usable cycle is 8.037 - 0.242 = 7.795 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Ports
+     - Delay
+     - Derivation
+   * - ``sample``
+     - in 4.4
+     - 3.6 outside the block plus 0.8 for the top's port buffer, which
+       stands in the south band under the partition's pin. The partition
+       keeps 3.395 for its input buffer, the wire and the south band
+       register.
+   * - ``window_*``, ``cfg_*``, ``cand_ready``
+     - in 4.8
+     - Registered on both sides. The top's share covers its register's
+       clock-to-output and up to about 1.6 mm of repeated wire from the
+       register bank or window control. The partition keeps 2.995 for its
+       input buffer and boundary register.
+   * - ``cand_request``, ``cand_valid``, ``cand_data``, ``cand_last``,
+       ``busy``, ``event_*``
+     - out 4.8
+     - The same split the other way: 2.995 for the boundary register's
+       clock-to-output and the output buffer, 4.8 for the wire to the merge
+       unit or window control and its register.
+   * - ``clock_enable``
+     - in 1.5
+     - The top's enable flop sits at the partition's clock entry on a leaf
+       matched to the partition's tree: 0.5 clock-to-output, 0.3 wire, 0.35
+       for half the block's 0.7 ns skew and 0.3 for the trunk window. It is
+       captured by the regional gate, whose clock arrives 2.0 ns before the
+       mean, which leaves the gate-enable path below.
+   * - ``lrst_n``
+     - bound 4.0
+     - The synchronized reset is released while window control holds
+       ``clock_enable`` low, so no gated edge meets the release. It is bounded
+       from the pin to every reset pin of the partition, and its removal is
+       not checked.
+   * - ``scan_in``, ``scan_out`` in function
+     - 4.8
+     - As the other registered ports; they carry no data in function.
+
+Drivers are ``sg13g2_buf_2`` on every input and ``sg13g2_buf_8`` on
+``lclk``, and every output has 20 fF. The partition's timing views are
+written from the placed constraints without the driving cells, which
+``write_timing_model`` would otherwise count into every arc.
+
+In ``shift`` every port of both levels is on ``tclk`` with 10.0 ns in and
+out and a minimum of 0, a quarter of the 40 ns period, which covers the
+scan wires between the north pins and any partition. ``test_mode``,
+``scan_en`` and both resets are held at 1, and at the top ``lclk`` and
+``hclk`` are held at 0 behind the clock multiplexers.
+
+Gate-enable path
+----------------
+
+The enable of a partition's regional gate is launched at a leaf of the
+top's tree and captured at the gate, which sits on the trunk. The path
+therefore loses the leaf latency below the trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ns
+   * - period
+     - 8.037
+   * - setup uncertainty
+     - -0.242
+   * - leaf latency below the trunk, 2.0 with the 5% late derate
+     - -2.100
+   * - trunk of 1.5, late on the launch and early at the gate, with no
+       credit for the common part
+     - -0.150
+   * - trunk arrival window at the gates' clock pins
+     - -0.300
+   * - skew of the launching leaf, half the block's 0.7
+     - -0.350
+   * - left for the enable's clock-to-output, wire and the gate's setup
+     - 4.895
+
+This is the specification's figure of about 4.8 ns, with 0.1 ns held back.
+In the partition's own constraints the same path reads as the 1.5 ns input
+delay on ``clock_enable``, counted from the mean arrival 2.0 ns after the
+gate.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Exception
+     - Reason
+   * - ``lrst_n`` at the top: ``set_max_delay 4.0 -ignore_clock_latency``,
+       no hold
+     - asserted at any time and released through the two-stage
+       synchronizer, which takes any release time
+   * - ``lrst_n`` at the partition: the same, bound 4.0
+     - released while the partition's clock is stopped
+   * - hclk to lclk and lclk to hclk: ``set_max_delay 8.0
+       -ignore_clock_latency``, no hold
+     - request and acknowledge levels pass two-stage synchronizers, and the
+       held address and data are read only after the synchronized level, so
+       each crossing is bounded to one LCLK period
+   * - ``test_mode``, ``scan_en``, ``tclk`` at 0 in function; ``test_mode``,
+       ``scan_en``, resets at 1 and ``lclk``, ``hclk`` at 0 in shift
+     - static test controls and deselected clocks
+
+The flow reads the functional constraints with ``scan_en`` left free and a
+2.0 ns input delay on it, so that the stitched shift paths are timed on LCLK
+and get hold repair. Sign-off holds ``scan_en`` in each mode.
+
+Outlines
+--------
+
+The outline of each level follows from its synthesized standard-cell area
+``A`` at the target utilization of 56%, where utilization is cell area over
+the core less the macros and their halos (20 um on the pin side, 10 um
+elsewhere). Heights are rounded up to the 3.28 um TopMetal1 pitch and the
+core is a whole number of 3.78 um rows.
+
+Partition. The die is 810 um wide with the core 10.08 um in from the west
+edge and its rows reaching 0.24 um from the east edge, 799.68 um. The ring
+macros stand against the east edge, so with their halos they block
+2 x 712.83 x 166.97 + 429.95 x 166.97 = 309,831 um2 of core. The core height
+is (A / 0.56 + 309,831) / 799.68, and the die adds 7.56 um below and 3.78 um
+above. With A = 300,306 um2 (20,443 cells, 19,324 without buffers and ties)
+the core is 1,058.40 um (280 rows) and the die 810 x 1,072.56 um.
+
+Top. The width is fixed by the row of partitions: a west margin of
+39.36 um, three pitches of 826.56 um, the last partition and an equal east
+margin, 3,368.64 um on the site grid. The height is the south band (a core
+margin of 3.78 um and five rows, 18.90 um), the partition, the north strip
+and a 3.78 um margin. The strip is (A / 0.56 + 2 x 804.48 x 148.78) over the
+core width, but never less than 118.78 + 30 + 126 = 274.78 um, so that
+126 um of rows remain under each report SRAM. With A = 212,331 um2 (11,107
+cells, 10,417 without buffers and ties) the area alone asks for 184 um, the
+floor governs, and the die is 3,368.64 x 1,374.32 um (2.45:1). The strip is
+then filled to about 31% by the synthesized cells, well under the target.
+
+The partitions stand at x = 39.36 + p x 826.56 um, on the site grid and on
+the TopMetal1 strap grid, with 16.56 um channels between them.
+
+IR drop
+-------
+
+The specification's static drop of 3% per rail is shared out as 2.0% inside
+the partition and 1.0% in the top, since the top's drop from the chip's
+TopMetal2 crossings to a partition strap adds to the drop from that strap to
+the partition's cells. At the typical corner's 1.20 V these are 24 mV and
+12 mV. The partition's share covers its Metal1 rails and the vias to its
+TopMetal1 straps, every 68.88 um, and its analysis is fed at the three
+crossing rows over the partition. The top's share covers its own cells in
+the north strip and the TopMetal1 straps, which continue onto the
+partitions' straps on the same tracks, fed at all four rows.

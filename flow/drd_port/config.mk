@@ -1,0 +1,58 @@
+export DESIGN_NAME = drd_port
+export DESIGN_NICKNAME = drd_port
+export PLATFORM = ihp-sg13g2
+
+LEVEL_BUILD = $(PROJECT_ROOT)/build/drd_port
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RING = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+export WORK_HOME = $(LEVEL_BUILD)/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/drd_port.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints/drd_port
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# ring macros and corners
+export ADDITIONAL_LEFS = $(foreach macro,$(RING),$(SRAM)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(RING),$(SRAM)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(RING),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(RING),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(RING),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+include $(LEVEL_BUILD)/outline.mk
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_port.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+
+# power grid, on the top's strap phase at x = 39.36 + p * 826.56
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export STRAP_PHASE = 20.0
+
+# placement
+export PLACE_DENSITY = 0.72
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS = lclk 0 4
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_port.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,61 @@
+export DESIGN_NAME = drd_top
+export DESIGN_NICKNAME = drd_top
+export PLATFORM = ihp-sg13g2
+
+LEVEL_BUILD = $(PROJECT_ROOT)/build/drd_top
+PARTITION = $(PROJECT_ROOT)/build/drd_port/abstract
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STORE = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export WORK_HOME = $(LEVEL_BUILD)/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/drd_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints/drd_top
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# report SRAMs, the partition's views and corners
+export ADDITIONAL_LEFS = $(SRAM)/lef/$(STORE).lef $(PARTITION)/drd_port.lef
+export ADDITIONAL_GDS = $(SRAM)/gds/$(STORE).gds $(PROJECT_ROOT)/build/drd_port/final.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/$(STORE)_slow_1p08V_125C.lib $(PARTITION)/drd_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/$(STORE)_fast_1p32V_m55C.lib $(PARTITION)/drd_port_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/$(STORE)_typ_1p20V_25C.lib $(PARTITION)/drd_port_typ.lib
+export CORNERS = slow fast
+
+# floorplan
+include $(LEVEL_BUILD)/outline.mk
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows_top.tcl
+
+# power grid; 59.36 um is the partition's 20.0 um strap phase seen from here
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export STRAP_PHASE = 59.36
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_join.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = lclk 16 1 hclk 17 1
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing; TopMetal2 is left to chip power
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,85 @@
+# tclsh flow/scripts/outline.tcl LEVEL CELLS_REPORT OUT_MK [PARTITION_DEF]
+lassign $argv level cells_report out_mk partition_def
+
+set site 0.48
+set row 3.78
+set top_metal_pitch 3.28
+set utilization 0.56
+
+proc read_figure {file name} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$name (\\S+)$" $text -> value]} {
+    error "$file has no figure $name"
+  }
+  return $value
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+set cell_area [read_figure $cells_report cell_area_um2]
+
+if {$level eq "drd_port"} {
+  # 810 um wide, core 10.08 um in from the west edge, rows to the east edge
+  set die_width 810.0
+  set core_x0 10.08
+  set core_x1 [expr {$core_x0 + floor(($die_width - $core_x0) / $site) * $site}]
+  set core_y0 [expr {2 * $row}]
+  set top_margin $row
+
+  # ring macros with a 20 um halo on the pin side and 10 um elsewhere,
+  # flush with the east edge, so only the west halo lies in the core
+  set macros {{702.83 136.97} {702.83 136.97} {419.95 136.97}}
+  set blocked 0.0
+  foreach macro $macros {
+    lassign $macro width height
+    set blocked [expr {$blocked + ($width + 10.0) * ($height + 30.0)}]
+  }
+
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {($cell_area / $utilization + $blocked) / $core_width}]
+  set die_height [snap_up [expr {$core_height + $core_y0 + $top_margin}] $top_metal_pitch]
+} else {
+  # partitions on a 826.56 um pitch behind a 39.36 um west margin, above a
+  # south band of the top's rows
+  set channel [open $partition_def]
+  set text [read $channel]
+  close $channel
+  regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text -> x0 y0 x1 y1
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> dbu
+  set partition_width [expr {double($x1 - $x0) / $dbu}]
+  set partition_height [expr {double($y1 - $y0) / $dbu}]
+
+  set west_margin 39.36
+  set pitch 826.56
+  set south_band [expr {6 * $row}]
+  set die_width [snap_up [expr {2 * $west_margin + 3 * $pitch + $partition_width}] $site]
+  set core_x0 [expr {4 * $site}]
+  set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site) * $site}]
+  set core_y0 $row
+  set top_margin $row
+
+  # north strip: the report SRAMs with their halos, then the top's own
+  # cells at the target utilization, but never less than 126 um of rows
+  # under the SRAMs
+  set sram_width 784.48
+  set sram_height 118.78
+  set blocked [expr {2 * ($sram_width + 20.0) * ($sram_height + 30.0)}]
+  set core_width [expr {$core_x1 - $core_x0}]
+  set strip [expr {($cell_area / $utilization + $blocked) / $core_width}]
+  set strip [expr {max($strip, $sram_height + 30.0 + 126.0)}]
+  set die_height [snap_up [expr {$south_band + $partition_height + $strip + $top_margin}] $top_metal_pitch]
+}
+
+set rows [expr {int(floor(($die_height - $core_y0 - $top_margin) / $row + 1e-9))}]
+set core_y1 [expr {$core_y0 + $rows * $row}]
+
+set channel [open $out_mk w]
+puts $channel [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
+puts $channel [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
+close $channel
+puts [format "%s: die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
+  $level $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $rows]

@@ -1,0 +1,17 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+  read_lef $sram/lef/$macro.lef
+}
+if {$level eq "drd_top"} {
+  read_lef $out/../drd_port/abstract/drd_port.lef
+}
+read_def $out/placed.def
+
+save_image -width 1600 $out/placed.png
+save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $out/placed_congestion.png

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] rows.tcl]
+
+# the abstract blocks Metal1 to its edge, so no row may touch a partition
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "drd_port"} { lappend partitions [$inst getBBox] }
+}
+set trim 4
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set left 0
+  set right 0
+  set gone 0
+  foreach partition $partitions {
+    set beside [expr {[$box yMin] < [$partition yMax] && [$partition yMin] < [$box yMax]}]
+    set across [expr {[$box xMin] < [$partition xMax] && [$partition xMin] < [$box xMax]}]
+    if {$across && ([$box yMax] == [$partition yMin] || [$box yMin] == [$partition yMax])} { set gone 1 }
+    if {$beside && [$box xMin] == [$partition xMax]} { set left $trim }
+    if {$beside && [$box xMax] == [$partition xMin]} { set right $trim }
+  }
+  if {!$gone && !$left && !$right} continue
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x y
+  set sites [expr {[$row getSiteCount] - $left - $right}]
+  set step [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {!$gone && $sites > 0} {
+    odb::dbRow_create $block $name $site [expr {$x + $left * $step}] $y $orient HORIZONTAL $sites $step
+  }
+}
+
+# soft blockages: the band, channels and margins take only port buffers
+# and repeaters, which repair and legalization may still put there
+set core [$block getCoreArea]
+set partitions [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $partitions]
+set top [[lindex $partitions 0] yMax]
+set bottom [[lindex $partitions 0] yMin]
+
+set keepouts [list [list [$core xMin] [$core yMin] [$core xMax] $bottom]]
+set previous [$core xMin]
+foreach box $partitions {
+  lappend keepouts [list $previous $bottom [$box xMin] $top]
+  set previous [$box xMax]
+}
+lappend keepouts [list $previous $bottom [$core xMax] $top]
+foreach keepout $keepouts {
+  lassign $keepout x0 y0 x1 y1
+  if {$x1 <= $x0 || $y1 <= $y0} continue
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+}

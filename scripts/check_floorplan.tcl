@@ -1,0 +1,763 @@
+# environment: LEVEL, DEF, MACROS (whose LEFs are read)
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set site 0.48
+set row 3.78
+set strap_pitch 68.88
+set partition_pitch 826.56
+set channel_width 16.56
+set west_margin 39.36
+set failures 0
+
+proc verdict {name problems} {
+  if {[llength $problems] == 0} {
+    puts "check $name: PASS"
+    return
+  }
+  puts "check $name: FAIL"
+  foreach problem [lrange $problems 0 14] {
+    puts "FAIL $name: $problem"
+  }
+  if {[llength $problems] > 15} {
+    puts "FAIL $name: [expr {[llength $problems] - 15}] more"
+  }
+  incr ::failures
+}
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc near {a b tolerance} { expr {abs($a - $b) <= $tolerance} }
+proc on_grid {value grid} {
+  set steps [expr {$value / $grid}]
+  expr {abs($steps - round($steps)) < 1e-3}
+}
+proc phase {value pitch} {
+  set rest [expr {fmod($value, $pitch)}]
+  expr {$rest < 0 ? $rest + $pitch : $rest}
+}
+
+# flow settings, as the level's configuration states them
+proc setting {name {level ""}} {
+  if {$level eq ""} { set level $::level }
+  set channel [open flow/$level/config.mk]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
+    error "flow/$level/config.mk sets no $name"
+  }
+  string trim $value
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+  read_lef $sram/lef/$macro.lef
+}
+if {$level eq "drd_top"} {
+  read_lef build/drd_port/abstract/drd_port.lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master isCore]} {
+    lappend cells $inst
+  }
+}
+
+proc box {inst} {
+  set bbox [$inst getBBox]
+  list [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]
+}
+proc master_of {inst} { [$inst getMaster] getName }
+proc is_flop {inst} { string match sg13g2_*df* [master_of $inst] }
+proc is_repeater {inst} { regexp {^sg13g2_(buf|inv|dlygate|antenna)} [master_of $inst] }
+proc area {inst} {
+  set master [$inst getMaster]
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+# halo of an SRAM: 20 um on its pin side, the bottom edge unless turned MX
+proc halo_box {inst} {
+  lassign [box $inst] x0 y0 x1 y1
+  if {![string match RM_IHPSG13_* [master_of $inst]]} {
+    return [list $x0 $y0 $x1 $y1]
+  }
+  set south 10.0
+  set north 10.0
+  if {[$inst getOrient] eq "MX"} { set north 20.0 } else { set south 20.0 }
+  list [expr {$x0 - 10}] [expr {$y0 - $south}] [expr {$x1 + 10}] [expr {$y1 + $north}]
+}
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  expr {$width > 0 && $height > 0 ? $width * $height : 0.0}
+}
+proc clipped {inner outer} {
+  lassign $inner ix0 iy0 ix1 iy1
+  lassign $outer ox0 oy0 ox1 oy1
+  list [expr {max($ix0, $ox0)}] [expr {max($iy0, $oy0)}] [expr {min($ix1, $ox1)}] [expr {min($iy1, $oy1)}]
+}
+
+# cell area over a region less the macros and their halos in it
+proc utilization {region insts} {
+  lassign $region x0 y0 x1 y1
+  set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach macro $::macros {
+    set free [expr {$free - [overlap [clipped [halo_box $macro] $::core_box] $region]}]
+  }
+  set used 0.0
+  foreach inst $insts {
+    set used [expr {$used + [overlap [box $inst] $region]}]
+  }
+  expr {$free > 0 ? 100.0 * $used / $free : 1e9}
+}
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# pin side of a port: south, north, west or east
+proc pin_side {bterm} {
+  set sides {}
+  foreach bpin [$bterm getBPins] {
+    set bbox [$bpin getBBox]
+    set x [expr {([um [$bbox xMin]] + [um [$bbox xMax]]) / 2}]
+    set y [expr {([um [$bbox yMin]] + [um [$bbox yMax]]) / 2}]
+    if {$y < 1.0} {
+      lappend sides [list south $x]
+    } elseif {$y > $::die_height - 1.0} {
+      lappend sides [list north $x]
+    } elseif {$x < 1.0} {
+      lappend sides [list west $y]
+    } else {
+      lappend sides [list east $y]
+    }
+  }
+  return $sides
+}
+proc pin_layers {bterm} {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] { lappend layers [[$shape getTechLayer] getName] }
+  }
+  lsort -unique $layers
+}
+
+# clock source port, through the function input of a clock multiplexer
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [master_of $inst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {[string match sg13g2_*lgcp* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[string match sg13g2_mux2* $master]} {
+        set next [[$inst findITerm A0] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# loads through buffers and inverters: {pin instance inversions}, or
+# {port name inversions} for an output port
+proc fanout {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  set visited {}
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inversions
+    if {$net eq "NULL" || [dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [master_of $inst]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend queue [list [[$inst findITerm X] getNet] $inversions]
+      } elseif {[regexp {^sg13g2_inv} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      } else {
+        lappend found [list [[$iterm getMTerm] getName] $inst $inversions]
+      }
+    }
+  }
+  return $found
+}
+
+# the next element of a scan chain: a scan data pin or a scan output port
+proc scan_sinks {net} {
+  set found {}
+  foreach load [fanout $net] {
+    lassign $load pin what inversions
+    if {$pin eq "SCD" || ($pin eq "port" && [string match scan_out* $what])} {
+      lappend found [list [expr {$pin eq "port" ? "port" : "flop"}] $what $inversions]
+    }
+  }
+  return $found
+}
+
+# scan chains
+proc check_chains {chains} {
+  set block [ord::get_db_block]
+  set problems {}
+  set seen {}
+  set lengths {}
+  foreach {clock first count} $chains {
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+      set bterm [$block findBTerm "scan_in\[$chain\]"]
+      if {$bterm eq "NULL"} {
+        lappend problems "no port scan_in\[$chain\]"
+        continue
+      }
+      set net [$bterm getNet]
+      set length 0
+      set last ""
+      set ended 0
+      while {$length < 100000} {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} {
+          lappend problems "chain $chain: [llength $sinks] scan sinks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+          break
+        }
+        lassign [lindex $sinks 0] kind what inversions
+        if {$inversions % 2} {
+          lappend problems "chain $chain: odd inversions after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+        }
+        if {$kind eq "port"} {
+          if {$what ne "scan_out\[$chain\]"} {
+            lappend problems "chain $chain ends at $what"
+          }
+          set ended 1
+          break
+        }
+        if {[dict exists $seen $what]} {
+          lappend problems "chain $chain: [$what getName] is on two chains"
+          break
+        }
+        dict set seen $what 1
+        set root [clock_root [[$what findITerm CLK] getNet]]
+        if {$root ne $clock} {
+          lappend problems "chain $chain: [$what getName] is clocked from '$root', not $clock"
+        }
+        incr length
+        set last $what
+        set net [[$what findITerm Q] getNet]
+      }
+      if {$ended && $last ne "" && [string match *stage1* [$last getName]]} {
+        lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+      }
+      dict lappend lengths $clock $length
+      puts [format "chain %d %s %d flops" $chain $clock $length]
+    }
+  }
+  set scan_flops 0
+  foreach inst $::cells {
+    if {[string match sg13g2_sdf* [master_of $inst]]} {
+      incr scan_flops
+      if {![dict exists $seen $inst]} {
+        lappend problems "[$inst getName] is on no chain"
+      }
+    } elseif {[is_flop $inst]} {
+      lappend problems "[$inst getName] is no scan flop"
+    }
+  }
+  dict for {clock counts} $lengths {
+    if {[llength $counts] < 2 || [tcl::mathfunc::min {*}$counts] == 0} continue
+    set spread [expr {double([tcl::mathfunc::max {*}$counts]) / [tcl::mathfunc::min {*}$counts]}]
+    if {$spread > 1.1} {
+      lappend problems [format "%s chain lengths %s differ by %.0f%%" $clock $counts [expr {100 * ($spread - 1)}]]
+    }
+  }
+  if {$scan_flops == 0} {
+    lappend problems "no scan flop"
+  }
+  return $problems
+}
+
+# scan_en tree
+proc check_scan_enable {} {
+  set block [ord::get_db_block]
+  set problems {}
+  set reached 0
+  set bterm [$block findBTerm scan_en]
+  if {$bterm eq "NULL"} {
+    return [list "no port scan_en"]
+  }
+  foreach load [fanout [$bterm getNet]] {
+    lassign $load pin inst inversions
+    if {$pin eq "SCE" && $inversions % 2 == 0} {
+      incr reached
+    } elseif {$pin eq "SCE"} {
+      lappend problems "[$inst getName] gets scan_en inverted"
+    } elseif {$pin eq "scan_en" && [master_of $inst] eq "drd_port"} {
+      continue
+    } elseif {$pin ne "port"} {
+      lappend problems "scan_en reaches [$inst getName]/$pin"
+    }
+  }
+  foreach net [$block getNets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 8 && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [master_of [$iterm getInst]] }
+      }
+      if {[regexp {^sg13g2_(buf|inv)} $driver] || [llength [$net getBTerms]]} {
+        foreach load [fanout $net] {
+          if {[lindex $load 0] eq "SCE"} {
+            lappend problems "[$net getName] of the scan_en tree drives $loads loads"
+            break
+          }
+        }
+      }
+    }
+  }
+  set scan_enables 0
+  foreach inst $::cells {
+    if {[[$inst getMaster] findMTerm SCE] ne "NULL"} { incr scan_enables }
+  }
+  if {$reached != $scan_enables} {
+    lappend problems "scan_en reaches $reached of $scan_enables scan enables"
+  }
+  return $problems
+}
+
+# straps on the shared pitch and phase, within the given x spans: the grid
+# adds straps of its own in the top's channels and margins
+proc check_straps {phase {spans {}}} {
+  set block [ord::get_db_block]
+  set problems {}
+  set straps 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend problems "no net $name"
+      continue
+    }
+    set want [expr {$name eq "VDD" ? $phase : [phase [expr {$phase + $::strap_pitch / 2}] $::strap_pitch]}]
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$shape getDY] < [$shape getDX]} continue
+        set x [expr {([um [$shape xMin]] + [um [$shape xMax]]) / 2}]
+        set inside [expr {[llength $spans] == 0}]
+        foreach span $spans {
+          if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set inside 1 }
+        }
+        if {!$inside} continue
+        incr straps
+        if {![near [phase $x $::strap_pitch] $want 0.01]} {
+          lappend problems [format "%s strap at x %.2f is off the %.2f um phase" $name $x $want]
+        }
+      }
+    }
+  }
+  if {$straps == 0} {
+    lappend problems "no TopMetal1 straps"
+  }
+  return $problems
+}
+
+# no wire, pin or strap above the level's top layer
+proc check_layers {top_signal top_supply} {
+  set tech [ord::get_db_tech]
+  set limit [[$tech findLayer $top_signal] getRoutingLevel]
+  set supply_limit [[$tech findLayer $top_supply] getRoutingLevel]
+  set block [ord::get_db_block]
+  set problems {}
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach layer [pin_layers $bterm] {
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if {$level > ($supply ? $supply_limit : $limit)} {
+        lappend problems "pin [$bterm getName] on $layer"
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} continue
+        set layer [$shape getTechLayer]
+        if {[$layer getRoutingLevel] > $supply_limit} {
+          lappend problems "[$net getName] has a shape on [$layer getName]"
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+      foreach layer [lsort -unique [lmap shape [odb::dbWire_getShapes $wire] { [$shape getTechLayer] getName }]] {
+        if {[[$tech findLayer $layer] getRoutingLevel] > $limit} {
+          lappend problems "[$net getName] is routed on $layer"
+        }
+      }
+    }
+  }
+  return $problems
+}
+
+proc check_keepouts {} {
+  set problems {}
+  foreach macro $::macros {
+    set keepout [halo_box $macro]
+    foreach inst $::cells {
+      if {[overlap [box $inst] $keepout] > 0} {
+        lappend problems "[$inst getName] lies in the halo of [$macro getName]"
+      }
+    }
+  }
+  return $problems
+}
+
+proc report_region {name region insts} {
+  set value [utilization $region $insts]
+  puts [format "region %s utilization %.1f%%" $name $value]
+  return $value
+}
+
+# synthesized cell area over the free core, which sized the outline
+proc outline_utilization {free} {
+  set report build/$::level/synth/cells.txt
+  if {![file exists $report]} {
+    puts "FAIL utilization: no synthesis report $report"
+    return 1e9
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  regexp -line {^cell_area_um2 (\S+)$} $text -> synthesized
+  expr {100.0 * $synthesized / $free}
+}
+
+proc free_area {region} {
+  lassign $region x0 y0 x1 y1
+  set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach macro $::macros {
+    set free [expr {$free - [overlap [clipped [halo_box $macro] $::core_box] $region]}]
+  }
+  return $free
+}
+
+if {$level eq "drd_port"} {
+  # outline
+  set problems {}
+  if {![near $die_width 810.0 0.005]} {
+    lappend problems "die width $die_width um, not 810"
+  }
+  if {![on_grid $die_height 3.28]} {
+    lappend problems "die height $die_height um is off the 3.28 um TopMetal1 pitch"
+  }
+  if {![on_grid $core_x0 $site] || ![on_grid $core_y0 $row]} {
+    lappend problems "core origin ($core_x0, $core_y0) is off the site grid"
+  }
+  verdict outline $problems
+
+  # macros along the east edge, in the order of the data flow
+  set problems {}
+  set wide {}
+  set narrow {}
+  foreach macro $macros {
+    switch -glob [master_of $macro] {
+      RM_IHPSG13_2P_256x32* { lappend wide $macro }
+      RM_IHPSG13_2P_256x16* { lappend narrow $macro }
+      default { lappend problems "unexpected macro [$macro getName]" }
+    }
+  }
+  if {[llength $wide] != 2 || [llength $narrow] != 1} {
+    lappend problems "[llength $wide] 256x32 and [llength $narrow] 256x16 macros, not 2 and 1"
+  } else {
+    set wide [lsort -command {apply {{a b} {expr {[lindex [box $a] 1] < [lindex [box $b] 1] ? -1 : 1}}}} $wide]
+    lassign $wide south north
+    foreach macro [concat $wide $narrow] {
+      lassign [box $macro] x0 y0 x1 y1
+      if {$x1 < $die_width - 1.0} {
+        lappend problems [format "%s ends %.2f um short of the east edge" [$macro getName] [expr {$die_width - $x1}]]
+      }
+    }
+    lassign [box $south] x0 y0 x1 y1
+    if {[$south getOrient] ne "MX"} {
+      lappend problems "south 256x32 [$south getName] is [$south getOrient], pins not facing north"
+    }
+    if {$y0 < $core_y0 + 40.0 + 10.0 - 0.01} {
+      lappend problems [format "south 256x32 starts at y %.2f, into the 40 um south band" $y0]
+    }
+    set spine [expr {$x0 - 10.0 - $core_x0}]
+    if {$spine < 85.0} {
+      lappend problems [format "west spine %.2f um, under 85" $spine]
+    }
+    puts [format "west spine %.2f um" $spine]
+    lassign [box $north] x0 y0 x1 y1
+    if {[$north getOrient] ne "R0"} {
+      lappend problems "north 256x32 [$north getName] is [$north getOrient], pins not facing south"
+    }
+    if {$y1 > $core_y1 - 40.0 - 10.0 + 0.01} {
+      lappend problems [format "north 256x32 ends at y %.2f, into the 40 um north band" $y1]
+    }
+    lassign [box $narrow] x0 y0 x1 y1
+    if {[$narrow getOrient] ne "R0"} {
+      lappend problems "256x16 [$narrow getName] is [$narrow getOrient], pins not facing south"
+    }
+    if {![near [expr {($y0 + $y1) / 2}] [expr {$die_height / 2}] [expr {0.05 * $die_height}]]} {
+      lappend problems "256x16 is not at mid-height"
+    }
+  }
+  verdict macros $problems
+
+  verdict keepouts [check_keepouts]
+
+  # pins: samples south, the rest north, the clock at mid-north
+  set problems {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want [expr {[string match sample* $name] ? "south" : "north"}]
+    foreach side [pin_side $bterm] {
+      lassign $side edge position
+      if {$edge ne $want} {
+        lappend problems "$name is on the $edge edge, not $want"
+      }
+      if {$name eq "lclk" && ![near $position [expr {$die_width / 2}] 10.0]} {
+        lappend problems [format "lclk at x %.2f, not at mid-north" $position]
+      }
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+      lappend problems "$name is not placed"
+    }
+  }
+  verdict pins $problems
+
+  # utilization: the outline from the synthesized area, then by region
+  set problems {}
+  set band_top [expr {$core_y0 + 40.0}]
+  set north_band [expr {$core_y1 - 40.0}]
+  set whole [report_region core $core_box $cells]
+  report_region south_band [list $core_x0 $core_y0 $core_x1 $band_top] $cells
+  report_region datapath [list $core_x0 $band_top $core_x1 $north_band] $cells
+  report_region north_band [list $core_x0 $north_band $core_x1 $core_y1] $cells
+  set sized [outline_utilization [free_area $core_box]]
+  puts [format "region outline_from_synthesis utilization %.1f%%" $sized]
+  if {![near $sized 56.0 1.5]} {
+    lappend problems [format "outline holds the synthesized cells at %.1f%%, not 56%%" $sized]
+  }
+  if {$whole > 72.0} {
+    lappend problems [format "placed utilization %.1f%% is over 72%%" $whole]
+  }
+  verdict utilization $problems
+
+  verdict layers [check_layers [setting MAX_ROUTING_LAYER] TopMetal1]
+  if {[setting MAX_ROUTING_LAYER] ne "Metal5"} {
+    verdict routing_setting [list "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not Metal5"]
+  }
+  verdict straps [check_straps [setting STRAP_PHASE]]
+  verdict chains [check_chains [setting SCAN_CHAINS]]
+  verdict scan_enable [check_scan_enable]
+} else {
+  # partitions in a row on the shared pitch
+  set problems {}
+  set partitions {}
+  set srams {}
+  foreach macro $macros {
+    if {[master_of $macro] eq "drd_port"} {
+      lappend partitions $macro
+    } elseif {[string match RM_IHPSG13_1P_256x64* [master_of $macro]]} {
+      lappend srams $macro
+    } else {
+      lappend problems "unexpected macro [$macro getName]"
+    }
+  }
+  set partitions [lsort -command {apply {{a b} {expr {[lindex [box $a] 0] < [lindex [box $b] 0] ? -1 : 1}}}} $partitions]
+  if {[llength $partitions] != 4} {
+    lappend problems "[llength $partitions] partitions, not 4"
+  }
+  set index 0
+  set previous ""
+  foreach partition $partitions {
+    lassign [box $partition] x0 y0 x1 y1
+    set want [expr {$west_margin + $index * $partition_pitch}]
+    if {![near $x0 $want 0.005]} {
+      lappend problems [format "%s at x %.2f, not %.2f" [$partition getName] $x0 $want]
+    }
+    if {[$partition getOrient] ne "R0"} {
+      lappend problems "[$partition getName] is [$partition getOrient]"
+    }
+    if {$previous ne ""} {
+      set gap [expr {$x0 - [lindex [box $previous] 2]}]
+      if {![near $gap $channel_width 0.005]} {
+        lappend problems [format "channel of %.2f um before %s" $gap [$partition getName]]
+      }
+      if {![near $y0 [lindex [box $previous] 1] 0.001]} {
+        lappend problems "[$partition getName] is not in line"
+      }
+    }
+    set previous $partition
+    incr index
+  }
+  if {[llength $partitions]} {
+    lassign [box [lindex $partitions 0]] px0 py0 px1 py1
+    set band [expr {$py0 - $core_y0}]
+    puts [format "south band %.2f um" $band]
+    if {$band < 15.0 || $band > 25.0} {
+      lappend problems [format "south band of %.2f um, not about 20" $band]
+    }
+    if {![on_grid $py0 $row] || ![on_grid $px0 $site]} {
+      lappend problems "partitions are off the top's site grid"
+    }
+    set strip [expr {$die_height - $py1}]
+    puts [format "north strip %.2f um, outline %.2f x %.2f um" $strip $die_width $die_height]
+    if {$strip < 250.0 || $strip > 320.0} {
+      lappend problems [format "north strip of %.2f um, not about 275" $strip]
+    }
+  }
+  verdict outline $problems
+
+  # report SRAMs at the north edge around the central gap, pins south
+  set problems {}
+  set gap_x0 0
+  set gap_x1 $die_width
+  if {[llength $srams] != 2} {
+    lappend problems "[llength $srams] report SRAMs, not 2"
+  } else {
+    set srams [lsort -command {apply {{a b} {expr {[lindex [box $a] 0] < [lindex [box $b] 0] ? -1 : 1}}}} $srams]
+    foreach sram $srams {
+      lassign [box $sram] x0 y0 x1 y1
+      if {[$sram getOrient] ne "R0"} {
+        lappend problems "[$sram getName] is [$sram getOrient], pins not facing south"
+      }
+      if {$y1 < $core_y1 - 10.0 - 0.01 - $row} {
+        lappend problems [format "%s ends %.2f um below the north edge" [$sram getName] [expr {$core_y1 - $y1}]]
+      }
+    }
+    set gap_x0 [lindex [box [lindex $srams 0]] 2]
+    set gap_x1 [lindex [box [lindex $srams 1]] 0]
+    set gap [expr {$gap_x1 - $gap_x0}]
+    puts [format "central gap %.2f um" $gap]
+    if {$gap < 250.0 || $gap > 350.0} {
+      lappend problems [format "central gap of %.2f um, not about 300" $gap]
+    }
+    if {![near [expr {($gap_x0 + $gap_x1) / 2}] [expr {$die_width / 2}] 20.0]} {
+      lappend problems "the gap is not central"
+    }
+  }
+  verdict macros $problems
+
+  verdict keepouts [check_keepouts]
+
+  # south band and channels: no flops, only port buffers and repeaters
+  set problems {}
+  set strip_y0 [expr {[llength $partitions] ? [lindex [box [lindex $partitions 0]] 3] : $core_y0}]
+  set band_cells {}
+  set strip_cells {}
+  foreach inst $cells {
+    lassign [box $inst] x0 y0 x1 y1
+    if {$y0 >= $strip_y0 - 0.01} {
+      lappend strip_cells $inst
+      continue
+    }
+    lappend band_cells $inst
+    if {[is_flop $inst]} {
+      lappend problems "flop [$inst getName] in the south band or a channel"
+    } elseif {![is_repeater $inst]} {
+      lappend problems "[master_of $inst] [$inst getName] in the south band or a channel"
+    }
+  }
+  verdict band_and_channels $problems
+
+  # pins
+  set problems {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    foreach side [pin_side $bterm] {
+      lassign $side edge position
+      if {[regexp {^fe(\d)_} $name -> port]} {
+        set x0 [expr {$west_margin + $port * $partition_pitch - $channel_width}]
+        set x1 [expr {$x0 + $partition_pitch + $channel_width}]
+        if {$edge ne "south" || $position < $x0 || $position > $x1} {
+          lappend problems [format "%s on the %s edge at %.2f, not under partition %d" $name $edge $position $port]
+        }
+      } elseif {$edge ne "north" || $position < $gap_x0 || $position > $gap_x1} {
+        lappend problems [format "%s on the %s edge at %.2f, not in the central gap" $name $edge $position]
+      }
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+      lappend problems "$name is not placed"
+    }
+  }
+  verdict pins $problems
+
+  # utilization of the north strip, the band and channels apart
+  set problems {}
+  set strip_region [list $core_x0 $strip_y0 $core_x1 $core_y1]
+  set strip_value [report_region north_strip $strip_region $strip_cells]
+  set band_area 0.0
+  foreach inst $band_cells { set band_area [expr {$band_area + [area $inst]}] }
+  puts [format "region band_and_channels cells %d area %.1f um2" [llength $band_cells] $band_area]
+  set sized [outline_utilization [free_area $strip_region]]
+  puts [format "region outline_from_synthesis utilization %.1f%%" $sized]
+  if {$sized > 57.5} {
+    lappend problems [format "north strip holds the synthesized cells at %.1f%%, over 56%%" $sized]
+  }
+  if {$strip_value > 72.0} {
+    lappend problems [format "placed north strip utilization %.1f%% is over 72%%" $strip_value]
+  }
+  verdict utilization $problems
+
+  set problems [check_layers [setting MAX_ROUTING_LAYER] TopMetal1]
+  if {[setting MAX_ROUTING_LAYER] ne "TopMetal1"} {
+    lappend problems "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not TopMetal1"
+  }
+  verdict layers $problems
+
+  # the top's straps and every partition's share one phase
+  set spans [lmap partition $partitions { lrange [box $partition] 0 2 }]
+  set spans [lmap span $spans { list [lindex $span 0] [lindex $span 2] }]
+  set problems [check_straps [setting STRAP_PHASE] $spans]
+  set port_phase [setting STRAP_PHASE drd_port]
+  foreach partition $partitions {
+    set x0 [lindex [box $partition] 0]
+    if {![near [phase [expr {$x0 + $port_phase}] $strap_pitch] [setting STRAP_PHASE] 0.01]} {
+      lappend problems "[$partition getName] straps miss the top's"
+    }
+  }
+  verdict straps $problems
+  verdict chains [check_chains [setting SCAN_CHAINS]]
+  verdict scan_enable [check_scan_enable]
+}
+
+if {$failures > 0} {
+  puts "FAIL: $failures checks failed"
+  exit 1
+}
+puts "PASS: every check passed"
