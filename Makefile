@@ -1,0 +1,34 @@
+include tools/flow.mk
+
+.PHONY: all bench bench-port bench-top placed ci ci-signoff clean-signoff
+
+all: placed
+
+placed: place-port place-top picture-port picture-top
+
+# testbench on the RTL
+bench:
+	bash tb/run.sh
+
+# sign-off groups that need only the sources
+bench-port:
+	signoff run signoff/drd_port.toml --only lock,design,bench
+
+bench-top:
+	signoff run signoff/drd_top.toml --only lock,design,bench
+
+# every landing: sources, the partition through global placement with its
+# equivalence, both levels' constraints, and the floorplan and scan targets
+CI_STEPS = bench-port bench-top place-port equivalence-port check-floorplan-port check-cases early-port early-top-netlist
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+early-top-netlist: synth-top
+	signoff run signoff/drd_top.toml --early build/drd_top/synth/drd_top.v
