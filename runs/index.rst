@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside it. Slack
+is at the slow corner with 5% OCV and the setup uncertainty; hold at the
+fast corner. Placement figures are with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synthesis-1
+     - drd_port
+     - synthesis
+     - +0.02 (estimate)
+     -
+     -
+     -
+     -
+     - 300,306
+   * - synthesis-1
+     - drd_top
+     - synthesis
+     - +0.11 (estimate)
+     -
+     -
+     -
+     -
+     - 212,331
+   * - placement-1
+     - drd_port
+     - detailed placement
+     - +1.67
+     - 0
+     - -0.53 (before the tree)
+     - not routed
+     - not routed
+     - 300,306 (synthesis)
+   * - placement-1
+     - drd_top
+     - detailed placement
+     - +0.67
+     - 0
+     - -0.56 (before the tree)
+     - not routed
+     - not routed
+     - 212,331 (synthesis)
