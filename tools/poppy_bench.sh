@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs every testbench run in Poppy; the reset run also from random start states.
 set -u
 cd "$(dirname "$0")/.."
 
