@@ -256,7 +256,7 @@ gives at most one candidate.
 Candidate list
 ~~~~~~~~~~~~~~
 
-The list holds up to N = ``CANDIDATE_ENTRIES`` candidates (N = 4 in this
+The list holds up to N = ``CANDIDATE_ENTRIES`` candidates (N = 5 in this
 design) in decreasing metric. A new candidate goes behind every entry of
 equal or greater metric. With the list full, a candidate whose metric is
 greater than the last entry's evicts that entry; otherwise it is dropped.
@@ -384,13 +384,16 @@ both                       As both rows above.
 =========================  ================================================================
 
 The partitions reset with their clocks stopped. While the LCLK domain is in
-reset and for 3 cycles after ``lrst_n`` rises, the block accepts no strobe,
-sample or report transfer.
+reset and in the first two cycles after ``lrst_n`` rises, the block accepts
+no strobe, sample or report transfer. A strobe in the third cycle may or may
+not be taken, because the release takes two or three edges of the
+synchronizer depending on where ``lrst_n`` rises in the cycle. From the
+fourth cycle on, strobes are taken.
 
 Partition ports
 ---------------
 
-``drd_port`` has one parameter, ``CANDIDATE_ENTRIES`` (4 to 16, set to 4 in this design).
+``drd_port`` has one parameter, ``CANDIDATE_ENTRIES`` (4 to 16, set to 5 in this design).
 Every port but ``lclk``, ``lrst_n``, ``clock_enable``, ``test_mode``,
 ``scan_en`` and ``sample`` is registered at the partition's edge, and the top
 registers its side too. ``sample`` is registered only in the partition.

@@ -48,7 +48,7 @@ package drd_pkg;
   localparam int REPORT_POWER_UNKNOWN = 110;
 
   // sizing
-  localparam int CANDIDATE_ENTRIES = 4;
+  localparam int CANDIDATE_ENTRIES = 5;
 
   // windows
   localparam int SHORT_WINDOW_CYCLES = 4;
