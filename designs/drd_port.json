@@ -54,7 +54,16 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peaks",
+      "+test=merge",
+      "+test=strobes",
+      "+test=queue",
+      "+test=store",
+      "+test=registers",
+      "+test=resets",
+      "+test=bridge",
+      "+test=truncation"
     ]
   },
   "spec": "doc/specification.rst",

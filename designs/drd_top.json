@@ -70,7 +70,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peaks",
+      "+test=merge",
+      "+test=strobes",
+      "+test=queue",
+      "+test=store",
+      "+test=registers",
+      "+test=resets",
+      "+test=bridge",
+      "+test=truncation"
     ]
   },
   "spec": "doc/specification.rst",
