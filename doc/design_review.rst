@@ -1,0 +1,238 @@
+Ashore-DRD design review
+========================
+
+The architecture was reviewed against concrete cases before design work
+began, by reviewers who had no part in it and were given only the
+requirements and the architecture. They worked cases through it step by step
+(area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power structure, and the design's hazards),
+recomputed its budgets, and reported only faults that they could show with a
+failing case. Findings O cover ordinary operation, E limits, errors and mode
+changes, and B budgets. Rows L1 to L7 are cases found later on the design,
+and L7 is the review of a change to it. *Ashore-DRD specification* describes
+the design with every fix in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 9 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - O1
+     - Two responses 4 bits apart peak in one cycle (alignments 4 and 12).
+       Best-of-20 keeps one, so the closest collision of the window is
+       neither listed nor flagged. A peak that straddles the cycle boundary
+       gives two candidates half a bit apart.
+     - serious
+     - The peak test spans the cycle boundary. A second peak in the same
+       cycle sets ``same_cycle`` and ``second_alignment`` on the candidate.
+     - ``test=peaks``
+   * - O2 (also E3)
+     - The valid/ready loop of the candidate stream runs through registers on
+       both sides of the boundary. The top stores the rank 0 candidate three
+       times and overflows its buffer, or a port that lost arbitration keeps
+       sending for four cycles.
+     - serious
+     - ``cand_ready`` is a grant for a whole set, raised only with room for
+       every entry and held until ``cand_last``. The partition sends one
+       candidate per cycle without further flow control.
+     - ``test=merge``
+   * - O3
+     - A prefetch buffer of three beats drains 3/5 of a beat per cycle,
+       because each slot is out of service for the five cycles of its refill
+       loop.
+     - serious
+     - The buffer is as deep as the refill loop. Counting the cycle in which
+       the beat is taken, the loop has six stages and the buffer six beats.
+     - ``test=workload`` with ``rpt_ready`` high, ``test=store``
+   * - O4
+     - The drain starts four cycles after the close strobe while the last
+       samples are still in the correlator and picker. A late peak is
+       inserted into a list that is being streamed, so one entry is sent
+       twice and another skipped.
+     - serious
+     - The last sample comes four cycles after the close strobe. Window end
+       travels down the pipeline as a marker with it, and the list is
+       streamed only after the marker has left the picker and the
+       fine-timing queue is empty.
+     - ``test=peaks``, a pattern ending in each of the last four words
+   * - O5 (also E6)
+     - A phase-preset override written between windows does not reach the
+       pin, because the output register sits behind the stopped partition
+       clock.
+     - serious
+     - The preset is formed and registered in window control on the ungated
+       trunk, from the fraction of rank 0 or the override.
+     - ``test=strobes``
+   * - O6
+     - A window that opens between two configuration writes runs with a mix
+       of old and new settings.
+     - minor
+     - Shadow registers with a commit per port and one for the collision
+       settings, copied in one LCLK cycle. The partition loads the active set
+       at window start.
+     - ``test=strobes``
+   * - E1
+     - With ``lrst_n`` and ``scan_en`` registered at the partition boundary
+       on the gated clock, a reset in mid-window does not reach the
+       partition, which keeps ``busy`` and stale candidates for up to 2.1 ms.
+       Shift mode cannot start with all windows closed.
+     - serious
+     - The synchronized reset drives the asynchronous resets of the
+       partitions directly, ``clock_enable`` is held low during reset, and
+       ``scan_en`` and ``test_mode`` cross unregistered.
+     - ``test=resets`` in mid-window at minimum length, then a window in
+       the first cycle allowed, and the scan shift simulation entered with
+       all windows closed
+   * - E2
+     - A close strobe within three cycles of the open is lost. Window control
+       lowers the enable on the edge that launches ``window_end``, before its
+       copy of ``busy`` has risen.
+     - serious
+     - The gate stays open from the open strobe until ``busy`` has risen and
+       fallen. A window shorter than the minimum is delivered with
+       ``short_window``.
+     - ``test=strobes``, close 1 to 4 cycles after the open, strobes
+       out of order
+   * - E4
+     - With a release synchronizer on ``hrst_n``, an AHB write in the first
+       cycle after reset meets a slave still in reset and completes with
+       OKAY, discarded.
+     - serious
+     - ``hrst_n`` is AHB HRESETn, released synchronously to HCLK by the
+       system, used without a release synchronizer and timed as an HCLK
+       input.
+     - ``test=resets``, a write and a read in the first HCLK cycle after
+       release
+   * - E5
+     - A reset of one side during a bridge transfer corrupts the held values.
+       After ``hrst_n`` the LCLK side writes zero or a metastable mix, and
+       after ``lrst_n`` a read returns 0 with OKAY.
+     - serious
+     - The held address, write data and read data carry no reset. A request
+       already synchronized completes with its held values and one not seen
+       is dropped. The HCLK side waits for a low acknowledge, and an access
+       that meets an LCLK reset gets ERROR.
+     - ``test=bridge`` and ``test=resets``, each reset at each cycle
+       of a bridge write and read, random start state, minimum length
+   * - B1
+     - The utilization of the top, counted over the strip together with the
+       south band and channels, reads 42% while the strip itself runs at 58%
+       or more.
+     - serious
+     - The top is measured over the north strip less the report SRAMs and
+       their halos. The band and the channels are reported apart.
+     - utilization script at each level after placement
+   * - B2
+     - In a strip 215 um high, the rows under the report SRAMs hold about
+       3,400 cells where about 5,900 are to be placed.
+     - serious
+     - The strip is about 275 um high and the outline about 3,300 by
+       1,610 um (2.05:1).
+     - first placement of the top, with its congestion map and utilization
+       by region
+   * - B3 (rejected in part)
+     - ``CANDIDATE_ENTRIES`` moves a partition by only -4% to +9%, and a
+       count at either end of its range changes the function.
+     - serious
+     - Rejected as a sizing fault. The requirements name it as the sizing
+       parameter, so it stays, set within its range at the first synthesis.
+       Accepted on function: a larger miss is met by correcting the estimate,
+       not by adding logic, and the specification states the lowest count at
+       which the four responses of the workload are resolved.
+     - first synthesis at 8 entries and at the chosen count,
+       ``test=workload`` at the lowest count
+   * - B4
+     - A partition 800 um wide leaves a 77 um spine and a placement pitch off
+       the site grid.
+     - minor
+     - Partitions 810 um wide on an 826.56 um pitch (42 x 19.68 um), with
+       channels of 16.56 um.
+     - CI floorplan check of pitch, grid and channel width
+   * - B5
+     - The gate-enable path loses about 2.1 ns of tree latency, not 1.5 ns.
+     - minor
+     - The budget uses 2.1 ns, which leaves about 4.8 ns.
+     - trunk and gating report at each corner
+   * - B6
+     - The SRAM inputs need about 1.0 ns of hold at the slow corner, so each
+       driven input takes a delay cell, about 120 a partition, not counted.
+     - minor
+     - The delay cells are counted in the estimates. Unused bit masks and
+       port-B write inputs are tied.
+     - hold at both corners after routing, with the delay cells counted
+   * - B7
+     - Registering every partition port on the top side puts about 350 flops
+       and a clock branch in the south band and adds a cycle to the samples.
+     - minor
+     - The samples are registered only in the partition. The clock, enable,
+       reset and test ports are not registered.
+     - CI floorplan check, no top flops in the south band or channels
+   * - L1
+     - The drain starts while the result of the last fine-timing candidate is
+       still being computed. Its entry is streamed before the write-back, so
+       the report lacks the result.
+     - serious
+     - The stream starts only after the end marker has left the picker, the
+       queue is empty and no fine-timing read, result or write-back is in
+       flight.
+     - ``test=peaks``
+   * - L2
+     - A clean response gives two equal adjacent metrics. With no tie rule,
+       a test strict on both sides gives no candidate and one relaxed on both
+       sides gives two.
+     - serious
+     - A peak is M(n) > M(n-1) and M(n) >= M(n+1), so the earlier of the two
+       samples is the one candidate.
+     - ``test=peaks``
+   * - L3
+     - A window with no candidate. The partition waits for a grant and the
+       merge unit for a ``cand_last`` that does not come, which hangs the
+       port and the ports behind it.
+     - serious
+     - The partition raises a registered ``cand_request`` only for a
+       non-empty list and lowers ``busy`` at once for an empty one. The merge
+       unit arbitrates on ``cand_request``.
+     - ``test=merge``
+   * - L4
+     - ``hrst_n`` is listed as asynchronous but used with no release
+       synchronizer, so its release is not timed and an HCLK flop can leave
+       reset a cycle late or go metastable.
+     - serious
+     - ``hrst_n`` is asserted asynchronously and released synchronously to
+       HCLK with a 5.0 ns input delay, and recovery and removal are checked
+       at every HCLK flop.
+     - ``test=resets``, recovery and removal in sign-off timing at both
+       corners
+   * - L5
+     - Two responses in one cycle are marked ``same_cycle``, but the list
+       holds one candidate per cycle, so the pair never reaches the pair test
+       and the collision is not flagged.
+     - serious
+     - ``second_power`` is measured at the same-cycle second peak, and the
+       merge unit applies the same spacing and power-ratio test to that pair
+       (``same_cycle_collision``).
+     - ``test=peaks``
+   * - L6
+     - A candidate without a fine-timing result (queue full) reads fraction 0
+       and power 0. As rank 0 it sets the phase preset to 0, and in the
+       power-ratio test its power of 0 hides a collision.
+     - serious
+     - Every candidate carries ``result_valid``. The preset keeps its
+       previous value when rank 0 has no result. A pair lacking a power
+       collides on spacing alone, with ``power_unknown``.
+     - ``test=queue``
+   * - L7
+     - Fine timing reading three ring words. A candidate at alignment 0 of a
+       16-bit pattern needs sample 20c-31 in word c-2, and one at alignment
+       19 needs sample 20c+20 in word c+1. No three words cover both, so the
+       fraction or power is computed from wrong samples.
+     - serious
+     - Fine timing reads the four words c-2 to c+1 for each candidate. The
+       service stays within 24 cycles, so the wait stays at 8 x 24 = 192
+       cycles, under 200, and the 256 cycles of the ring are not reached.
+     - ``test=peaks``, peaks at alignments 0 and 19 with a second
+       peak at the far end of the cycle

@@ -1,0 +1,1037 @@
+Ashore-DRD specification
+========================
+
+The Ashore-DRD is a four-port GPON discovery-window response detector in
+IHP SG13G2. It sits in a four-port OLT MAC device, between the burst-mode
+receiver front ends and the ranging engine. During serial-number and ranging
+quiet windows it correlates the upstream samples of each port against a
+programmable preamble and delimiter pattern, keeps the strongest peaks of the
+window, measures the arrival phase and preamble power of each peak, flags
+responses that collide, and passes one report per peak to the ranging engine.
+It also returns a phase preset to each front end.
+
+Each port delivers 20 signed 4-bit samples per LCLK cycle, two per bit of the
+1.24416 Gb/s upstream, and the block takes that rate for the whole window.
+What is seen at the ports and registers, including the arithmetic behind each
+report field, is specified in *Ashore-DRD interface*. This document gives the
+structure behind it: the units and their pipeline, the floorplan, the clock
+structure, and how the design is verified and signed off.
+
+A window runs as follows. The open strobe of a port starts that port's
+clock, and the samples follow five cycles later. The port partition
+correlates all 20 sample alignments of each cycle, picks the best local
+maximum of the cycle and inserts it into a sorted candidate list. Each
+candidate that enters the list is queued for fine timing, which rereads the
+sample ring around the peak. After the close strobe the last samples pass
+through, the fine-timing queue empties, and the partition streams its list to
+the top. The top tests the candidates of the window for collisions, writes
+one 128-bit report per candidate into the report store, and drains the store
+on the report link at one beat per cycle.
+
+Levels and names
+----------------
+
+The block is built in two levels. The port partition ``drd_port`` is
+hardened once and placed four times in the top ``drd_top``, as ``u_port0`` to
+``u_port3`` from west to east. Instance ``u_port<p>`` serves front end p. The
+top contains what the ports share: window control, configuration, merge and
+collision, the report store, and clocking and test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 16 32
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate (cells)
+     - Sign-off configuration and limits
+   * - port partition
+     - ``drd_port``
+     - ``u_port0`` to ``u_port3``
+     - 18,000 each
+     - ``signoff/drd_port.toml``, ``signoff/drd_port.limits.toml``
+   * - top
+     - ``drd_top``
+     - one
+     - 12,000
+     - ``signoff/drd_top.toml``, ``signoff/drd_top.limits.toml``
+
+The block holds about 84,000 placed cells and 14 SRAMs. The module, instance,
+clock, mode and port names, and the figure name ``sustained_bits_per_cycle``,
+are fixed, because the constraints, the sign-off configurations and the
+testbench refer to them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 22 18 24
+
+   * - Clock
+     - Source
+     - Period in the constraints
+     - Setup / hold uncertainty
+     - Drives
+   * - ``lclk``
+     - chip clock tree, locked to the line reference
+     - 8.037 ns (124.416 MHz)
+     - 0.242 / 0.05 ns
+     - datapath, register bank, report link
+   * - ``hclk``
+     - fabric clock
+     - 10.0 ns (100 MHz)
+     - 0.30 / 0.05 ns
+     - AHB-Lite slave, HCLK side of the bridge
+   * - ``tclk``
+     - test pad
+     - 40.0 ns (25 MHz)
+     - 1.20 / 0.05 ns
+     - scan shift only
+
+LCLK runs at twice the upstream bit rate divided by 20. Its true period is
+8.0375 ns, and the constraints round it down so that no constrained period is
+longer than the real one. Setup uncertainty is 3% of each period and hold
+uncertainty is 50 ps. LCLK and HCLK are asynchronous. All three clocks enter
+at the middle of the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 40 28
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock on the LCLK trunk and the HCLK tree
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - ``lclk`` and ``hclk``
+     - operation
+   * - ``shift``
+     - 1
+     - 1
+     - ``tclk`` on both, selected by two clock multiplexers at the top
+     - scan shift
+
+In shift, ``scan_en`` drives the test enable of the regional gates, so all
+gated branches run, and ``test_mode`` bypasses the LCLK reset synchronizer so
+that the reset is controlled from its pin. In the constraints of the
+partition alone, the shift clock on its ``lclk`` port is named ``tclk``. Both
+modes are timed for setup and hold at both corners. The port budgets, with the
+driver and load assumed at each port, are given in *Ashore-DRD integration
+notes*, section "Port budgets".
+
+Resets
+------
+
+``lrst_n`` resets the LCLK domain. It is asserted asynchronously and released
+through a two-stage synchronizer (``drd_reset_sync``) on the ungated trunk.
+The synchronized reset drives the asynchronous resets of the top's LCLK flops
+and, without a boundary register, the ``lrst_n`` port of each partition. While
+it is asserted, window control holds all ``clock_enable`` signals low. The
+partitions therefore reset with their clocks stopped, and their reset is
+released before their first gated edge.
+
+``hrst_n`` is the AHB HRESETn of the HCLK domain. It is asserted
+asynchronously and released synchronously to HCLK by the system, with the
+input delay of the other AHB inputs. It is used without a release
+synchronizer, and recovery and removal are checked at every HCLK flop. A
+release synchronizer would hold the slave in reset for two HCLK cycles after
+HRESETn rises, while AHB lets a master start a transfer in the first of them.
+That transfer would complete with OKAY and be lost.
+
+A reset of one domain alone leaves the other domain working. What each reset
+does at the ports, the minimum length of each, and the cycles after
+``lrst_n`` in which no transfer is accepted are given in *Ashore-DRD
+interface*, section "Resets". The LCLK minimum covers the release
+synchronizer, the synchronizer that shows the LCLK reset to the HCLK side of
+the bridge, and the restart of the regional gates. The HCLK minimum covers
+the return of the slave and the HCLK side of the bridge to idle.
+
+The bridge keeps working across a reset of either side as follows. Its held
+address, write data and read data carry no reset. A request that the LCLK
+side has already synchronized completes with its held values, and one it has
+not seen is dropped. The HCLK side starts a new request only once its
+synchronized acknowledge is low. The reset state of the LCLK domain reaches
+the HCLK side through a two-stage synchronizer, and an access that starts
+while it is set, or meets it before it completes, ends with ERROR and has no
+effect.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - From, to
+     - Method
+   * - bridge request
+     - HCLK, LCLK
+     - level, two-stage synchronizer, four-phase handshake
+   * - bridge acknowledge
+     - LCLK, HCLK
+     - level, two-stage synchronizer
+   * - held address and write data
+     - HCLK, LCLK
+     - qualified data, stable while the request is high
+   * - held read data
+     - LCLK, HCLK
+     - qualified data, stable while the acknowledge is high
+   * - LCLK reset state
+     - LCLK, HCLK
+     - two-stage synchronizer
+   * - ``lrst_n`` release
+     - pin, LCLK
+     - two-stage reset synchronizer, bypassed in test mode
+   * - ``hrst_n`` release
+     - pin, HCLK
+     - none, timed as an HCLK input
+
+The qualified data paths are bounded in the constraints so that they settle
+before the synchronized request or acknowledge that qualifies them. The bound
+is derived in *Ashore-DRD timing budgets*.
+
+Port partition
+--------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - Unit
+     - Function
+     - Estimate (cells)
+   * - ingress
+     - registers the 80 sample bits of each cycle at the south edge, keeps the
+       sample history that the correlator needs, writes one ring word per
+       cycle
+     - 1,500
+   * - ring
+     - two RM_IHPSG13_2P_256x32 and one RM_IHPSG13_2P_256x16 (80 bits, 256
+       cycles deep), written on port A and read on port B
+     - macros
+   * - correlator
+     - 16-bit pattern with a length mask, one sample per pattern bit, at all
+       20 alignments of each cycle, running burst energy, normalized
+       threshold, a 10-bit metric per alignment
+     - 9,000
+   * - peak picker
+     - peak test across the cycle boundary, best and second-best peak of the
+       cycle, insertion into the sorted list of ``CANDIDATE_ENTRIES`` entries
+     - 3,500
+   * - fine timing
+     - queue of accepted candidates, ring reread, arrival fraction, power at
+       the peak and at a same-cycle second peak, write-back by tag
+     - 2,500
+   * - interface
+     - boundary registers, configuration copy, candidate stream, status
+       events, regional clock gate
+     - 1,300
+
+The units add up to 17,800 cells. The hold delay cells on the driven SRAM
+inputs, about 120 a partition, bring the estimate to about 18,000.
+
+Pipeline
+~~~~~~~~
+
+The samples are registered in the south band of the partition and again at
+the ingress, so the correlator sees a sample two cycles after it is at the
+pin. The table gives the stages for the word of window cycle c, counted from
+cycle P, in which that word is at the block pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage (contents held in that cycle)
+   * - P
+     - word at the block pin, through the top's port buffer
+   * - P+1
+     - south-band register
+   * - P+2
+     - ingress register and sample history, which also drives the ring write
+       at the macro pins
+   * - P+3
+     - correlator stage 1: partial sums of four taps, burst energy
+   * - P+4
+     - correlator stage 2: alignment sums C(n) and threshold T(c)
+   * - P+5
+     - correlator stage 3: the clamped metrics M(n)
+   * - P+6
+     - best-of-20 stage 1: peak test and the best two peaks of each group of
+       five alignments
+   * - P+7
+     - best-of-20 stage 2: peak test of alignment 19 with M(20c+20) from the
+       next word, the candidate and the greatest other peak of the cycle
+   * - P+8
+     - list insertion and entry into the fine-timing queue
+
+The correlator has at least three stages. A stage added for timing delays the
+later rows by one cycle and changes none of the bounds below by more than that
+cycle. Each sample feeds up to 16 alignments, so the first stage forms
+partial sums of four taps next to the sample history, and only those partial
+sums travel to the alignment adders.
+
+Peak picker and candidate list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample n is a peak when M(n) > M(n-1) and M(n) >= M(n+1), with the
+neighbours taken across the cycle boundary. The test is strict on one side
+only, so a clean response whose two adjacent metrics are equal gives one
+candidate, at the earlier sample. A test strict on both sides would give none,
+and one relaxed on both sides would give two. The test of alignment 19 needs
+the metric at alignment 0 of the next cycle, so it is finished in the second
+stage of the selection, one cycle after the other alignments are tested.
+
+The best-of-20 selection takes two stages. It gives the peak with the
+greatest metric as the candidate of the cycle and, when the cycle holds
+another peak, the alignment of the greatest other peak, which sets
+``same_cycle`` and ``second_alignment``. The tie rules are those of
+*Ashore-DRD interface*, section "Peaks".
+
+The list accepts a new candidate in each cycle. Insertion compares the new
+10-bit metric with all entries in parallel, forms a thermometer code, and
+shifts the lower entries in the same cycle. The ordering and eviction rules
+are those of section "Candidate list" of the interface. Each loss pulses
+``event_list_drop``.
+
+Fine timing
+~~~~~~~~~~~
+
+Each candidate that enters the list also enters the fine-timing queue, with
+the tag of its list entry and its cycle and alignment. The queue holds eight
+candidates, counting the one being served. A candidate that finds it full is
+marked ``queue_full``, gets no result, and pulses ``event_queue_full``.
+
+The unit serves one candidate at a time. It reads the four ring words of
+cycles c-2 to c+1 on port B, one per cycle, forms C(n-1), C(n) and C(n+1),
+the power at n and, for a candidate with ``same_cycle``, the power at the
+second peak. A serial divide gives the fraction. The result is written into
+the list entry by tag with ``result_valid`` set, and a result whose entry has
+left the list is discarded. One service takes at most 24 cycles.
+
+Four words are read rather than three. Across the 20 alignments of cycle c,
+the correlations at the neighbours n-1 and n+1 and the power at a same-cycle
+second peak need samples 20c-31 to 20c+20, which is 52 samples for a 16-bit
+pattern. They fall in words c-2 to c+1, and no three words hold them at both
+ends of the cycle. Reading the same four words for each candidate also keeps
+the service time independent of alignment and pattern length.
+
+A queued candidate is always served before the ring overwrites its words.
+Its wait from entering the queue to the end of its service is at most
+8 x 24 = 192 cycles, under 200. Word c-2 is in the ring from cycle P+1 and
+the candidate joins the queue in P+8, so the oldest word is less than 200
+cycles old at its last read, against the 256 cycles after which the ring
+overwrites it. An age-out flag is not needed because no queued candidate can
+reach that age. The read addresses stay several words behind the word being
+written, so a macro is not read and written at the same address in one
+cycle.
+
+Candidate stream
+~~~~~~~~~~~~~~~~
+
+The list is final once the end marker has left the picker, the fine-timing
+queue is empty, and no fine-timing read, result or write-back is in flight.
+The partition then raises a registered ``cand_request`` if the list holds a
+candidate. With an empty list it sends nothing and lowers ``busy`` at once.
+The merge unit arbitrates on ``cand_request`` and answers with
+``cand_ready``, a grant for the whole set. It raises ``cand_ready`` only when
+its buffer has room for ``CANDIDATE_ENTRIES`` candidates, and holds it until it
+has taken ``cand_last``. The partition sends one candidate per cycle in rank
+order, from the cycle after it sees ``cand_ready``, without further flow
+control, and then lowers ``cand_request`` and ``busy``.
+
+Because the grant covers the whole set, the registers on both sides of the
+boundary can neither repeat nor drop a candidate. The stream waits for the
+last fine-timing result, because an entry sent before its result is written
+back would be reported without it. An empty window takes no grant, because a
+merge unit waiting for a ``cand_last`` that does not come would stall that port
+and the ports behind it.
+
+Sizing
+~~~~~~
+
+``CANDIDATE_ENTRIES`` sets how many overlapping responses a port resolves per
+window. It accepts 4 to 16. The first estimate put an entry at 150 to 200
+cells and a partition at 18,000 cells, so the parameter was expected to trim
+the size by -4% to +9%.
+
+The first synthesis (slow-corner library, registers kept) measured about 430
+cells an entry, because each entry holds 72 flip-flops with their insertion,
+shift and write-back multiplexers, a 10-bit and an 18-bit comparator and its
+share of the stream multiplexer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Partition cells
+     - Top cells
+   * - 4
+     - 19,800
+     - 10,730
+   * - 5
+     - 20,295
+     -
+   * - 8
+     - 21,530
+     - 12,749
+   * - 16
+     - 24,962
+     -
+
+The correlator alone is 11,000 cells of the partition. The sustained
+workload's four overlapping responses per port are all listed only from five
+entries up (the bench's ``lowest_resolving_entries`` figure), because with four
+entries another peak of port 0's window (a side peak or noise) outranks the
+weakest response. Five entries is therefore the count nearest the estimate that
+keeps the function, and the planned sizes are corrected to about 20,300
+cells a partition and 11,000 at the top, about 92,000 for the block.
+
+Windows
+-------
+
+Framing
+~~~~~~~
+
+The open strobe comes five cycles before the first sample, and the close
+strobe comes four cycles before the last sample, as section "Window strobes"
+of *Ashore-DRD interface* states. For an open strobe in cycle k the block
+runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - k
+     - open strobe at the pin
+   * - k+1
+     - strobe registered by window control
+   * - k+2
+     - ``clock_enable`` and ``window_start`` at the partition, the gate passes
+       its first edge at the end of the cycle
+   * - k+3, k+4
+     - the partition copies the active configuration and clears its list
+   * - k+5
+     - first sample at the pin (window cycle 0)
+   * - k+6
+     - first sample in the south-band register
+
+The partition therefore has two cycles to load its configuration and clear
+its list before the first sample arrives. For a close strobe in cycle j,
+``window_end`` is at the partition in cycle j+2 and the last sample is at the
+pin in cycle j+4. The partition attaches an end marker to that sample in its
+south band, and the marker travels down the pipeline with it, so the drain
+cannot start while a late peak is still on its way.
+
+Window control keeps the gate open from the open strobe until it has seen
+``busy`` rise and then fall. A close strobe that comes early, or a window
+shorter than the minimum, cannot strand the partition with its clock stopped.
+Short, truncated and overlapping windows and strobe errors behave as the
+interface states. The window timestamp (18-bit cycle and 5-bit alignment)
+covers the longest window, and the partition ends a longer window itself.
+
+Drain bound
+~~~~~~~~~~~
+
+A port drains from its close strobe until its reports are in the report
+store, and the interface bounds this at 1,024 cycles. The bound follows from
+the pipeline, the fine-timing queue and the merge unit. For a window of m
+candidates the merge unit spends on one set:
+
+* 6 cycles to grant: the request crosses a register on each side of the
+  boundary, the arbiter registers its choice, ``cand_ready`` crosses two
+  registers back, and the first candidate leaves one cycle later,
+* m + 2 cycles to stream the set through the two boundary registers,
+* m(m-1)/2 cycles for the pair tests, one pair per cycle (the same-cycle test
+  of each candidate is made as it enters the buffer),
+* at most 2m + 1 cycles to write the reports, two halves each, with a half
+  waiting one cycle while its macro is read.
+
+That is T(m) = 3m + m(m-1)/2 + 9 cycles. The worst case for a port has a full
+fine-timing queue at its end marker and three other ports served ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Step
+     - Cycles, N = 8
+     - Cycles, N = 16
+   * - last sample at the pin
+     - 4
+     - 4
+   * - end marker leaves the picker (P+8)
+     - 8
+     - 8
+   * - fine-timing queue empties, 8 x 24
+     - 192
+     - 192
+   * - three other ports' sets, 3 T(N)
+     - 183
+     - 531
+   * - the port's set, T(N)
+     - 61
+     - 177
+   * - **drain ends after the close strobe by**
+     - **448**
+     - **912**
+
+The bound of 1,024 cycles holds over the whole range of
+``CANDIDATE_ENTRIES``, and at 8 entries it has more than half its length in
+hand. At 16 entries it keeps 112 cycles, which covers a few cycles of
+pipeline latency per set in the pair test and the report forming. Reports
+are not held back by the link, because a report that finds the store full is
+dropped and counted, and an empty window ends its drain as soon as the marker
+has left the picker.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Unit
+     - Function
+     - Estimate (cells)
+   * - window control
+     - one per port, on the ungated trunk: registers the strobes, drives the
+       gate enable, ``window_start`` and ``window_end`` of its partition,
+       keeps the sequence number and the collision settings taken at the open
+       strobe, counts the window, strobe and peak events of its port, forms
+       the phase preset
+     - 1,000
+   * - AHB slave and bridge
+     - AHB-Lite slave on HCLK, four-phase request and acknowledge bridge
+       through two-stage synchronizers to the LCLK register bank, held
+       address, write data and read data as qualified data
+     - 1,500
+   * - register bank
+     - shadow and active configuration of each port, collision settings,
+       top-side boundary registers of ``cfg_*``, register reads, behind a
+       regional gate
+     - 3,500
+   * - merge and collision
+     - one complete candidate set at a time into an N-entry buffer, pair
+       tests one per cycle, 128-bit reports
+     - 4,000
+   * - report store
+     - two RM_IHPSG13_1P_256x64 with alternating halves, six-beat prefetch
+       buffer, report link
+     - 1,500
+   * - clocking and test
+     - clock multiplexers, trunk buffers, the top's two regional gates, reset
+       synchronizer
+     - 700
+
+The top's units add up to about 12,000 cells.
+
+Window control and phase preset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window control is on the ungated trunk, so it sees strobes and writes while
+the partition clock is stopped. It also holds the counters of its port, so
+that an event outside a window, such as a strobe error, needs no gate to open.
+It drives the partition's ``clock_enable`` from an enable register placed at
+the partition's clock entry, and registers ``window_start`` and ``window_end``
+on the top side of the boundary.
+
+The phase preset is formed and registered here. It is the override while
+``PRESET.override`` is set, and otherwise the fraction of the rank 0
+candidate of the last completed window whose rank 0 candidate had a result.
+The merge unit passes the fraction and ``result_valid`` of rank 0 to window
+control when it takes the set, before the first report of that window is
+written. When rank 0 has no result the preset keeps its previous value,
+because a missing result reads as fraction 0 and would steer the front end to
+a phase that was not measured.
+
+Register bank and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration is written into shadow registers at any time. A write to a
+port's ``COMMIT`` copies its whole set to the active set in one LCLK cycle,
+and ``COLLISION_COMMIT`` does the same for the collision settings. The active
+set drives the ``cfg_*`` ports, which the partition copies at
+``window_start``. Window control captures the active collision settings at
+each open strobe, and the merge unit uses that copy for the window. A window
+thus always runs with one consistent configuration.
+
+The bank runs on LCLK behind a regional gate, which the LCLK side of the
+bridge opens for the two edges of each access: one for the access itself and
+one to load the top-side boundary registers of ``cfg_*`` from the active set.
+Each access crosses the bridge, which adds the wait states stated in the
+interface.
+
+Merge and collision
+~~~~~~~~~~~~~~~~~~~
+
+The merge unit takes one port's complete set at a time into its N-entry
+buffer, in round-robin order among the ports whose ``cand_request`` is high.
+As each candidate enters, the unit tests it against its same-cycle second
+peak. It then tests every pair of the set, one pair per cycle, for spacing
+below the minimum and power within the ratio, and forms the reports in rank
+order with their collision flags and ``partner_rank``. The rules are those of
+section "Collisions" of the interface.
+
+Two decisions extend the pair test. First, ``second_power`` is measured at
+the same-cycle second peak and the same spacing and power-ratio test is
+applied to that pair (``same_cycle_collision``), because the list keeps one
+candidate per cycle and two responses in one cycle would otherwise not meet
+in the pair test. Second, every candidate carries ``result_valid``, and a pair
+in which either candidate lacks a power collides on spacing alone and is
+marked ``power_unknown``, because a missing power reads as 0 and would hide
+the collision from the ratio test.
+
+Report store
+~~~~~~~~~~~~
+
+The store keeps up to 256 reports in two single-port 256x64 macros. The low
+half of each report is in one macro and the high half in the other. Reads
+alternate between the macros, low half then high half, and each half is
+written in a cycle in which its macro is not being read. A report is
+therefore written in one or two cycles, writes never stall the link, and the
+link drains one beat per cycle while reports are written.
+
+A prefetch buffer decouples ``rpt_ready`` from the macros. Its refill loop has
+six stages: the cycle in which a beat is taken, the read request, the address
+register at the macro pins, the macro access, the read data register at the
+pins, and the buffer write. A slot is out of service for the whole loop, so
+the buffer holds six beats to sustain one beat per cycle. A shallower buffer
+of d beats would drain only d/6 beats per cycle.
+
+Memories
+--------
+
+The block contains 14 kit SRAMs, each behind a wrapper module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 16 12 18
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Orientation
+     - Place
+   * - ring, 256x32, south
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.83 x 136.97
+     - MX, pins north
+     - above the partition's south band, east edge
+   * - ring, 256x16, mid-height
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 4
+     - 419.95 x 136.97
+     - R0, pins south
+     - mid-height, east edge
+   * - ring, 256x32, north
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.83 x 136.97
+     - R0, pins south
+     - below the north band, east edge
+   * - report store
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 784.48 x 118.78
+     - R0, pins south
+     - north edge, either side of the centre gap
+
+The kit's macros have all signal pins on their south edge in R0. The BIST
+inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1. Unused bit
+masks and the port-B write inputs of the ring are tied. The clock-to-output
+of these macros takes more than 5 ns of the 8.037 ns period at the slow
+corner, so each read data bus is captured by a register placed at the
+macro's pin edge, with no logic in between. Writes are also registered at the
+pins. The macros need about 1.0 ns of hold on their inputs at the slow corner,
+so each driven SRAM input takes a delay cell, and these cells are counted in
+the estimates.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is about 2:1, about 3,300 by 1,610 um from the first estimates.
+The real figure follows from the synthesized area at the target utilization.
+The four partitions stand in a row along the south edge, and the top's logic
+and the report SRAMs in a strip along the north edge. From south to north the
+height is the top's south band of 20 um, the partitions of about 1,300 um and
+the north strip of about 275 um, plus core margins.
+
+The partitions are 810 um wide and are placed on a pitch of 826.56 um. The
+pitch is 42 x 19.68 um, and 19.68 um is the least common multiple of the
+0.48 um site and the 3.28 um TopMetal1 pitch, so all four copies sit on the
+same site grid, tracks and strap positions. The channels between partitions are
+826.56 - 810 = 16.56 um wide, within the limit for plain channels.
+The row is 3 x 826.56 + 810 = 3,289.68 um wide.
+
+South band and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A band of the top's rows, 20 um high, runs between the partitions and the
+south edge and holds the top's port buffers for the samples, strobes and
+phase presets. The samples are registered only in the south band of the
+partition, so the band and the channels hold no top flops. Each channel holds
+only the repeaters for the ten signals (two strobes and eight preset bits) of
+the partition to its east, which run between the south band and the north
+strip.
+Port 0 uses the west margin.
+
+North strip
+~~~~~~~~~~~
+
+The strip is about 275 um high. The two report SRAMs stand at the north edge,
+either side of a central gap of about 300 um, with their pins facing south.
+With a macro height of 118.78 um, a 20 um halo on the pin side and 10 um on
+the north, about 275 - 118.78 - 20 - 10 = 126 um of rows remain under each
+SRAM. The gap holds the clock, reset, AHB, report and test pins, the clock
+multiplexers and trunk root, and the HCLK logic. The report store logic sits
+south of the SRAMs. The merge unit and the register bank are central, and
+the window control of each port sits above its partition.
+
+Partition
+~~~~~~~~~
+
+Inside a partition the data flows from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Region
+     - Height (um)
+     - Contents
+   * - south band
+     - about 40
+     - sample pins, sample input registers
+   * - south 256x32 ring macro
+     - 166.97
+     - macro against the east edge with its pins facing north, halos
+       included, and a west spine that carries the registered samples past it
+   * - datapath
+     - about 886
+     - ingress next to the pins of the south macro, then the correlator
+       array, then the peak picker, list and fine timing, with the 256x16
+       ring macro against the east edge at mid-height and its pins facing the
+       ingress side
+   * - north 256x32 ring macro
+     - 166.97
+     - macro against the east edge with its pins facing south to the fine
+       timing unit, halos included, with a second west spine beside it
+   * - north band
+     - about 40
+     - interface pins, boundary registers, clock pin and regional gate
+
+The west spine is 810 um less the macro's 702.83 um, its 10 um west halo and
+about 10 um of core margin, about 87 um. The two bands and the two 256x32
+macros with their halos take about 414 um of the 1,300 um height, which
+leaves about 886 um of full-width rows for the datapath. The ``sample`` pins
+are on the south edge and all other partition pins on the north edge.
+
+Each macro has a halo of 20 um on its pin side and 10 um on the other sides.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Signal routing
+     - Supply
+   * - ``drd_port``
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps
+   * - ``drd_top``
+     - Metal1 to TopMetal1
+     - Metal1 rails, Metal5 and TopMetal1 straps
+
+TopMetal2 is left to chip power at both levels.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is standard-cell area over the core area less the macros and
+their halos, measured by the project's own script at each level. For the top
+it counts the top's own cells over the north strip less the report SRAMs and
+their halos. The south band and the channels hold only port buffers and
+repeaters and are reported apart, because counting their area with the strip
+would show the top far emptier than its strip is.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, horizontal Metal5 straps that cross
+the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps. The partitions'
+TopMetal1 straps use the same pitch and offset as the top's, and the strap
+pitch divides the partition pitch (826.56 um is 252 TopMetal1 tracks), so one
+continuous TopMetal1 grid covers the block and the chip's TopMetal2 rails can
+land anywhere on it. ``VDDARRAY!`` of the SRAMs joins ``VDD``.
+
+The static IR drop allowed per rail is divided between the partition and the
+top, with the shares given under Targets, because the drop in the top's grid
+adds to the drop inside each partition.
+
+The IR analysis feeds the grid only where a chip TopMetal2 rail pair (VDD
+and VSS, horizontal) crosses the TopMetal1 straps. Each crossing of a strap
+with a rail of the same net is a feed point at the supply voltage of the
+corner. The rows assumed are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Row
+     - Height above the south edge
+     - Over
+   * - 1
+     - about 40 um
+     - the partitions' south bands
+   * - 2
+     - about 670 um
+     - the partitions' mid-height
+   * - 3
+     - about 1,300 um
+     - the partitions' north bands
+   * - 4
+     - about 1,470 um
+     - the middle of the north strip
+
+Rows 1 to 3 follow the partition's bands and mid-height whatever its final
+height, so no point of a partition strap is more than about a quarter of the
+partition height from a feed. The analysis of the partition alone uses rows 1
+to 3, and that of the top uses all four.
+
+Clock structure
+---------------
+
+LCLK enters at the middle of the north edge, passes the test multiplexer, and
+drives a trunk: a buffered, balanced H-structure placed by script and routed
+at double width and double spacing. The trunk has one tap above the clock pin
+of each partition and taps for the top's two regional gates at the same
+electrical depth.
+
+Each partition has one regional gate, an ``sg13g2_slgcp_1`` behind the
+clock-gate wrapper (``drd_clock_gate``) with its test enable on ``scan_en``,
+placed as the first cell after the partition's clock pin. The top has two, one
+for merge, collision and the report store, and one for the register bank. The
+merge and store gate is open while a port requests the merge unit, while the
+unit holds a set, while the store or its prefetch buffer holds a report, and
+for a write that clears the overflow flag. Only window control, the LCLK side
+of the bridge, the reset synchronizer and the gate enable registers are on the
+ungated trunk. They are estimated at no more than about 3,000 of the 84,000
+cells, so the share of LCLK flops behind a regional gate is expected well
+above its target. With all windows closed, the store empty and no AHB access,
+only the trunk and that ungated logic toggle.
+
+The delay is budgeted as 1.5 ns of trunk and 2.0 ns of partition tree, and
+the top's leaf trees are built to match the partitions' latency. The
+resulting 3.5 ns leaves 1.6 ns of the insertion target, and the matched trees
+keep the skew across the block within its target.
+
+The enable of a partition's gate is launched in the top by a flop clocked at
+a leaf of the top's tree and placed at that partition's clock entry, and it is
+captured at the gate, which sits on the trunk. The path therefore loses the
+top tree's latency below the trunk, about 2.0 ns in the budgeted split and
+2.1 ns with the late derate. About 4.8 ns of the period remain for the
+enable's clock-to-output, its wire and the gate's setup. The derivation is
+given in *Ashore-DRD timing budgets*. A report for each corner gives the trunk
+arrival at each regional gate and the gating-check slack on its enable.
+
+HCLK enters beside LCLK, passes the second test multiplexer, and drives a
+conventional tree over the AHB slave and the HCLK side of the bridge in the
+central gap.
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains and the top two,
+one on LCLK and one on HCLK, which makes 18 chains on ``scan_in[17:0]`` and
+``scan_out[17:0]``. Each chain stays on one clock tree, so none crosses
+between the LCLK and HCLK trees, whose insertion delays differ. The scan
+ports are declared in the RTL. Chains are stitched by location after the
+first global placement. A chain never ends on the first stage of a
+synchronizer, because the wire to the scan output would load that stage and
+shorten its settling time. The chain numbering is given in *Ashore-DRD
+interface*, section "Test ports", and the chain lengths and the use of
+``test_mode`` and ``scan_en`` in *Ashore-DRD integration notes*.
+
+Verification and sign-off
+-------------------------
+
+This specification and a reference model come before the RTL. The model
+implements section "Detection arithmetic" of *Ashore-DRD interface* to the
+bit and gives the expected reports of each window. A self-checking top-level
+testbench is written from the specification by an engineer other than the
+RTL's author. It tests each partition where it stands in the top, and it runs
+in Verilator, as the sign-off command does, and in four states in the
+simulator. Each run is selected by a plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - Purpose
+   * - ``test=workload``
+     - a full window on all four ports at 10 bits per cycle per port with
+       four overlapping responses per port, every report compared with the
+       model, one beat per cycle on the link with ``rpt_ready`` high, and the
+       activity for the power analysis
+   * - ``test=resets``
+     - ``lrst_n`` alone, in mid-window, mid-drain and at each cycle of a
+       bridge transfer, at its minimum length, from a random start state,
+       then a window and an access in the first cycle allowed
+   * - ``test=resets``
+     - ``hrst_n`` alone in the same cases, with a write and a read in the
+       first HCLK cycle after release
+   * - ``test=resets``
+     - both resets together at their minimum lengths, from a random start
+       state
+   * - ``test=strobes``
+     - close strobes 1 to 4 cycles after the open, strobes out of order, an
+       open while draining, a truncated window
+   * - ``test=peaks``
+     - two responses in one cycle and one straddling the cycle boundary
+   * - ``test=peaks``
+     - a response whose pattern ends in each of the last four words of the
+       window
+   * - ``test=merge``
+     - all four ports closing in one cycle and in adjacent cycles
+   * - ``test=strobes``
+     - commits racing an open strobe, each window checked against the
+       configuration it used
+   * - ``test=strobes``
+     - an override written with all windows closed reaches the pin
+   * - ``test=queue``
+     - more peaks than list entries, and a full fine-timing queue
+   * - ``test=store``
+     - reports arriving with the store full, overflow flag and count
+   * - ``test=store``
+     - random ``rpt_ready`` over a long drain
+   * - ``test=peaks``, ``test=peaks``,
+       ``test=merge``, ``test=peaks``,
+       ``test=queue``, ``test=peaks``
+     - the later review cases listed in *Ashore-DRD design review*
+
+Each run checks the drain bound and the beat order of the link. The workload
+prints ``FIGURE sustained_bits_per_cycle X``, where X is the lowest rate of
+any port, in bits per cycle, of samples accepted over the window. A read of a
+ring word after it had been overwritten would show as a fraction or power
+that differs from the model, so ``test=queue`` and
+``test=peaks`` also cover the fine-timing wait.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+the partition and for the top. The project's own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Checks
+   * - flat timing
+     - setup and hold across the hierarchy, both modes, both corners, with
+       extracted parasitics
+   * - trunk and gating report
+     - LCLK and HCLK insertion and skew, trunk arrival at each regional gate,
+       gating-check slack on each enable, share of LCLK flops behind a gate,
+       for each corner
+   * - utilization
+     - utilization of each level and region after placement
+   * - idle power
+     - standard-cell power with all windows closed against full load, with
+       the workload's activity
+   * - scan shift simulation
+     - a pattern shifted through each chain of the final netlist
+   * - reset simulation
+     - a short four-state simulation in which ``rpt_valid``, ``rpt_last``,
+       ``ahb_hreadyout``, ``ahb_hresp`` and the phase presets are known after
+       reset
+   * - floorplan and scan check
+     - utilization, keep-outs, pin sides, macro orientation, partition
+       pitch, site grid and channel width, no top flops in the south band or
+       channels, chains, routing layers
+
+CI runs the sign-off command's lock, design and bench checks and its early
+checks on each level, the flow through global placement of the partition,
+an equivalence check of that netlist against the RTL, and the floorplan and
+scan check. The full build from a clean checkout to GDS, with sign-off at
+each level and the scripts above, runs outside CI.
+
+Targets
+-------
+
+Timing targets hold at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V, -40 C for the cells, -55 C for the SRAM views), with 5% OCV and
+extracted parasitics, at the partition and top levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Target
+     - Limit
+     - Checked by
+   * - setup and hold, ``func`` and ``shift``
+     - no negative slack
+     - sign-off, flat timing
+   * - LCLK insertion, block pin to every flop and SRAM clock pin
+     - 5.1 ns or less
+     - trunk and gating report
+   * - LCLK skew across the block
+     - 0.7 ns or less
+     - trunk and gating report
+   * - trunk arrival at the regional gates' clock pins
+     - within a 0.3 ns window
+     - trunk and gating report
+   * - gating-check slack on each partition enable
+     - no negative slack
+     - trunk and gating report
+   * - HCLK insertion
+     - 3.0 ns or less
+     - trunk and gating report
+   * - HCLK skew
+     - 0.6 ns or less
+     - trunk and gating report
+   * - LCLK flops behind a regional gate
+     - 90% or more
+     - trunk and gating report
+   * - standard-cell power, all windows closed
+     - 15% of full load or less
+     - idle power
+   * - static IR drop per rail
+     - 2.0% in the partition, 1.0% in the top, 3% in all
+     - sign-off
+   * - utilization, partition and top strip
+     - 56%
+     - utilization, floorplan check
+   * - channel width
+     - 20 um or less
+     - floorplan check
+   * - ``sustained_bits_per_cycle``
+     - 10 or more
+     - ``test=workload``
+   * - report link with ``rpt_ready`` high
+     - one beat per cycle
+     - ``test=workload``
+   * - slew, capacitance, fanout, antennas, DRC, LVS
+     - no violation, no waiver
+     - sign-off
