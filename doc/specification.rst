@@ -886,50 +886,50 @@ simulator. Each run is selected by a plusarg.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 24 76
 
    * - Run
      - Purpose
    * - ``test=workload``
-     - a full window on all four ports at 10 bits per cycle per port with
-       four overlapping responses per port, every report compared with the
-       model, one beat per cycle on the link with ``rpt_ready`` high, and the
-       activity for the power analysis
-   * - ``test=resets``
-     - ``lrst_n`` alone, in mid-window, mid-drain and at each cycle of a
-       bridge transfer, at its minimum length, from a random start state,
-       then a window and an access in the first cycle allowed
-   * - ``test=resets``
-     - ``hrst_n`` alone in the same cases, with a write and a read in the
-       first HCLK cycle after release
-   * - ``test=resets``
-     - both resets together at their minimum lengths, from a random start
-       state
-   * - ``test=strobes``
-     - close strobes 1 to 4 cycles after the open, strobes out of order, an
-       open while draining, a truncated window
+     - a full window of 4,096 cycles on all four ports at 10 bits per cycle
+       per port with four overlapping responses per port, every report
+       compared with the model, a long drain at one beat per cycle with
+       ``rpt_ready`` high, and the activity for the power analysis
    * - ``test=peaks``
-     - two responses in one cycle and one straddling the cycle boundary
-   * - ``test=peaks``
-     - a response whose pattern ends in each of the last four words of the
-       window
+     - two responses in one cycle and one straddling the cycle boundary, a
+       clean response with equal adjacent metrics, an equal pair 8 samples
+       apart (same-cycle collision), a response ending in each of the last
+       four cycles, and a lone response in the last cycle with the merge
+       unit idle
    * - ``test=merge``
-     - all four ports closing in one cycle and in adjacent cycles
+     - all four ports closing in one cycle and in adjacent cycles, an empty
+       window beside busy ports and the port's next window, other pattern
+       lengths and thresholds, random ``rpt_ready``
    * - ``test=strobes``
-     - commits racing an open strobe, each window checked against the
-       configuration it used
-   * - ``test=strobes``
-     - an override written with all windows closed reaches the pin
+     - close strobes 1 to 4 cycles after the open, strobes out of order, a
+       close with no open, an open while open or draining, STATUS, commits
+       racing an open strobe, and a phase-preset override with all windows
+       closed and during a window
    * - ``test=queue``
-     - more peaks than list entries, and a full fine-timing queue
+     - more peaks than list entries, and a strongest peak that finds the
+       fine-timing queue full
    * - ``test=store``
-     - reports arriving with the store full, overflow flag and count
-   * - ``test=store``
-     - random ``rpt_ready`` over a long drain
-   * - ``test=peaks``, ``test=peaks``,
-       ``test=merge``, ``test=peaks``,
-       ``test=queue``, ``test=peaks``
-     - the later review cases listed in *Ashore-DRD design review*
+     - 256 reports, drops counted, the sticky overflow flag and its clear,
+       the level with only a first beat taken, random backpressure
+   * - ``test=registers``
+     - reset values, masks, read-only registers, every ERROR case and the
+       zero-wait IDLE and BUSY transfers
+   * - ``test=resets``
+     - both resets at their minimum lengths from the start state, each alone
+       and both together in mid-traffic, strobes during and after the
+       release, and the first access after each reset
+   * - ``test=bridge``
+     - each reset asserted in each HCLK cycle of a bridge write and read,
+       then an access in the first cycle after it
+   * - ``test=truncation``
+     - a window of 262,144 cycles ended by its length, then a late close
+
+The resets run is also repeated from random start states.
 
 Each run checks the drain bound and the beat order of the link. The workload
 prints ``FIGURE sustained_bits_per_cycle X``, where X is the lowest rate of
