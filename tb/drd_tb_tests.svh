@@ -249,7 +249,71 @@
     s = pulse_scene(24, SAMPLES * 24 - 1, 5, 1);
     run_window(2, s, w);
     require(w.got.size() > 0 && candidate_at(w, SAMPLES * 24 - 1, 1) == 0, "response in the last sample is not rank 0", w);
+
+    // The ring still holds an earlier window's samples past the end of this
+    // one, so the last-sample responses on port 0 follow a loud window. The
+    // second window queues eight candidates, the last of them in its last
+    // sample.
+    background = '{default: 3};
+    for (int level = -8; level <= 7; level += 13) begin
+      s = noise_scene(30, 7);
+      s.set_sample(SAMPLES * 24, level);
+      run_window(0, s, w);
+      s = pulse_scene(24, SAMPLES * 24 - 1, 5);
+      run_window(0, s, w);
+      require(w.got.size() > 0 && candidate_at(w, SAMPLES * 24 - 1, 1) == 0 && w.got[0][R_RESULT_VALID],
+              "last-sample response after a loud window has no result at rank 0", w);
+      set_detect(0, single_tap());
+      s = new(24);
+      for (int c = 16; c < 23; c++)
+        s.set_sample(SAMPLES * c + 10, (c < 21) ? 1 : c - 19);
+      s.set_sample(SAMPLES * 24 - 1, 7);
+      run_window(0, s, w);
+      require(w.got.size() > 0 && candidate_at(w, SAMPLES * 24 - 1) == 0 && w.got[0][R_RESULT_VALID],
+              "eighth queued candidate in the last sample has no result at rank 0", w);
+      set_detect(0, DETECT_RESET);
+    end
+
+    tie_rule_windows();
     check_quiet("peaks");
+  endtask
+
+  // the metric is eight times the sample
+  function automatic detect_set_t single_tap();
+    detect_set_t d;
+    d.pattern = 16'h0001;
+    d.length = 4'd0;
+    d.threshold = 8'd0;
+    d.energy_shift = 3'd3;
+    return d;
+  endfunction
+
+  // three peaks in one group of five alignments, the middle one greatest
+  task automatic tie_rule_windows();
+    drd_window_record w;
+    drd_scene s;
+    int outer [2][2] = '{'{5, 4}, '{4, 4}};
+
+    set_detect(0, single_tap());
+    foreach (outer[i]) begin
+      s = new(24);
+      for (int group = 0; group < 4; group++) begin
+        int base;
+        base = SAMPLES * (3 + 4 * group) + 5 * group;
+        s.set_sample(base, outer[i][0]);
+        s.set_sample(base + 2, 7);
+        s.set_sample(base + 4, outer[i][1]);
+      end
+      run_window(0, s, w);
+      for (int group = 0; group < 4; group++) begin
+        int index;
+        index = candidate_at(w, SAMPLES * (3 + 4 * group) + 5 * group + 2);
+        require(index >= 0 && w.alternatives[0].list[index].same_cycle
+                && w.alternatives[0].list[index].second_alignment == 5 * group,
+                $sformatf("group %0d: second peak is not the lower of two", group), w);
+      end
+    end
+    set_detect(0, DETECT_RESET);
   endtask
 
   // ports closing together and in turn, an empty port, link backpressure
@@ -522,10 +586,10 @@
   endtask
 
   // store overflow, then random backpressure
-  function automatic drd_scene spike_scene(int p, int round);
+  function automatic drd_scene spike_scene(int p, int round, int count = LIST_ENTRIES);
     drd_scene s;
     s = new(24);
-    for (int i = 0; i < LIST_ENTRIES && i < 8; i++)
+    for (int i = 0; i < count && i < LIST_ENTRIES && i < 8; i++)
       s.set_sample(SAMPLES * (2 + i) + (3 * i + p + round) % SAMPLES, 1 + (i + round + p) % 7);
     return s;
   endfunction
@@ -630,6 +694,65 @@
     wait_reports();
     ready_mode = READY_HIGH;
     check_quiet("store backpressure");
+
+    store_tie(rounds);
+  endtask
+
+  // Ports 2 and 3 close identical windows together, so they request the
+  // merge in the same cycle, with one entry left in the store. Port 1 is
+  // served last before them, so port 2 takes the entry.
+  task automatic store_tie(int rounds);
+    drd_window_record tied [4];
+    drd_scene s;
+    int remaining;
+    int dropped_before;
+    int received_before;
+    int start;
+    int k;
+
+    ready_mode = READY_LOW;
+    received_before = reports_received;
+    for (int round = 0; round < rounds; round++)
+      store_round(round);
+    remaining = STORE_REPORTS - 1 - rounds * 4 * LIST_ENTRIES;
+    while (remaining > 0) begin
+      int count;
+      int p;
+      count = (remaining < LIST_ENTRIES) ? remaining : LIST_ENTRIES;
+      p = (remaining <= LIST_ENTRIES) ? 1 : 0;
+      k = soon(6);
+      plan_window(p, k, spike_scene(p, remaining, count));
+      wait_cycle(k + 30);
+      wait_idle(p);
+      remaining -= count;
+    end
+    check_register(STORE, STORE_REPORTS - 1, "STORE one short of full");
+
+    dropped_before = store_dropped;
+    s = spike_scene(2, 0, 1);
+    k = soon(6);
+    plan_window(2, k, s);
+    plan_window(3, k, s);
+    wait_cycle(k + 30);
+    wait_idle(2);
+    wait_idle(3);
+    tied[2] = window_opened(2, k);
+    tied[3] = window_opened(3, k);
+    check_register(STORE, 32'h0001_0100, "STORE after the tie");
+    check_register(STORE_DROPPED, (dropped_before + 1) & 'hFFFF, "STORE_DROPPED after the tie");
+
+    ready_mode = READY_HIGH;
+    start = lcount;
+    while (reports_received - received_before < STORE_REPORTS && lcount - start < 4 * STORE_REPORTS)
+      @(negedge lclk);
+    wait_cycles(40);
+    if (reports_received - received_before != STORE_REPORTS)
+      fail($sformatf("%0d reports sent from a full store after the tie", reports_received - received_before));
+    require(tied[2] != null && tied[2].got.size() == 1, "port 2 lost the tie after port 1 was served", tied[2]);
+    require(tied[3] != null && tied[3].got.size() == 0, "port 3 won the tie after port 1 was served", tied[3]);
+    account_drops();
+    store_overflow = 1;
+    check_quiet("store tie");
   endtask
 
   // register map, masks, read-only registers and every error response
@@ -1081,6 +1204,19 @@
         sample_plan[0][k + 5 + MAX_WINDOW_CYCLES - 4 + c] = s.word(c);
     end
     plan_window(1, k + 1000, burst_scene(40, 1, 10, 2, 40));
+
+    // the other ports reach the length too, each a little later
+    wait_cycle(k + 1100);
+    wait_idle(1);
+    for (int p = 1; p < 4; p++) begin
+      drd_scene s;
+      int opened;
+      opened = k + 1300 + 7 * p;
+      open_plan[p][opened] = 1;
+      s = pulse_scene(8, SAMPLES * (4 + p) + 6 + p, 4);
+      for (int c = 0; c < 8; c++)
+        sample_plan[p][opened + 5 + MAX_WINDOW_CYCLES - 8 + c] = s.word(c);
+    end
     wait_cycle(k + MAX_WINDOW_CYCLES + 8);
     wait_reports();
     wait_idle(0);
@@ -1091,6 +1227,15 @@
       w = window_opened(0, k);
       require(w != null && w.truncated && w.got.size() > 0 && candidate_at(w, SAMPLES * (MAX_WINDOW_CYCLES - 1) + 14, 1) >= 0,
               "truncated window has no report from its last cycle", w);
+    end
+    wait_cycle(k + 1300 + MAX_WINDOW_CYCLES + 40);
+    wait_reports();
+    wait_all_idle();
+    for (int p = 1; p < 4; p++) begin
+      drd_window_record w;
+      w = window_opened(p, k + 1300 + 7 * p);
+      require(w != null && w.truncated && w.got.size() > 0 && w.got[0][R_TRUNCATED],
+              $sformatf("port %0d: window at the longest length is not truncated", p), w);
     end
     check_quiet("truncation");
   endtask
