@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD := $(PROJECT_ROOT)/build
-THREADS := 6
+THREADS := 8
 export FLOW_HOME PDK_ROOT PROJECT_ROOT
 
 SYNTHESIS := gatesyn
@@ -21,6 +21,9 @@ TOP_RTL := $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/top/*.
 
 results = $(BUILD)/$(1)/flow/results/ihp-sg13g2/$(1)/base
 macros = $(if $(filter drd_port,$(1)),$(PORT_MACROS),$(TOP_MACROS))
+
+# the router's tree builder trades skew for slack unless it is bounded
+export CTS_EXTRA_ARGS := -max_skew 0.15
 
 # the stock flow takes the netlist and constraints as its synthesis results
 # and must never try to remake them
@@ -75,6 +78,16 @@ $(call results,$(1))/floorplan.stamp: $(PROJECT_ROOT)/flow/$(1)/config.mk $(BUIL
 $(call results,$(1))/place.stamp: $(addprefix $(PROJECT_ROOT)/flow/scripts/,scan_stitch.tcl pins_port.tcl pins_top.tcl port_buffers.tcl place_repair.tcl)
 	mkdir -p $$(@D)
 	rm -f $$(@D)/3_1_place_gp_skip_io.odb
+	touch $$@
+
+$(call results,$(1))/cts.stamp: $(addprefix $(PROJECT_ROOT)/flow/scripts/,tree_port.tcl trunk.tcl ports_top.tcl post_cts.tcl balance_top.tcl)
+	mkdir -p $$(@D)
+	rm -f $$(@D)/4_1_cts.odb
+	touch $$@
+
+$(call results,$(1))/route.stamp: $(PROJECT_ROOT)/flow/scripts/global_route.tcl $(PROJECT_ROOT)/tools/eco_route.tcl
+	mkdir -p $$(@D)
+	rm -f $$(@D)/5_1_grt.odb
 	touch $$@
 endef
 $(eval $(call handover,drd_port))
@@ -151,24 +164,28 @@ check-cases:
 
 # clock tree, routing and the final views
 define finish_level
-cts-$(2): place-$(2)
+cts-$(2): place-$(2) $(call results,$(1))/cts.stamp
 	$$(call orfs,$(1)) cts
 
-route-$(2): cts-$(2)
+route-$(2): cts-$(2) $(call results,$(1))/route.stamp
 	$$(call orfs,$(1)) route
 
 final-$(2): route-$(2)
 	$$(call orfs,$(1)) finish
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.def
 	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
 	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=final MACROS="$(call macros,$(1))" \
+		$(VIEWER) -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/picture_final.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/picture_final.log; exit 1; }
 endef
 $(eval $(call finish_level,drd_port,port))
 $(eval $(call finish_level,drd_top,top))
 
 # partition views: each corner in a run of its own and from constraints
 # without driving cells, which the views would count into every arc
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_final
 ABSTRACT_FROM = $(call results,drd_port)/$(ABSTRACT_STAGE)
 $(BUILD)/drd_port/abstract/drd_port_slow.lib $(BUILD)/drd_port/abstract/drd_port.lef &: $(ABSTRACT_FROM).odb $(ABSTRACT_FROM).sdc
 	mkdir -p $(BUILD)/drd_port/abstract
@@ -208,3 +225,34 @@ early-port: place-port
 
 early-top: place-top
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_top.toml --early $(BUILD)/drd_top/placed.def
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff signoff signoff-port signoff-top
+handoff: final-port abstract-port final-top
+	mkdir -p $(HANDOFF)
+	for level in drd_port drd_top; do \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+		for mode in func shift; do cp $(PROJECT_ROOT)/constraints/$$level/$$mode.sdc $(HANDOFF)/$$level.$$mode.sdc; done; \
+	done
+	cp $(BUILD)/drd_port/abstract/drd_port.lef $(HANDOFF)/
+	for corner in slow typ fast; do cp $(BUILD)/drd_port/abstract/drd_port_$$corner.lib $(HANDOFF)/; done
+	ls -l $(HANDOFF)
+
+# both levels from nothing to GDS, then one whole sign-off run at a time
+signoff:
+	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top
+	$(MAKE) --no-print-directory final-port abstract-port
+	$(MAKE) --no-print-directory final-top
+	status=0; \
+	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	exit $$status
+
+signoff-port:
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_port.toml --record
+
+signoff-top:
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_top.toml --record
