@@ -18,13 +18,15 @@ bench-top:
 	signoff run signoff/drd_top.toml --only lock,design,bench
 
 # every landing: sources, the partition through global placement with its
-# equivalence, both levels' constraints, and the floorplan and scan targets
+# equivalence, both levels' constraints, and the floorplan and scan targets;
+# the top is synthesized against the placed partition's views, so CI need not
+# route it
 CI_STEPS = bench-port bench-top place-port equivalence-port check-floorplan-port check-cases early-port early-top-netlist
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory $$step ABSTRACT_STAGE=3_place; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

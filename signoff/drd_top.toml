@@ -85,3 +85,36 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# the chip's TopMetal2 rail pairs cross the top's TopMetal1 straps in the
+# margins and channels over the partitions' south bands, mid-height and
+# north bands, and every strap in the middle of the north strip; the
+# partitions' own straps are pins of their abstracts, fed in their own runs
+[power]
+sources.VDD = [
+  ["TopMetal1", 18.04, 43.78], ["TopMetal1", 857.72, 43.78], ["TopMetal1", 1684.28, 43.78], ["TopMetal1", 2510.84, 43.78], ["TopMetal1", 3365.60, 43.78],
+  ["TopMetal1", 18.04, 567.16], ["TopMetal1", 857.72, 567.16], ["TopMetal1", 1684.28, 567.16], ["TopMetal1", 2510.84, 567.16], ["TopMetal1", 3365.60, 567.16],
+  ["TopMetal1", 18.04, 1087.54], ["TopMetal1", 857.72, 1087.54], ["TopMetal1", 1684.28, 1087.54], ["TopMetal1", 2510.84, 1087.54], ["TopMetal1", 3365.60, 1087.54],
+  ["TopMetal1", 59.36, 1247.56], ["TopMetal1", 128.24, 1247.56], ["TopMetal1", 197.12, 1247.56], ["TopMetal1", 266.00, 1247.56], ["TopMetal1", 334.88, 1247.56], ["TopMetal1", 403.76, 1247.56],
+  ["TopMetal1", 472.64, 1247.56], ["TopMetal1", 541.52, 1247.56], ["TopMetal1", 610.40, 1247.56], ["TopMetal1", 679.28, 1247.56], ["TopMetal1", 748.16, 1247.56], ["TopMetal1", 817.04, 1247.56],
+  ["TopMetal1", 885.92, 1247.56], ["TopMetal1", 954.80, 1247.56], ["TopMetal1", 1023.68, 1247.56], ["TopMetal1", 1092.56, 1247.56], ["TopMetal1", 1161.44, 1247.56], ["TopMetal1", 1230.32, 1247.56],
+  ["TopMetal1", 1299.20, 1247.56], ["TopMetal1", 1368.08, 1247.56], ["TopMetal1", 1436.96, 1247.56], ["TopMetal1", 1505.84, 1247.56], ["TopMetal1", 1574.72, 1247.56], ["TopMetal1", 1643.60, 1247.56],
+  ["TopMetal1", 1712.48, 1247.56], ["TopMetal1", 1781.36, 1247.56], ["TopMetal1", 1850.24, 1247.56], ["TopMetal1", 1919.12, 1247.56], ["TopMetal1", 1988.00, 1247.56], ["TopMetal1", 2056.88, 1247.56],
+  ["TopMetal1", 2125.76, 1247.56], ["TopMetal1", 2194.64, 1247.56], ["TopMetal1", 2263.52, 1247.56], ["TopMetal1", 2332.40, 1247.56], ["TopMetal1", 2401.28, 1247.56], ["TopMetal1", 2470.16, 1247.56],
+  ["TopMetal1", 2539.04, 1247.56], ["TopMetal1", 2607.92, 1247.56], ["TopMetal1", 2676.80, 1247.56], ["TopMetal1", 2745.68, 1247.56], ["TopMetal1", 2814.56, 1247.56], ["TopMetal1", 2883.44, 1247.56],
+  ["TopMetal1", 2952.32, 1247.56], ["TopMetal1", 3021.20, 1247.56], ["TopMetal1", 3090.08, 1247.56], ["TopMetal1", 3158.96, 1247.56], ["TopMetal1", 3227.84, 1247.56], ["TopMetal1", 3296.72, 1247.56],
+  ["TopMetal1", 3365.60, 1247.56],
+]
+sources.VSS = [
+  ["TopMetal1", 24.60, 43.78], ["TopMetal1", 851.48, 43.78], ["TopMetal1", 1678.04, 43.78], ["TopMetal1", 2504.60, 43.78], ["TopMetal1", 3331.16, 43.78],
+  ["TopMetal1", 24.60, 567.16], ["TopMetal1", 851.48, 567.16], ["TopMetal1", 1678.04, 567.16], ["TopMetal1", 2504.60, 567.16], ["TopMetal1", 3331.16, 567.16],
+  ["TopMetal1", 24.60, 1087.54], ["TopMetal1", 851.48, 1087.54], ["TopMetal1", 1678.04, 1087.54], ["TopMetal1", 2504.60, 1087.54], ["TopMetal1", 3331.16, 1087.54],
+  ["TopMetal1", 93.80, 1247.56], ["TopMetal1", 162.68, 1247.56], ["TopMetal1", 231.56, 1247.56], ["TopMetal1", 300.44, 1247.56], ["TopMetal1", 369.32, 1247.56], ["TopMetal1", 438.20, 1247.56],
+  ["TopMetal1", 507.08, 1247.56], ["TopMetal1", 575.96, 1247.56], ["TopMetal1", 644.84, 1247.56], ["TopMetal1", 713.72, 1247.56], ["TopMetal1", 782.60, 1247.56], ["TopMetal1", 851.48, 1247.56],
+  ["TopMetal1", 920.36, 1247.56], ["TopMetal1", 989.24, 1247.56], ["TopMetal1", 1058.12, 1247.56], ["TopMetal1", 1127.00, 1247.56], ["TopMetal1", 1195.88, 1247.56], ["TopMetal1", 1264.76, 1247.56],
+  ["TopMetal1", 1333.64, 1247.56], ["TopMetal1", 1402.52, 1247.56], ["TopMetal1", 1471.40, 1247.56], ["TopMetal1", 1540.28, 1247.56], ["TopMetal1", 1609.16, 1247.56], ["TopMetal1", 1678.04, 1247.56],
+  ["TopMetal1", 1746.92, 1247.56], ["TopMetal1", 1815.80, 1247.56], ["TopMetal1", 1884.68, 1247.56], ["TopMetal1", 1953.56, 1247.56], ["TopMetal1", 2022.44, 1247.56], ["TopMetal1", 2091.32, 1247.56],
+  ["TopMetal1", 2160.20, 1247.56], ["TopMetal1", 2229.08, 1247.56], ["TopMetal1", 2297.96, 1247.56], ["TopMetal1", 2366.84, 1247.56], ["TopMetal1", 2435.72, 1247.56], ["TopMetal1", 2504.60, 1247.56],
+  ["TopMetal1", 2573.48, 1247.56], ["TopMetal1", 2642.36, 1247.56], ["TopMetal1", 2711.24, 1247.56], ["TopMetal1", 2780.12, 1247.56], ["TopMetal1", 2849.00, 1247.56], ["TopMetal1", 2917.88, 1247.56],
+  ["TopMetal1", 2986.76, 1247.56], ["TopMetal1", 3055.64, 1247.56], ["TopMetal1", 3124.52, 1247.56], ["TopMetal1", 3193.40, 1247.56], ["TopMetal1", 3262.28, 1247.56], ["TopMetal1", 3331.16, 1247.56],
+]

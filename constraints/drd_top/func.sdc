@@ -54,11 +54,23 @@ set ahb_outputs [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric_outside -max 5.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
-# scan ports, idle in function
-set_input_delay {*}$line_outside -max 4.4 [get_ports scan_in*]
-set_input_delay {*}$line_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$line_outside -max 4.4 [get_ports scan_out*]
-set_output_delay {*}$line_outside -min 0.0 [get_ports scan_out*]
+# scan ports, idle in function; chain 17 is the top's hclk chain, so its
+# ports take the same budget on hclk, where on lclk they would read as a
+# crossing into the hclk flops
+set line_chains {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend line_chains $chain
+}
+set line_scan_inputs [get_ports [lmap chain $line_chains { format {scan_in[%d]} $chain }]]
+set line_scan_outputs [get_ports [lmap chain $line_chains { format {scan_out[%d]} $chain }]]
+set_input_delay {*}$line_outside -max 4.4 $line_scan_inputs
+set_input_delay {*}$line_outside -min 0.0 $line_scan_inputs
+set_output_delay {*}$line_outside -max 4.4 $line_scan_outputs
+set_output_delay {*}$line_outside -min 0.0 $line_scan_outputs
+set_input_delay {*}$fabric_outside -max 4.4 [get_ports {scan_in[17]}]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[17]}]
+set_output_delay {*}$fabric_outside -max 4.4 [get_ports {scan_out[17]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[17]}]
 
 # lclk domain reset
 set_input_delay {*}$line_outside 0.0 [get_ports lrst_n]

@@ -40,19 +40,30 @@ export STRAP_PHASE = 20.0
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# slow edges are kept well inside the library's 2.5 ns
+export SLEW_MARGIN = 60
 export SCAN_CHAINS = lclk 0 4
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_port.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export TNS_END_PERCENT = 100
 
-# clock tree
+# clock tree; IHP's fanout limit of 8 holds on the tree too
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_port.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing
+# routing; the floorplan's layer adjustments steer the placer, and the
+# router gets its own
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export ROUTE_ADJUSTMENTS = Metal2 0.15 Metal3 0.1 Metal4 0.0 Metal5 0.0
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_route.tcl
+export ROUTED_SETUP_MARGIN = 0.6
+export ROUTED_HOLD_MARGIN = 0.1
+export ROUTED_SLEW_MARGIN = 60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -47,15 +47,28 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# slow edges are kept well inside the library's 2.5 ns
+export SLEW_MARGIN = 60
 export TNS_END_PERCENT = 100
 
-# clock tree
+# clock tree: the lclk trunk by script, then trees below its taps, the two
+# gates and the hclk multiplexer; IHP's fanout limit of 8 holds on them too
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/trunk.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/balance_top.tcl
+export BALANCE_BUFFER = sg13g2_buf_4
+export BALANCE_TOLERANCE = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing; TopMetal2 is left to chip power
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export ROUTE_ADJUSTMENTS = Metal2 0.1 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_route.tcl
+export ROUTED_SETUP_MARGIN = 0.6
+export ROUTED_HOLD_MARGIN = 0.1
+export ROUTED_SLEW_MARGIN = 60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

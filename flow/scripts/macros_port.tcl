@@ -113,3 +113,18 @@ foreach macro [concat $wide $narrow] {
   }
   utl::info FLW 925 [format "%d read data registers of %s at y %.2f to %.2f" [llength $flops] [$macro getName] $y0 $y1]
 }
+
+# the north band over the north macro is reached only past the macro's west
+# end, through the spine beside it: the global placer leaves both to the
+# port buffers, the regional gate and the wires, and the boundary registers
+# stand south of the macro, where only their port wires have to pass
+set box [$north getBBox]
+set band_y0 [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+set spine_x1 [expr {[$box xMin] - [ord::microns_to_dbu $halo]}]
+foreach keepout [list \
+    [list $spine_x1 $band_y0 [$core xMax] [$core yMax]] \
+    [list [$core xMin] [$box yMin] $spine_x1 $band_y0]] {
+  set blockage [odb::dbBlockage_create $block {*}$keepout]
+  $blockage setSoft
+}
+utl::info FLW 926 "north band and west spine beside [$north getName] kept for routing"

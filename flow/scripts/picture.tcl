@@ -11,7 +11,10 @@ foreach macro $::env(MACROS) {
 if {$level eq "drd_top"} {
   read_lef $out/../drd_port/abstract/drd_port.lef
 }
-read_def $out/placed.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+read_def $out/$stage.def
 
-save_image -width 1600 $out/placed.png
-save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $out/placed_congestion.png
+save_image -width 1600 $out/$stage.png
+if {$stage eq "placed"} {
+  save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $out/placed_congestion.png
+}

@@ -1,0 +1,75 @@
+# the trees below the taps are built against the partitions' latency from
+# their views, while the trees behind the top's two gates and the hclk tree
+# are built alone and come out early: each gets buffers at its root until
+# its registers' mean arrival meets that of the tap trees. The hclk tree is
+# matched too because in shift both trees carry tclk, and the paths between
+# them are then timed on one clock
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } elseif {![[$inst getMaster] isBlock] || [string match RM_* $master]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set pin [get_pins [string map {[ \\[ ] \\]} $sink]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $sinks]}
+}
+
+set block [ord::get_db_block]
+set reference {}
+foreach net [$block getNets] {
+  if {[string match lclk_leaf_\[0-9\] [$net getName]]} { lappend reference {*}[clock_sinks $net] }
+}
+set target [mean_arrival $reference]
+
+set roots {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  dict set roots [get_full_name $gate] [get_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+}
+foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+  set mux [$iterm getInst]
+  if {[string match sg13g2_mux2* [[$mux getMaster] getName]]} {
+    dict set roots [$mux getName] [[[$mux findITerm X] getNet] getName]
+  }
+}
+
+dict for {driver name} $roots {
+  set net [$block findNet $name]
+  set sinks [clock_sinks $net]
+  set added {}
+  while {[mean_arrival $sinks] < $target - $::env(BALANCE_TOLERANCE) && [llength $added] < 40} {
+    lappend added [insert_buffer -buffer_cell $::env(BALANCE_BUFFER) -net $name -buffer_name ${driver}_balance]
+    estimate_parasitics -placement
+  }
+  foreach buffer $added {
+    set_dont_touch $buffer
+  }
+  utl::info FLW 985 [format "%s: %d buffers, mean arrival %.3f ns against %.3f ns" $driver [llength $added] [mean_arrival $sinks] $target]
+}
+
+repair_timing_helper
+detailed_placement
