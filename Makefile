@@ -1,8 +1,9 @@
 include tools/flow.mk
 
-.PHONY: all bench bench-port bench-top placed ci ci-signoff clean-signoff
+.PHONY: all bench bench-port bench-top placed ci early-top-netlist
 
-all: placed
+# every level to GDS and the hand-off views
+all: handoff
 
 placed: place-port place-top picture-port picture-top
 
@@ -10,12 +11,12 @@ placed: place-port place-top picture-port picture-top
 bench:
 	bash tb/run.sh
 
-# sign-off groups that need only the sources
+# sign-off groups that need only the sources, mutants and coverage included
 bench-port:
-	signoff run signoff/drd_port.toml --only lock,design,bench
+	signoff run signoff/drd_port.toml --only lock,design,bench,coverage,mutants
 
 bench-top:
-	signoff run signoff/drd_top.toml --only lock,design,bench
+	signoff run signoff/drd_top.toml --only lock,design,bench,coverage,mutants
 
 # every landing: sources, the partition through global placement with its
 # equivalence, both levels' constraints, and the floorplan and scan targets;

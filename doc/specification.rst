@@ -661,18 +661,48 @@ pins. The macros need about 1.0 ns of hold on their inputs at the slow corner,
 so each driven SRAM input takes a delay cell, and these cells are counted in
 the estimates.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit c73d91e, the commit that set
+``CANDIDATE_ENTRIES`` to five. A later change to it needs a reason from a
+report, a review or a failing test, and is recorded in the run records.
+
 Floorplan
 ---------
 
 Outline
 ~~~~~~~
 
-The outline is about 2:1, about 3,300 by 1,610 um from the first estimates.
-The real figure follows from the synthesized area at the target utilization.
 The four partitions stand in a row along the south edge, and the top's logic
 and the report SRAMs in a strip along the north edge. From south to north the
-height is the top's south band of 20 um, the partitions of about 1,300 um and
-the north strip of about 275 um, plus core margins.
+height is the top's south band of about 20 um, the partitions and the north
+strip of about 275 um, plus core margins. The first estimates gave an outline
+of about 3,300 by 1,610 um, about 2:1.
+
+From the measured cell area at 56% utilization (the derivation is in
+*Ashore-DRD timing budgets*, section "Outlines") the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area (um2)
+     - Die (um)
+     - Die area (um2)
+   * - drd_port
+     - 308,774
+     - 810 x 1,088.96
+     - 882,058
+   * - drd_top
+     - 221,753 of its own
+     - 3,368.64 x 1,390.72
+     - 4,684,800
+
+A partition at 56% is 1,088.96 um high, not the 1,300 um of the first
+estimate, so the block comes out at 2.42:1 rather than about 2:1, and the
+north strip, kept at 274.78 um for the rows under the report SRAMs, is
+filled well under 56%. Both are open items of the implementation.
 
 The partitions are 810 um wide and are placed on a pitch of 826.56 um. The
 pitch is 42 x 19.68 um, and 19.68 um is the least common multiple of the

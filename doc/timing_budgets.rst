@@ -237,8 +237,9 @@ edge and its rows reaching 0.24 um from the east edge, 799.68 um. The ring
 macros stand against the east edge, so with their halos they block
 2 x 712.83 x 166.97 + 429.95 x 166.97 = 309,831 um2 of core. The core height
 is (A / 0.56 + 309,831) / 799.68, and the die adds 7.56 um below and 3.78 um
-above. With A = 300,306 um2 (20,443 cells, 19,324 without buffers and ties)
-the core is 1,058.40 um (280 rows) and the die 810 x 1,072.56 um.
+above. With A = 308,774 um2 (20,981 cells, 19,787 without buffers and ties,
+at five list entries) the core is 1,077.30 um (285 rows) and the die
+810 x 1,088.96 um, 882,058 um2.
 
 Top. The width is fixed by the row of partitions: a west margin of
 39.36 um, three pitches of 826.56 um, the last partition and an equal east
@@ -246,10 +247,14 @@ margin, 3,368.64 um on the site grid. The height is the south band (a core
 margin of 3.78 um and five rows, 18.90 um), the partition, the north strip
 and a 3.78 um margin. The strip is (A / 0.56 + 2 x 804.48 x 148.78) over the
 core width, but never less than 118.78 + 30 + 126 = 274.78 um, so that
-126 um of rows remain under each report SRAM. With A = 212,331 um2 (11,107
-cells, 10,417 without buffers and ties) the area alone asks for 184 um, the
-floor governs, and the die is 3,368.64 x 1,374.32 um (2.45:1). The strip is
-then filled to about 31% by the synthesized cells, well under the target.
+126 um of rows remain under each report SRAM. With A = 221,753 um2 (11,832
+cells, 11,068 without buffers and ties) the area alone asks for 189 um, the
+floor governs, and the die is 3,368.64 x 1,390.72 um (4,684,800 um2, 2.42:1).
+The strip is then filled to about 32% by the synthesized cells, well under
+the target. A strip sized by area alone would meet 56% but leave about 35 um
+of rows under the report SRAMs, against the 126 um that the design review
+(finding B2) kept there for the report store and merge logic. That trade is
+open.
 
 The partitions stand at x = 39.36 + p x 826.56 um, on the site grid and on
 the TopMetal1 strap grid, with 16.56 um channels between them.
