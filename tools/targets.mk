@@ -1,0 +1,95 @@
+# uses the variables of flow.mk, so it is included after it
+FINAL_TOP_NETLIST ?= $(BUILD)/drd_top/final.v
+FINAL_PORT_NETLIST ?= $(BUILD)/drd_port/final.v
+FINAL_TOP_SPEF ?= $(call results,drd_top)/6_final.spef
+FINAL_PORT_SPEF ?= $(call results,drd_port)/6_final.spef
+FINAL_TOP_DEF ?= $(call results,drd_top)/6_final.def
+FINAL_PORT_DEF ?= $(call results,drd_port)/6_final.def
+REPORTS := $(BUILD)/reports
+
+FINAL_FLAT = TOP_NETLIST=$(FINAL_TOP_NETLIST) PORT_NETLIST=$(FINAL_PORT_NETLIST) \
+	TOP_SPEF=$(FINAL_TOP_SPEF) PORT_SPEF=$(FINAL_PORT_SPEF) REPORTS=$(REPORTS)
+BAD_FLAT = TOP_NETLIST=tests/cases/flat_bad_top.v PORT_NETLIST=tests/cases/flat_bad_port.v \
+	TOP_SPEF=none PORT_SPEF=none REPORTS=$(BUILD)/cases/reports
+
+activity = WORKLOAD_SAIF=$(1)/workload.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=power_tb/bench/dut
+
+TARGET_CHECKS = flat-timing clock-targets trunk-report gated-share idle-power utilization scan-shift four-state
+
+.PHONY: targets targets-cases $(TARGET_CHECKS)
+
+# one script in laypnr: $(1) script, $(2) environment, $(3) log; constraints
+# that match nothing and parasitics of cells missing from the netlist fail
+# it as well, except on the antenna diodes, which the netlist leaves out
+define target_check
+	mkdir -p $(dir $(3)) && cd $(PROJECT_ROOT) && $(2) $(ROUTER) -exit scripts/$(1).tcl > $(3) 2>&1; \
+	code=$$?; \
+	grep -E "^(check|FAIL|flat|lclk|hclk|trunk|gated_share|idle_power|utilization) |^Error|\[ERROR" $(3); \
+	if grep -E "STA-[0-9]+.*(not found|does nothing)" $(3); then code=1; fi; \
+	if grep -E "WARNING STA-[0-9]+\] .*\.spef: " $(3) | grep -vi "antenna" | grep -m 3 .; then code=1; fi; \
+	[ $$code -eq 0 ]
+endef
+
+# setup and hold across the hierarchy, one corner and mode a session
+flat-timing:
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+		$(call target_check,flat_timing,$(FINAL_FLAT) CORNER=$$corner MODE=$$mode,$(REPORTS)/flat_$${corner}_$$mode.log) || status=1; \
+	done; done; exit $$status
+
+# insertion and skew, judged at the slow corner and reported at the fast
+clock-targets:
+	@status=0; for corner in slow fast; do \
+		$(call target_check,clock_targets,$(FINAL_FLAT) CORNER=$$corner MODE=func,$(REPORTS)/clock_$$corner.log) || status=1; \
+	done; exit $$status
+
+# trunk arrival at the regional gates and the gating checks, the hand-off
+# report build/reports/trunk_CORNER.txt
+trunk-report:
+	@status=0; for corner in slow fast; do \
+		$(call target_check,trunk_report,$(FINAL_FLAT) CORNER=$$corner MODE=func,$(REPORTS)/trunk_$$corner.log) || status=1; \
+	done; exit $$status
+
+gated-share:
+	@$(call target_check,gated_share,$(FINAL_FLAT) CORNER=slow MODE=func,$(REPORTS)/gated_share.log)
+
+# standard-cell power with every window closed against the workload, from
+# the activity of both runs on the routed netlists
+idle-power:
+	@cd $(PROJECT_ROOT) && scripts/power_activity.sh $(FINAL_TOP_NETLIST) $(FINAL_PORT_NETLIST) $(BUILD)/power/final
+	@$(call target_check,idle_power,$(FINAL_FLAT) $(call activity,$(BUILD)/power/final) CORNER=slow MODE=func,$(REPORTS)/idle_power.log)
+
+utilization:
+	@status=0; \
+	$(call target_check,utilization,LEVEL=drd_port DEF=$(FINAL_PORT_DEF) MACROS="$(PORT_MACROS)",$(REPORTS)/utilization_port.log) || status=1; \
+	$(call target_check,utilization,LEVEL=drd_top DEF=$(FINAL_TOP_DEF) MACROS="$(TOP_MACROS)",$(REPORTS)/utilization_top.log) || status=1; \
+	exit $$status
+
+scan-shift:
+	@cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh $(FINAL_TOP_NETLIST) $(FINAL_PORT_NETLIST) $(BUILD)/scan/final
+
+four-state:
+	@cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/four_state/rtl
+
+# every check, each run even when one before it fails
+targets:
+	@passed=0; failed=0; \
+	for check in $(TARGET_CHECKS); do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "targets: $$check failed"; fi; \
+	done; \
+	echo "targets: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# each check must fail on its bad input
+must_fail = if $(1); then echo "$(2): the check passed a bad input"; exit 1; fi; echo "$(2): fails as it must"
+
+targets-cases:
+	@$(call must_fail,$(call target_check,flat_timing,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/flat_timing.log),flat_timing)
+	@$(call must_fail,$(call target_check,clock_targets,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/clock_targets.log),clock_targets)
+	@$(call must_fail,$(call target_check,trunk_report,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/trunk_report.log),trunk_report)
+	@$(call must_fail,$(call target_check,gated_share,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/gated_share.log),gated_share)
+	@cd $(PROJECT_ROOT) && scripts/power_activity.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/power
+	@$(call must_fail,$(call target_check,idle_power,$(BAD_FLAT) $(call activity,$(BUILD)/cases/power) CORNER=slow MODE=func,$(BUILD)/cases/idle_power.log),idle_power)
+	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_sparse_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization.log),utilization)
+	@$(call must_fail,cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/scan,scan_shift)
+	@$(call must_fail,cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/cases/four_state tests/cases/four_state_no_reset/drd_report_store.sv,four_state)
