@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/targets.mk
 
 .PHONY: all bench bench-port bench-top placed ci early-top-netlist
 

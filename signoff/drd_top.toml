@@ -118,3 +118,49 @@ sources.VSS = [
   ["TopMetal1", 2573.48, 1247.56], ["TopMetal1", 2642.36, 1247.56], ["TopMetal1", 2711.24, 1247.56], ["TopMetal1", 2780.12, 1247.56], ["TopMetal1", 2849.00, 1247.56], ["TopMetal1", 2917.88, 1247.56],
   ["TopMetal1", 2986.76, 1247.56], ["TopMetal1", 3055.64, 1247.56], ["TopMetal1", 3124.52, 1247.56], ["TopMetal1", 3193.40, 1247.56], ["TopMetal1", 3262.28, 1247.56], ["TopMetal1", 3331.16, 1247.56],
 ]
+
+# AHB inputs that the register map has no use for: the slave decodes
+# ahb_haddr[8:0], no register has a field above bit 19, NONSEQ and SEQ are
+# taken alike, and bursts and protection are not used
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]",
+  "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]",
+  "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+  "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst[0]",
+  "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]",
+  "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+  "ahb_hwdata[31]",
+]
+reason = "the interface decodes ahb_haddr[8:0] only, no register holds a field above bit 19, ahb_htrans[0] only tells NONSEQ from SEQ, which are taken alike, and ahb_hburst and ahb_hprot are not used"
+
+# bridge handshake levels, each into a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_q", "u_bridge_lclk.acknowledge_q"]
+reason = "four-phase request and acknowledge levels between the HCLK slave and the LCLK register bank"
+
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n"]
+to = ["u_lrst_sync.stage1", "u_lrst_sync.stage2"]
+reason = "lrst_n is asserted asynchronously and released through the two-stage reset synchronizer on the ungated trunk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lrst_sync.stage2"]
+reason = "the synchronized LCLK reset also clears the HCLK side's synchronizers of the acknowledge and of the LCLK reset view, so that a stale acknowledge cannot meet the next request"
+
+# held values of the bridge, stable while the handshake that qualifies them is in flight
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.read_data_q"]
+to = ["u_ahb_slave.read_data_q"]
+reason = "read data held by the LCLK side from before its acknowledge rises until the request falls; the HCLK side loads it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.address_q", "u_ahb_slave.write_data_q", "u_ahb_slave.write_q"]
+reason = "address, write data and direction held by the HCLK side from before its request rises until the acknowledge is seen; the LCLK side uses them only on its synchronized request"

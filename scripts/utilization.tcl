@@ -1,0 +1,132 @@
+# environment: LEVEL, DEF (the routed level), MACROS (whose LEFs are read)
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set target 56.0
+set band_height 40.0
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+  read_lef $sram/lef/$macro.lef
+}
+if {$level eq "drd_top"} {
+  read_lef build/drd_port/abstract/drd_port.lef
+}
+read_def $::env(DEF)
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc box {inst} {
+  set bbox [$inst getBBox]
+  list [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]
+}
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  expr {$width > 0 && $height > 0 ? $width * $height : 0.0}
+}
+
+# an SRAM's halo is 20 um on its pin side, the south edge unless turned MX,
+# and 10 um elsewhere; a partition blocks only its own outline
+proc blocked {inst} {
+  lassign [box $inst] x0 y0 x1 y1
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    return [list $x0 $y0 $x1 $y1]
+  }
+  set south [expr {[$inst getOrient] eq "MX" ? 10.0 : 20.0}]
+  set north [expr {[$inst getOrient] eq "MX" ? 20.0 : 10.0}]
+  list [expr {$x0 - 10}] [expr {$y0 - $south}] [expr {$x1 + 10}] [expr {$y1 + $north}]
+}
+
+# cell area over a region less the blocked area in it, fill and decap left out
+proc utilization {region} {
+  lassign $region x0 y0 x1 y1
+  set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach macro $::macros {
+    set free [expr {$free - [overlap [blocked $macro] $region]}]
+  }
+  set used 0.0
+  foreach inst $::cells {
+    set used [expr {$used + [overlap [box $inst] $region]}]
+  }
+  expr {$free > 0 ? 100.0 * $used / $free : 0.0}
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+    lappend cells $inst
+  }
+}
+if {[llength $cells] == 0} {
+  puts "check utilization $level: FAIL"
+  puts "FAIL utilization $level: no standard cells in $::env(DEF)"
+  exit 1
+}
+
+set problems {}
+if {$level eq "drd_port"} {
+  set main core
+  set regions [list \
+    core $core_box \
+    south_band [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $band_height}]] \
+    datapath [list $core_x0 [expr {$core_y0 + $band_height}] $core_x1 [expr {$core_y1 - $band_height}]] \
+    north_band [list $core_x0 [expr {$core_y1 - $band_height}] $core_x1 $core_y1]]
+} else {
+  # the north strip starts at the partitions' north edge, and below it only
+  # the south band and the channels between partitions hold top cells
+  set main north_strip
+  set partitions [lsearch -all -inline -exact -index 0 \
+    [lmap inst $macros { list [[$inst getMaster] getName] $inst }] drd_port]
+  if {[llength $partitions] != 4} {
+    puts "check utilization $level: FAIL"
+    puts "FAIL utilization $level: [llength $partitions] partitions, not 4"
+    exit 1
+  }
+  set strip_y0 [lindex [box [lindex $partitions 0 1]] 3]
+  set regions [list north_strip [list $core_x0 $strip_y0 $core_x1 $core_y1]]
+  set band_cells 0
+  set band_area 0.0
+  foreach inst $cells {
+    lassign [box $inst] x0 y0 x1 y1
+    if {$y0 < $strip_y0 - 0.01} {
+      incr band_cells
+      set band_area [expr {$band_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+}
+
+foreach {name region} $regions {
+  set value [utilization $region]
+  dict set figures $name $value
+  puts [format "utilization %s %s %.1f%%" $level $name $value]
+}
+if {$level eq "drd_top"} {
+  puts [format "utilization %s band_and_channels cells %d area %.1f um2" $level $band_cells $band_area]
+}
+
+# the outline is sized for the specification's 56%, the high end for die
+# cost, so a level that stays well under it wastes area
+set value [dict get $figures $main]
+if {$value < $target} {
+  lappend problems [format "%s at %.1f%%, target %.0f%%" $main $value $target]
+}
+if {[llength $problems] == 0} {
+  puts "check utilization $level: PASS"
+  exit 0
+}
+puts "check utilization $level: FAIL"
+foreach problem $problems {
+  puts "FAIL utilization $level: $problem"
+}
+exit 1
