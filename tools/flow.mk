@@ -57,7 +57,14 @@ $(BUILD)/drd_top/outline.mk: $(BUILD)/drd_top/synth/drd_top.v $(PROJECT_ROOT)/fl
 	tclsh $(PROJECT_ROOT)/flow/scripts/outline.tcl drd_top $(BUILD)/drd_top/synth/cells.txt $@ $(BUILD)/drd_port/placed.def
 
 # a new netlist or constraints file restarts the flow at its first stage,
-# a changed floorplan or placement hook at that stage
+# a changed hook of a level at that level's stage
+FLOORPLAN_HOOKS_drd_port := scan_swap.tcl tracks.tcl routing.tcl macros_port.tcl rows.tcl pdn.tcl
+FLOORPLAN_HOOKS_drd_top := scan_swap.tcl tracks.tcl routing.tcl macros_top.tcl rows.tcl rows_top.tcl pdn.tcl pdn_join.tcl
+PLACE_HOOKS_drd_port := scan_stitch.tcl pins_port.tcl place_repair.tcl
+PLACE_HOOKS_drd_top := scan_stitch.tcl pins_top.tcl port_buffers.tcl place_repair.tcl
+CTS_HOOKS_drd_port := tree_port.tcl post_cts.tcl
+CTS_HOOKS_drd_top := trunk.tcl ports_top.tcl balance_top.tcl
+
 define handover
 $(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v
 	mkdir -p $$(@D)
@@ -70,17 +77,17 @@ $(call results,$(1))/1_2_yosys.sdc: $(PROJECT_ROOT)/constraints/$(1)/flow.sdc $(
 	rm -f $$(@D)/1_synth.odb
 
 $(call results,$(1))/floorplan.stamp: $(PROJECT_ROOT)/flow/$(1)/config.mk $(BUILD)/$(1)/outline.mk \
-		$(addprefix $(PROJECT_ROOT)/flow/scripts/,scan_swap.tcl tracks.tcl routing.tcl)
+		$(addprefix $(PROJECT_ROOT)/flow/scripts/,$(FLOORPLAN_HOOKS_$(1)))
 	mkdir -p $$(@D)
 	rm -f $$(@D)/2_1_floorplan.odb
 	touch $$@
 
-$(call results,$(1))/place.stamp: $(addprefix $(PROJECT_ROOT)/flow/scripts/,scan_stitch.tcl pins_port.tcl pins_top.tcl port_buffers.tcl place_repair.tcl)
+$(call results,$(1))/place.stamp: $(addprefix $(PROJECT_ROOT)/flow/scripts/,$(PLACE_HOOKS_$(1)))
 	mkdir -p $$(@D)
 	rm -f $$(@D)/3_1_place_gp_skip_io.odb
 	touch $$@
 
-$(call results,$(1))/cts.stamp: $(addprefix $(PROJECT_ROOT)/flow/scripts/,tree_port.tcl trunk.tcl ports_top.tcl post_cts.tcl balance_top.tcl)
+$(call results,$(1))/cts.stamp: $(addprefix $(PROJECT_ROOT)/flow/scripts/,$(CTS_HOOKS_$(1)))
 	mkdir -p $$(@D)
 	rm -f $$(@D)/4_1_cts.odb
 	touch $$@
@@ -226,10 +233,14 @@ early-port: place-port
 early-top: place-top
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_top.toml --early $(BUILD)/drd_top/placed.def
 
-# hand-off views of both levels
+# hand-off views of both levels, copied from the last final stage: calling
+# the final stage again streams the GDS anew, and its new bytes no longer
+# match the sign-off reports
 HANDOFF := $(BUILD)/handoff
+HANDOFF_FROM := $(foreach level,drd_port drd_top,$(addprefix $(BUILD)/$(level)/final.,gds v spef)) \
+	$(BUILD)/drd_port/abstract/drd_port.lef $(BUILD)/drd_port/abstract/drd_port_slow.lib
 .PHONY: handoff signoff signoff-port signoff-top
-handoff: final-port abstract-port final-top
+handoff: $(HANDOFF_FROM)
 	mkdir -p $(HANDOFF)
 	for level in drd_port drd_top; do \
 		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
