@@ -53,3 +53,30 @@ fast corner. Placement figures are with ideal clocks.
      - not routed
      - not routed
      - 212,331 (synthesis)
+   * - signoff-1
+     - drd_port
+     - sign-off of the trial GDS
+     - -0.259
+     - -0.981
+     - +0.062
+     - 958
+     - 0
+     - 363,310
+   * - route-1
+     - drd_port
+     - GDS, sign-off
+     - +0.449
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 372,872
+   * - trunk-1
+     - drd_top
+     - GDS, sign-off
+     - +0.094
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 312,035

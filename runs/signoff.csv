@@ -15,3 +15,19 @@ drd_port,setup_slack_ns,0.448903
 drd_port,synth_cells,20981
 drd_port,timed_endpoints,11045
 drd_port,wire_length_um,1.33209e+06
+drd_top,bench_drain_beats_per_cycle,1
+drd_top,bench_lowest_resolving_entries,5
+drd_top,bench_sustained_bits_per_cycle,10
+drd_top,cell_area_um2,312035
+drd_top,core_area_um2,4.64241e+06
+drd_top,die_area_um2,4.68484e+06
+drd_top,excepted_endpoints,782
+drd_top,exceptions,15
+drd_top,hold_slack_ns,0.074229
+drd_top,max_delays_ns,12
+drd_top,period_ns,8.037
+drd_top,power_mw,91.8373
+drd_top,setup_slack_ns,0.094416
+drd_top,synth_cells,11832
+drd_top,timed_endpoints,14286
+drd_top,wire_length_um,2.09775e+06

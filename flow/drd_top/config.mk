@@ -49,6 +49,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # slow edges are kept well inside the library's 2.5 ns
 export SLEW_MARGIN = 60
+# sign-off reads the wires' capacitance 12% higher than the flow
+export CAP_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # clock tree: the lclk trunk by script, then trees below its taps, the two
@@ -58,8 +60,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/balance_top.tcl
+# the register bank's read path, bounded at 8 ns, reads worst once extracted
+export SETUP_SLACK_MARGIN = 0.3
 export BALANCE_BUFFER = sg13g2_buf_4
-export BALANCE_TOLERANCE = 0.1
+export BALANCE_TOLERANCE = 0.03
+export CROSSING_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing; TopMetal2 is left to chip power

@@ -71,5 +71,24 @@ dict for {driver name} $roots {
   utl::info FLW 985 [format "%s: %d buffers, mean arrival %.3f ns against %.3f ns" $driver [llength $added] [mean_arrival $sinks] $target]
 }
 
+# the flow times function only, where the crossings between the two trees
+# have no hold check, but in shift both trees carry tclk and their match is
+# all the hold these paths get: the first stage of each synchronizer fed
+# from the other tree gets a delay cell at its input
+set delayed 0
+foreach flop [get_cells -hierarchical -filter "is_sequential == true"] {
+  if {![string match *_sync.stage1* [get_full_name $flop]]} continue
+  set data [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+  set driver [get_pins -of_objects [get_nets -of_objects $data] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set source [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "is_register_clock == true"]
+  set own [get_pins -of_objects $flop -filter "is_register_clock == true"]
+  if {[llength $source] == 0} continue
+  if {[lsort [lmap c [get_property $source clocks] {get_name $c}]] eq [lsort [lmap c [get_property $own clocks] {get_name $c}]]} continue
+  set_dont_touch [insert_buffer -buffer_cell $::env(CROSSING_DELAY_CELL) -load_pins $data -buffer_name crossing_delay_$delayed]
+  incr delayed
+}
+utl::info FLW 987 "$delayed synchronizer inputs between the two trees delayed"
+
 repair_timing_helper
 detailed_placement

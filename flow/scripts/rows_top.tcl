@@ -1,14 +1,19 @@
 source [file join [file dirname [info script]] rows.tcl]
 
-# the abstract blocks Metal1 to its edge, so no row may touch a partition
+# the abstract blocks Metal1 to its edge, so no row may touch a partition,
+# and the rows beside one keep 1.92 um from it: its SRAMs stand 0.53 um
+# inside its east edge, and their n-well and buried n-layer need 1.8 and
+# 2.2 um of p-well to the top cells' n-wells, which reach 0.24 um past the
+# cells
 set block [ord::get_db_block]
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "drd_port"} { lappend partitions [$inst getBBox] }
 }
-set trim 4
+set keep [ord::microns_to_dbu 1.92]
 foreach row [$block getRows] {
   set box [$row getBBox]
+  set step [$row getSpacing]
   set left 0
   set right 0
   set gone 0
@@ -16,8 +21,14 @@ foreach row [$block getRows] {
     set beside [expr {[$box yMin] < [$partition yMax] && [$partition yMin] < [$box yMax]}]
     set across [expr {[$box xMin] < [$partition xMax] && [$partition xMin] < [$box xMax]}]
     if {$across && ([$box yMax] == [$partition yMin] || [$box yMin] == [$partition yMax])} { set gone 1 }
-    if {$beside && [$box xMin] == [$partition xMax]} { set left $trim }
-    if {$beside && [$box xMax] == [$partition xMin]} { set right $trim }
+    set gap [expr {[$box xMin] - [$partition xMax]}]
+    if {$beside && $gap >= 0 && $gap < $keep} {
+      set left [expr {max($left, ($keep - $gap + $step - 1) / $step)}]
+    }
+    set gap [expr {[$partition xMin] - [$box xMax]}]
+    if {$beside && $gap >= 0 && $gap < $keep} {
+      set right [expr {max($right, ($keep - $gap + $step - 1) / $step)}]
+    }
   }
   if {!$gone && !$left && !$right} continue
   set site [$row getSite]
@@ -25,7 +36,6 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   lassign [$row getOrigin] x y
   set sites [expr {[$row getSiteCount] - $left - $right}]
-  set step [$row getSpacing]
   odb::dbRow_destroy $row
   if {!$gone && $sites > 0} {
     odb::dbRow_create $block $name $site [expr {$x + $left * $step}] $y $orient HORIZONTAL $sites $step

@@ -6,13 +6,6 @@ set core [$block getCoreArea]
 set row [ord::microns_to_dbu 3.78]
 set site [ord::microns_to_dbu 0.48]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 proc pin_x {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   expr {([$box xMin] + [$box xMax]) / 2}
