@@ -92,4 +92,6 @@ targets-cases:
 	@$(call must_fail,$(call target_check,idle_power,$(BAD_FLAT) $(call activity,$(BUILD)/cases/power) CORNER=slow MODE=func,$(BUILD)/cases/idle_power.log),idle_power)
 	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_sparse_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization.log),utilization)
 	@$(call must_fail,cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/scan,scan_shift)
-	@$(call must_fail,cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/cases/four_state tests/cases/four_state_no_reset/drd_report_store.sv,four_state)
+	@mkdir -p $(BUILD)/cases/four_state && cp $(PROJECT_ROOT)/rtl/top/drd_report_store.sv $(BUILD)/cases/four_state/ \
+		&& patch -s $(BUILD)/cases/four_state/drd_report_store.sv $(PROJECT_ROOT)/tests/cases/four_state_no_reset.patch
+	@$(call must_fail,cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/cases/four_state $(BUILD)/cases/four_state/drd_report_store.sv,four_state)
