@@ -80,3 +80,12 @@ fast corner. Placement figures are with ideal clocks.
      - 0
      - 0
      - 312,035
+   * - signoff-3
+     - drd_port, drd_top
+     - SIGNOFF PASS at both levels
+     - +0.449, +0.094
+     - 0, 0
+     - +0.091, +0.074
+     - 0, 0
+     - 0, 0
+     - 372,872, 312,035
