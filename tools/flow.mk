@@ -252,15 +252,21 @@ handoff: $(HANDOFF_FROM)
 	for corner in slow typ fast; do cp $(BUILD)/drd_port/abstract/drd_port_$$corner.lib $(HANDOFF)/; done
 	ls -l $(HANDOFF)
 
-# both levels from nothing to GDS, then one whole sign-off run at a time
+# both levels from nothing to GDS, one whole sign-off run at a time, the
+# project's own target scripts and the hand-off views; every step runs even
+# when one before it fails
+SIGNOFF_STEPS = signoff-port signoff-top targets handoff
+
 signoff:
-	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top
+	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/reports $(BUILD)/handoff
 	$(MAKE) --no-print-directory final-port abstract-port
 	$(MAKE) --no-print-directory final-top
-	status=0; \
-	$(MAKE) --no-print-directory signoff-port || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	exit $$status
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and target script passed"
 
 signoff-port:
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_port.toml --record
