@@ -203,8 +203,9 @@ Scan
 The block has 18 scan chains, four in each partition and two at the top. The
 numbering of the chains on ``scan_in[17:0]`` and ``scan_out[17:0]`` is given
 in section "Test ports" of *Ashore-DRD interface*. Each chain stays on one
-clock tree, either LCLK or HCLK. The lengths below are from the stitched
-placed netlists of the first placement at both levels (runs/placement-1).
+clock tree, either LCLK or HCLK. The lengths below are those that the scan
+shift simulation traced through the final routed netlists of both levels
+(run signoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -214,13 +215,13 @@ placed netlists of the first placement at both levels (runs/placement-1).
      - Flip-flops
    * - 4p, 4p+1, 4p+2 (port p)
      - LCLK
-     - 634 each
+     - 652 each
    * - 4p+3 (port p)
      - LCLK
-     - 631
+     - 649
    * - 16
      - LCLK
-     - 2,719
+     - 2,820
    * - 17
      - HCLK
      - 71

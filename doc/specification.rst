@@ -702,7 +702,9 @@ From the measured cell area at 56% utilization (the derivation is in
 A partition at 56% is 1,088.96 um high, not the 1,300 um of the first
 estimate, so the block comes out at 2.42:1 rather than about 2:1, and the
 north strip, kept at 274.78 um for the rows under the report SRAMs, is
-filled well under 56%. Both are open items of the implementation.
+filled well under 56%. Both are open items of the implementation. A strip
+sized for 56% of the routed area leaves 84 um of rows under the SRAMs and
+does not route (run strip-1).
 
 The partitions are 810 um wide and are placed on a pitch of 826.56 um. The
 pitch is 42 x 19.68 um, and 19.68 um is the least common multiple of the

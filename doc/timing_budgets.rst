@@ -253,8 +253,13 @@ floor governs, and the die is 3,368.64 x 1,390.72 um (4,684,800 um2, 2.42:1).
 The strip is then filled to about 32% by the synthesized cells, well under
 the target. A strip sized by area alone would meet 56% but leave about 35 um
 of rows under the report SRAMs, against the 126 um that the design review
-(finding B2) kept there for the report store and merge logic. That trade is
-open.
+(finding B2) kept there for the report store and merge logic. Run strip-1
+sized the strip for 60% of the routed area instead (222.70 um, 84 um of
+rows under each SRAM). It failed the routability check at placement with
+14% of the die over its routing supply, against 3% for the 274.78 um strip,
+because the partitions' and SRAMs' buses to the central merge unit and
+register bank run east and west under the SRAMs. The rows under the SRAMs
+are therefore set by routing demand, and the strip's 56% stays open.
 
 The partitions stand at x = 39.36 + p x 826.56 um, on the site grid and on
 the TopMetal1 strap grid, with 16.56 um channels between them.

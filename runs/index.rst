@@ -89,3 +89,12 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 372,872, 312,035
+   * - strip-1
+     - drd_top
+     - placement, routability check failed
+     - +0.39
+     - 0
+     - -0.55 (before the tree)
+     - 36,009 tracks over 115% (estimate)
+     - not routed
+     - 290,775
