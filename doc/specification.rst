@@ -731,8 +731,9 @@ North strip
 The strip is about 275 um high. The two report SRAMs stand at the north edge,
 either side of a central gap of about 300 um, with their pins facing south.
 With a macro height of 118.78 um, a 20 um halo on the pin side and 10 um on
-the north, about 275 - 118.78 - 20 - 10 = 126 um of rows remain under each
-SRAM. The gap holds the clock, reset, AHB, report and test pins, the clock
+the north, at least 275 - 118.78 - 20 - 10 = 126 um of rows remain under each
+SRAM. The SRAMs stand flush with the core's north edge, so their north halo
+lies outside the core, and the routed top has 133.06 um of rows under them. The gap holds the clock, reset, AHB, report and test pins, the clock
 multiplexers and trunk root, and the HCLK logic. The report store logic sits
 south of the SRAMs. The merge unit and the register bank are central, and
 the window control of each port sits above its partition.
@@ -824,7 +825,7 @@ adds to the drop inside each partition.
 The IR analysis feeds the grid only where a chip TopMetal2 rail pair (VDD
 and VSS, horizontal) crosses the TopMetal1 straps. Each crossing of a strap
 with a rail of the same net is a feed point at the supply voltage of the
-corner. The rows assumed are:
+corner. The rows assumed, at the heights of the routed block, are:
 
 .. list-table::
    :header-rows: 1
@@ -834,16 +835,16 @@ corner. The rows assumed are:
      - Height above the south edge
      - Over
    * - 1
-     - about 40 um
+     - 43.78 um
      - the partitions' south bands
    * - 2
-     - about 670 um
+     - 567.16 um
      - the partitions' mid-height
    * - 3
-     - about 1,300 um
+     - 1,087.54 um
      - the partitions' north bands
    * - 4
-     - about 1,470 um
+     - 1,247.56 um
      - the middle of the north strip
 
 Rows 1 to 3 follow the partition's bands and mid-height whatever its final

@@ -83,4 +83,15 @@ the rows under the report SRAMs are set by routing demand, not by cell
 area, and a shorter strip would also move the outline further from the
 specification's 2:1.
 
+A review of the change against the requirements and the plan found two
+further faults. The four window-control regions, each 400 um by 15 rows
+and kept free of other cells, take 92,530 um2 of the 526,050 um2 that the
+sizing counted as free, so the rest of the strip would have to be filled to
+about 66%, over the placer's target density of 0.60. Above the regions of
+ports 1 and 2 only three rows would remain under the SRAMs' halos for the
+pin-edge registers and their hold delay cells. The review also showed that
+the two targets conflict at the measured sizes: with the four partitions in
+a row, 2:1 needs a die 1,684 um high, whose strip the top would fill to
+18.5%.
+
 Not run: clock tree, routing and sign-off of this floorplan.
