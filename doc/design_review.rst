@@ -8,8 +8,10 @@ requirements and the architecture. They worked cases through it step by step
 and corners, the clock and power structure, and the design's hazards),
 recomputed its budgets, and reported only faults that they could show with a
 failing case. Findings O cover ordinary operation, E limits, errors and mode
-changes, and B budgets. Rows L1 to L7 are cases found later on the design,
-and L7 is the review of a change to it. *Ashore-DRD specification* describes
+changes, and B budgets. Rows L1 to L9 are cases found later on the design.
+L7 is the review of a change to the fine-timing unit, and L8 and L9 are the
+review of the turned ring macros, which replace the partition outline of B4
+(810 um on an 826.56 um pitch) with 731.28 um on a 747.84 um pitch. *Ashore-DRD specification* describes
 the design with every fix in place.
 
 .. list-table::
@@ -236,3 +238,28 @@ the design with every fix in place.
        cycles, under 200, and the 256 cycles of the ring are not reached.
      - ``test=peaks``, peaks at alignments 0 and 19 with a second
        peak at the far end of the cycle
+   * - L8
+     - Turned ring macros. The outline script counted 30 um of sideways halo
+       for each turned 256x32, but the macros stand on the core's west and
+       east edges, so 10 um of each lies outside the core. The blocked area
+       was overstated by 14,457 um2, and the partition came out at
+       731.28 x 1,213.60 um with the synthesized cells at 54.4%, under 56%.
+     - serious
+     - The outline counts only the halo inside the core (20 um sideways for
+       each turned macro). The partition is 731.28 x 1,190.64 um.
+     - CI floorplan check of the synthesized utilization, run outline-1
+   * - L9
+     - Turned ring macros. A turned macro's supply pins run east and west on
+       Metal4, parallel to the Metal5 straps, and are joined only where a
+       TopMetal1 strap crosses them. With the VDD straps at 20.0 um plus
+       multiples of 62.32 um, no strap crossed the 32 short ``VDD!`` pins at
+       the pin edge of the east macro (x 593.52 to 640.57; straps at 580.88
+       and 643.20), so its periphery was fed only through the eight long
+       pins, up to 316 um away. The sign-off IR analysis would not show it.
+     - serious
+     - The strap phase moves by nine TopMetal1 tracks to 49.52 um in the
+       partition (88.88 um in the top). VDD straps at 111.84 and 610.40 um
+       cross the short pins of both macros, and at 49.52 and 672.72 um their
+       ``VDDARRAY!`` pins.
+     - CI floorplan check that every SRAM supply pin has a via, with its
+       bad case, run outline-1

@@ -626,22 +626,22 @@ The block contains 14 kit SRAMs, each behind a wrapper module.
      - Size (um)
      - Orientation
      - Place
-   * - ring, 256x32, south
+   * - ring, 256x32, west
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 4
      - 702.83 x 136.97
-     - MX, pins north
-     - above the partition's south band, east edge
-   * - ring, 256x16, mid-height
+     - R90, pins east
+     - on the partition's west edge above its south band
+   * - ring, 256x32, east
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.83 x 136.97
+     - R270, pins west
+     - on the partition's east edge above its south band
+   * - ring, 256x16
      - RM_IHPSG13_2P_256x16_c2_bm_bist
      - 4
      - 419.95 x 136.97
-     - R0, pins south
-     - mid-height, east edge
-   * - ring, 256x32, north
-     - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - 4
-     - 702.83 x 136.97
      - R0, pins south
      - below the north band, east edge
    * - report store
@@ -651,7 +651,8 @@ The block contains 14 kit SRAMs, each behind a wrapper module.
      - R0, pins south
      - north edge, either side of the centre gap
 
-The kit's macros have all signal pins on their south edge in R0. The BIST
+The kit's macros have all signal pins on their south edge in R0, and their
+views allow them to be turned. The BIST
 inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1. Unused bit
 masks and the port-B write inputs of the ring are tied. The clock-to-output
 of these macros takes more than 5 ns of the 8.037 ns period at the slow
@@ -692,26 +693,25 @@ From the measured cell area at 56% utilization (the derivation is in
      - Die area (um2)
    * - drd_port
      - 308,774
-     - 810 x 1,088.96
-     - 882,058
+     - 731.28 x 1,190.64
+     - 870,691
    * - drd_top
      - 221,753 of its own
-     - 3,368.64 x 1,390.72
-     - 4,684,800
+     - 3,053.76 x 1,492.40
+     - 4,557,431
 
-A partition at 56% is 1,088.96 um high, not the 1,300 um of the first
-estimate, so the block comes out at 2.42:1 rather than about 2:1, and the
-north strip, kept at 274.78 um for the rows under the report SRAMs, is
-filled well under 56%. Both are open items of the implementation. A strip
-sized for 56% of the routed area leaves 84 um of rows under the SRAMs and
-does not route (run strip-1).
+The block is 2.05:1. The partition's two 256x32 ring macros are turned, so
+its width is set by the datapath between them and not by the 702.83 um
+length of a macro. With the macros upright the partition had to be 810 um
+wide, and at 56% it was only 1,088.96 um high, which made the block 2.42:1
+(run outline-1).
 
-The partitions are 810 um wide and are placed on a pitch of 826.56 um. The
-pitch is 42 x 19.68 um, and 19.68 um is the least common multiple of the
+The partitions are 731.28 um wide and are placed on a pitch of 747.84 um.
+The pitch is 38 x 19.68 um, and 19.68 um is the least common multiple of the
 0.48 um site and the 3.28 um TopMetal1 pitch, so all four copies sit on the
-same site grid, tracks and strap positions. The channels between partitions are
-826.56 - 810 = 16.56 um wide, within the limit for plain channels.
-The row is 3 x 826.56 + 810 = 3,289.68 um wide.
+same site grid, tracks and strap positions. The channels between partitions
+are 747.84 - 731.28 = 16.56 um wide, within the limit for plain channels.
+The row is 3 x 747.84 + 731.28 = 2,974.80 um wide.
 
 South band and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,10 +733,17 @@ either side of a central gap of about 300 um, with their pins facing south.
 With a macro height of 118.78 um, a 20 um halo on the pin side and 10 um on
 the north, at least 275 - 118.78 - 20 - 10 = 126 um of rows remain under each
 SRAM. The SRAMs stand flush with the core's north edge, so their north halo
-lies outside the core, and the routed top has 133.06 um of rows under them. The gap holds the clock, reset, AHB, report and test pins, the clock
+lies outside the core, and the routed top has 133.44 um of rows under them.
+The gap holds the clock, reset, AHB, report and test pins, the clock
 multiplexers and trunk root, and the HCLK logic. The report store logic sits
 south of the SRAMs. The merge unit and the register bank are central, and
 the window control of each port sits above its partition.
+
+The rows under the SRAMs carry the partitions' configuration and candidate
+buses and the SRAMs' data buses to the central merge unit and register bank,
+so the strip is not cut to the 56% of its area. At 250 um, and at 222.70 um
+in the upright floorplan, the placed top failed the routability check (runs
+outline-1 and strip-1). The strip is therefore filled to about 50%.
 
 Partition
 ~~~~~~~~~
@@ -753,29 +760,25 @@ Inside a partition the data flows from south to north.
    * - south band
      - about 40
      - sample pins, sample input registers
-   * - south 256x32 ring macro
-     - 166.97
-     - macro against the east edge with its pins facing north, halos
-       included, and a west spine that carries the registered samples past it
+   * - ring
+     - 722.83
+     - the two 256x32 ring macros turned at the west and east edges with
+       their pins facing each other, halos included, and between them a
+       channel of about 405 um for the ingress next to their lower pins and
+       the correlator array above it
    * - datapath
-     - about 886
-     - ingress next to the pins of the south macro, then the correlator
-       array, then the peak picker, list and fine timing, with the 256x16
-       ring macro against the east edge at mid-height and its pins facing the
-       ingress side
-   * - north 256x32 ring macro
-     - 166.97
-     - macro against the east edge with its pins facing south to the fine
-       timing unit, halos included, with a second west spine beside it
+     - about 370
+     - full-width rows for the peak picker, list and fine timing, with the
+       256x16 ring macro against the east edge under the north band and its
+       pins facing south
    * - north band
      - about 40
      - interface pins, boundary registers, clock pin and regional gate
 
-The west spine is 810 um less the macro's 702.83 um, its 10 um west halo and
-about 10 um of core margin, about 87 um. The two bands and the two 256x32
-macros with their halos take about 414 um of the 1,300 um height, which
-leaves about 886 um of full-width rows for the datapath. The ``sample`` pins
-are on the south edge and all other partition pins on the north edge.
+The ring macros' read data registers stand in a band 20 um wide beside each
+turned macro's pins and two rows under the 256x16, so each read data bus is
+registered at the macro's pin edge. The ``sample`` pins are on the south edge
+and all other partition pins on the north edge.
 
 Each macro has a halo of 20 um on its pin side and 10 um on the other sides.
 
@@ -811,10 +814,16 @@ would show the top far emptier than its strip is.
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, horizontal Metal5 straps that cross
-the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps. The partitions'
+The grid has Metal1 rails along the rows and vertical TopMetal1 straps, VDD
+and VSS in pairs every 62.32 um (19 TopMetal1 tracks). An upright SRAM's
+Metal4 supply pins run north and south and are crossed by horizontal Metal5
+straps over the macro, joined to the TopMetal1 straps. A turned SRAM's
+Metal4 supply pins run east and west and are joined to the TopMetal1 straps
+that cross them. The VDD straps stand at 49.52 um plus a multiple of the
+pitch from a partition's west edge, so that straps cross the short
+``VDD!`` pins at the pin edge of both turned macros. The partitions'
 TopMetal1 straps use the same pitch and offset as the top's, and the strap
-pitch divides the partition pitch (826.56 um is 252 TopMetal1 tracks), so one
+pitch divides the partition pitch (747.84 um is twelve pitches), so one
 continuous TopMetal1 grid covers the block and the chip's TopMetal2 rails can
 land anywhere on it. ``VDDARRAY!`` of the SRAMs joins ``VDD``.
 
@@ -838,13 +847,13 @@ corner. The rows assumed, at the heights of the routed block, are:
      - 43.78 um
      - the partitions' south bands
    * - 2
-     - 567.16 um
+     - 618.00 um
      - the partitions' mid-height
    * - 3
-     - 1,087.54 um
+     - 1,189.22 um
      - the partitions' north bands
    * - 4
-     - 1,247.56 um
+     - 1,349.43 um
      - the middle of the north strip
 
 Rows 1 to 3 follow the partition's bands and mid-height whatever its final

@@ -232,36 +232,41 @@ the core less the macros and their halos (20 um on the pin side, 10 um
 elsewhere). Heights are rounded up to the 3.28 um TopMetal1 pitch and the
 core is a whole number of 3.78 um rows.
 
-Partition. The die is 810 um wide with the core 10.08 um in from the west
-edge and its rows reaching 0.24 um from the east edge, 799.68 um. The ring
-macros stand against the east edge, so with their halos they block
-2 x 712.83 x 166.97 + 429.95 x 166.97 = 309,831 um2 of core. The core height
-is (A / 0.56 + 309,831) / 799.68, and the die adds 7.56 um below and 3.78 um
-above. With A = 308,774 um2 (20,981 cells, 19,787 without buffers and ties,
-at five list entries) the core is 1,077.30 um (285 rows) and the die
-810 x 1,088.96 um, 882,058 um2.
+Partition. The die is 731.28 um wide with the core 10.08 um in from the
+west edge and its rows reaching 0.24 um from the east edge, 720.96 um. The
+two 256x32 ring macros are turned against the west and east edges and the
+256x16 stands upright against the east edge, so with their halos inside the
+core they block 2 x 156.97 x 722.83 + 429.95 x 166.97 = 298,716 um2. The
+core height is (A / 0.56 + 298,716) / 720.96, and the die adds 7.56 um below
+and 3.78 um above. With A = 308,774 um2 (20,981 cells, 19,787 without
+buffers and ties, at five list entries) the core asks for 1,179.12 um, the
+die is 731.28 x 1,190.64 um (870,691 um2) and holds 311 rows.
 
 Top. The width is fixed by the row of partitions: a west margin of
-39.36 um, three pitches of 826.56 um, the last partition and an equal east
-margin, 3,368.64 um on the site grid. The height is the south band (a core
+39.36 um, three pitches of 747.84 um, the last partition and an equal east
+margin, 3,053.76 um on the site grid. The height is the south band (a core
 margin of 3.78 um and five rows, 18.90 um), the partition, the north strip
 and a 3.78 um margin. The strip is (A / 0.56 + 2 x 804.48 x 148.78) over the
 core width, but never less than 118.78 + 30 + 126 = 274.78 um, so that
 126 um of rows remain under each report SRAM. With A = 221,753 um2 (11,832
-cells, 11,068 without buffers and ties) the area alone asks for 189 um, the
-floor governs, and the die is 3,368.64 x 1,390.72 um (4,684,800 um2, 2.42:1).
-The strip is then filled to about 32% by the synthesized cells, well under
-the target. A strip sized by area alone would meet 56% but leave about 35 um
-of rows under the report SRAMs, against the 126 um that the design review
-(finding B2) kept there for the report store and merge logic. Run strip-1
-sized the strip for 60% of the routed area instead (222.70 um, 84 um of
-rows under each SRAM). It failed the routability check at placement with
-14% of the die over its routing supply, against 3% for the 274.78 um strip,
-because the partitions' and SRAMs' buses to the central merge unit and
-register bank run east and west under the SRAMs. The rows under the SRAMs
-are therefore set by routing demand, and the strip's 56% stays open.
+cells, 11,068 without buffers and ties) the area alone asks for 208 um, the
+floor governs, and the die is 3,053.76 x 1,492.40 um (4,557,431 um2,
+2.05:1).
 
-The partitions stand at x = 39.36 + p x 826.56 um, on the site grid and on
+The strip is then filled to about 37% by the synthesized cells and to 50%
+by the routed ones, under the target. The rows under the SRAMs carry the
+partitions' and SRAMs' buses east and west to the central merge unit and
+register bank, and a shorter strip leaves too few tracks for them. Sized for
+60% of the routed area (222.70 um, run strip-1) and for 58% (250 um, run
+outline-1), the placed top failed the routability check with 14% and 6% of
+the die over its routing supply, against 3% for the 274.78 um strip. The
+strip's 56% stays open.
+
+Before the ring macros were turned, the partition was 810 um wide, set by
+the 702.83 um macro and an 87 um spine beside it, and 1,088.96 um high, and
+the block was 3,368.64 x 1,390.72 um (2.42:1).
+
+The partitions stand at x = 39.36 + p x 747.84 um, on the site grid and on
 the TopMetal1 strap grid, with 16.56 um channels between them.
 
 IR drop
@@ -272,7 +277,7 @@ the partition and 1.0% in the top, since the top's drop from the chip's
 TopMetal2 crossings to a partition strap adds to the drop from that strap to
 the partition's cells. At the typical corner's 1.20 V these are 24 mV and
 12 mV. The partition's share covers its Metal1 rails and the vias to its
-TopMetal1 straps, every 68.88 um, and its analysis is fed at the three
+TopMetal1 straps, every 62.32 um, and its analysis is fed at the three
 crossing rows over the partition. The top's share covers its own cells in
 the north strip and the TopMetal1 straps, which continue onto the
 partitions' straps on the same tracks, fed at all four rows.

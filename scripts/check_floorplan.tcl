@@ -5,8 +5,8 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set site 0.48
 set row 3.78
-set strap_pitch 68.88
-set partition_pitch 826.56
+set strap_pitch 62.32
+set partition_pitch 747.84
 set channel_width 16.56
 set west_margin 39.36
 set failures 0
@@ -92,16 +92,21 @@ proc area {inst} {
   expr {[um [$master getWidth]] * [um [$master getHeight]]}
 }
 
-# halo of an SRAM: 20 um on its pin side, the bottom edge unless turned MX
+# halo of an SRAM: 20 um on its pin side, which its orientation gives, and
+# 10 um on the others
 proc halo_box {inst} {
   lassign [box $inst] x0 y0 x1 y1
   if {![string match RM_IHPSG13_* [master_of $inst]]} {
     return [list $x0 $y0 $x1 $y1]
   }
-  set south 10.0
-  set north 10.0
-  if {[$inst getOrient] eq "MX"} { set north 20.0 } else { set south 20.0 }
-  list [expr {$x0 - 10}] [expr {$y0 - $south}] [expr {$x1 + 10}] [expr {$y1 + $north}]
+  lassign {10.0 10.0 10.0 10.0} west south east north
+  switch [$inst getOrient] {
+    R0 { set south 20.0 }
+    MX { set north 20.0 }
+    R90 { set east 20.0 }
+    R270 { set west 20.0 }
+  }
+  list [expr {$x0 - $west}] [expr {$y0 - $south}] [expr {$x1 + $east}] [expr {$y1 + $north}]
 }
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -366,7 +371,7 @@ proc check_straps {phase {spans {}}} {
       lappend problems "no net $name"
       continue
     }
-    set want [expr {$name eq "VDD" ? $phase : [phase [expr {$phase + $::strap_pitch / 2}] $::strap_pitch]}]
+    set want [phase [expr {$name eq "VDD" ? $phase : $phase + $::strap_pitch / 2}] $::strap_pitch]
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
@@ -441,6 +446,75 @@ proc check_keepouts {} {
   return $problems
 }
 
+# every supply pin of an SRAM, each Metal4 shape of it, has a via of its net
+# on it: pdngen places one only where a strap crosses the pin, and the IR
+# analysis does not see a pin that the macro feeds from inside
+proc placed_box {inst rect} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  lassign $rect x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 { set corners [list $x0 $y0 $x1 $y1] }
+    MX { set corners [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+    R90 { set corners [list [expr {$height - $y1}] $x0 [expr {$height - $y0}] $x1] }
+    R270 { set corners [list $y0 [expr {$width - $x1}] $y1 [expr {$width - $x0}]] }
+    default { return {} }
+  }
+  lassign $corners cx0 cy0 cx1 cy1
+  list [um [expr {$x + $cx0}]] [um [expr {$y + $cy0}]] [um [expr {$x + $cx1}]] [um [expr {$y + $cy1}]]
+}
+
+proc check_sram_supplies {} {
+  set problems {}
+  foreach macro $::macros {
+    if {![string match RM_IHPSG13_* [master_of $macro]]} continue
+    foreach iterm [$macro getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend problems "[$macro getName]/[$mterm getName] is not connected"
+        continue
+      }
+      set vias {}
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {![$shape isVia]} continue
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+          if {[[$via getBottomLayer] getName] ne "Metal4"} continue
+          lappend vias [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        }
+      }
+      set open 0
+      set shapes 0
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "Metal4"} continue
+          incr shapes
+          set pin [placed_box $macro [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]]
+          if {$pin eq ""} {
+            lappend problems "[$macro getName] is [$macro getOrient], which the check does not read"
+            return $problems
+          }
+          set joined 0
+          foreach via $vias {
+            if {[overlap $via $pin] > 0} { set joined 1; break }
+          }
+          if {!$joined} { incr open }
+        }
+      }
+      if {$shapes == 0} {
+        lappend problems "[$macro getName]/[$mterm getName] has no Metal4 shape"
+      } elseif {$open} {
+        lappend problems "[$macro getName]/[$mterm getName]: $open of $shapes Metal4 shapes have no via"
+      }
+    }
+  }
+  return $problems
+}
+
 proc report_region {name region insts} {
   set value [utilization $region $insts]
   puts [format "region %s utilization %.1f%%" $name $value]
@@ -473,8 +547,8 @@ proc free_area {region} {
 if {$level eq "drd_port"} {
   # outline
   set problems {}
-  if {![near $die_width 810.0 0.005]} {
-    lappend problems "die width $die_width um, not 810"
+  if {![near $die_width 731.28 0.005]} {
+    lappend problems "die width $die_width um, not 731.28"
   }
   if {![on_grid $die_height 3.28]} {
     lappend problems "die height $die_height um is off the 3.28 um TopMetal1 pitch"
@@ -484,7 +558,8 @@ if {$level eq "drd_port"} {
   }
   verdict outline $problems
 
-  # macros along the east edge, in the order of the data flow
+  # turned 256x32 macros at the west and east edges facing each other over
+  # the datapath, the 256x16 upright in the north-east corner
   set problems {}
   set wide {}
   set narrow {}
@@ -498,44 +573,49 @@ if {$level eq "drd_port"} {
   if {[llength $wide] != 2 || [llength $narrow] != 1} {
     lappend problems "[llength $wide] 256x32 and [llength $narrow] 256x16 macros, not 2 and 1"
   } else {
-    set wide [lsort -command {apply {{a b} {expr {[lindex [box $a] 1] < [lindex [box $b] 1] ? -1 : 1}}}} $wide]
-    lassign $wide south north
-    foreach macro [concat $wide $narrow] {
-      lassign [box $macro] x0 y0 x1 y1
-      if {$x1 < $die_width - 1.0} {
-        lappend problems [format "%s ends %.2f um short of the east edge" [$macro getName] [expr {$die_width - $x1}]]
+    set wide [lsort -command {apply {{a b} {expr {[lindex [box $a] 0] < [lindex [box $b] 0] ? -1 : 1}}}} $wide]
+    lassign $wide west east
+    lassign [box $west] x0 y0 x1 y1
+    if {[$west getOrient] ne "R90"} {
+      lappend problems "west 256x32 [$west getName] is [$west getOrient], pins not facing east"
+    }
+    if {$x0 > $core_x0 + 0.5} {
+      lappend problems [format "west 256x32 starts %.2f um in from the core's west edge" [expr {$x0 - $core_x0}]]
+    }
+    set west_y0 $y0
+    set west_x1 $x1
+    lassign [box $east] x0 y0 x1 y1
+    if {[$east getOrient] ne "R270"} {
+      lappend problems "east 256x32 [$east getName] is [$east getOrient], pins not facing west"
+    }
+    if {$x1 < $die_width - 1.0} {
+      lappend problems [format "east 256x32 ends %.2f um short of the east edge" [expr {$die_width - $x1}]]
+    }
+    foreach y [list $west_y0 $y0] {
+      if {$y < $core_y0 + 40.0 + 10.0 - 0.01} {
+        lappend problems [format "a 256x32 starts at y %.2f, into the 40 um south band" $y]
       }
     }
-    lassign [box $south] x0 y0 x1 y1
-    if {[$south getOrient] ne "MX"} {
-      lappend problems "south 256x32 [$south getName] is [$south getOrient], pins not facing north"
-    }
-    if {$y0 < $core_y0 + 40.0 + 10.0 - 0.01} {
-      lappend problems [format "south 256x32 starts at y %.2f, into the 40 um south band" $y0]
-    }
-    set spine [expr {$x0 - 10.0 - $core_x0}]
-    if {$spine < 85.0} {
-      lappend problems [format "west spine %.2f um, under 85" $spine]
-    }
-    puts [format "west spine %.2f um" $spine]
-    lassign [box $north] x0 y0 x1 y1
-    if {[$north getOrient] ne "R0"} {
-      lappend problems "north 256x32 [$north getName] is [$north getOrient], pins not facing south"
-    }
-    if {$y1 > $core_y1 - 40.0 - 10.0 + 0.01} {
-      lappend problems [format "north 256x32 ends at y %.2f, into the 40 um north band" $y1]
+    set channel [expr {$x0 - 20.0 - ($west_x1 + 20.0)}]
+    puts [format "datapath channel %.2f um between the turned macros' halos" $channel]
+    if {$channel < 350.0} {
+      lappend problems [format "datapath channel %.2f um, under 350" $channel]
     }
     lassign [box $narrow] x0 y0 x1 y1
     if {[$narrow getOrient] ne "R0"} {
       lappend problems "256x16 [$narrow getName] is [$narrow getOrient], pins not facing south"
     }
-    if {![near [expr {($y0 + $y1) / 2}] [expr {$die_height / 2}] [expr {0.05 * $die_height}]]} {
-      lappend problems "256x16 is not at mid-height"
+    if {$x1 < $die_width - 1.0} {
+      lappend problems [format "256x16 ends %.2f um short of the east edge" [expr {$die_width - $x1}]]
+    }
+    if {$y1 > $core_y1 - 40.0 - 10.0 + 0.01} {
+      lappend problems [format "256x16 ends at y %.2f, into the 40 um north band" $y1]
     }
   }
   verdict macros $problems
 
   verdict keepouts [check_keepouts]
+  verdict sram_supplies [check_sram_supplies]
 
   # pins: samples south, the rest north, the clock at mid-north
   set problems {}
@@ -673,6 +753,7 @@ if {$level eq "drd_port"} {
   verdict macros $problems
 
   verdict keepouts [check_keepouts]
+  verdict sram_supplies [check_sram_supplies]
 
   # south band and channels: no flops, only port buffers and repeaters
   set problems {}
@@ -747,7 +828,7 @@ if {$level eq "drd_port"} {
   set port_phase [setting STRAP_PHASE drd_port]
   foreach partition $partitions {
     set x0 [lindex [box $partition] 0]
-    if {![near [phase [expr {$x0 + $port_phase}] $strap_pitch] [setting STRAP_PHASE] 0.01]} {
+    if {![near [phase [expr {$x0 + $port_phase}] $strap_pitch] [phase [setting STRAP_PHASE] $strap_pitch] 0.01]} {
       lappend problems "[$partition getName] straps miss the top's"
     }
   }

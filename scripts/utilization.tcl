@@ -28,16 +28,21 @@ proc overlap {a b} {
   expr {$width > 0 && $height > 0 ? $width * $height : 0.0}
 }
 
-# an SRAM's halo is 20 um on its pin side, the south edge unless turned MX,
-# and 10 um elsewhere; a partition blocks only its own outline
+# an SRAM's halo is 20 um on its pin side, which its orientation gives, and
+# 10 um elsewhere; a partition blocks only its own outline
 proc blocked {inst} {
   lassign [box $inst] x0 y0 x1 y1
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     return [list $x0 $y0 $x1 $y1]
   }
-  set south [expr {[$inst getOrient] eq "MX" ? 10.0 : 20.0}]
-  set north [expr {[$inst getOrient] eq "MX" ? 20.0 : 10.0}]
-  list [expr {$x0 - 10}] [expr {$y0 - $south}] [expr {$x1 + 10}] [expr {$y1 + $north}]
+  lassign {10.0 10.0 10.0 10.0} west south east north
+  switch [$inst getOrient] {
+    R0 { set south 20.0 }
+    MX { set north 20.0 }
+    R90 { set east 20.0 }
+    R270 { set west 20.0 }
+  }
+  list [expr {$x0 - $west}] [expr {$y0 - $south}] [expr {$x1 + $east}] [expr {$y1 + $north}]
 }
 
 # cell area over a region less the blocked area in it, fill and decap left out

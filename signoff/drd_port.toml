@@ -71,17 +71,18 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 # the chip's TopMetal2 rail pairs cross the TopMetal1 straps over the south
-# band, at mid-height and over the north band
+# band, at mid-height and over the north band; the points are printed by
+# scripts/feed_points.tcl from the routed partition
 [power]
 sources.VDD = [
-  ["TopMetal1", 20.00, 21.10], ["TopMetal1", 88.88, 21.10], ["TopMetal1", 157.76, 21.10], ["TopMetal1", 226.64, 21.10], ["TopMetal1", 295.52, 21.10], ["TopMetal1", 364.40, 21.10], ["TopMetal1", 433.28, 21.10], ["TopMetal1", 502.16, 21.10], ["TopMetal1", 571.04, 21.10], ["TopMetal1", 639.92, 21.10], ["TopMetal1", 708.80, 21.10], ["TopMetal1", 777.68, 21.10],
-  ["TopMetal1", 20.00, 544.48], ["TopMetal1", 88.88, 544.48], ["TopMetal1", 157.76, 544.48], ["TopMetal1", 226.64, 544.48], ["TopMetal1", 295.52, 544.48], ["TopMetal1", 364.40, 544.48], ["TopMetal1", 433.28, 544.48], ["TopMetal1", 502.16, 544.48], ["TopMetal1", 571.04, 544.48], ["TopMetal1", 639.92, 544.48], ["TopMetal1", 708.80, 544.48], ["TopMetal1", 777.68, 544.48],
-  ["TopMetal1", 20.00, 1064.86], ["TopMetal1", 88.88, 1064.86], ["TopMetal1", 157.76, 1064.86], ["TopMetal1", 226.64, 1064.86], ["TopMetal1", 295.52, 1064.86], ["TopMetal1", 364.40, 1064.86], ["TopMetal1", 433.28, 1064.86], ["TopMetal1", 502.16, 1064.86], ["TopMetal1", 571.04, 1064.86], ["TopMetal1", 639.92, 1064.86], ["TopMetal1", 708.80, 1064.86], ["TopMetal1", 777.68, 1064.86],
+  ["TopMetal1", 49.52, 21.10], ["TopMetal1", 111.84, 21.10], ["TopMetal1", 174.16, 21.10], ["TopMetal1", 236.48, 21.10], ["TopMetal1", 298.80, 21.10], ["TopMetal1", 361.12, 21.10], ["TopMetal1", 423.44, 21.10], ["TopMetal1", 485.76, 21.10], ["TopMetal1", 548.08, 21.10], ["TopMetal1", 610.40, 21.10], ["TopMetal1", 672.72, 21.10],
+  ["TopMetal1", 49.52, 595.32], ["TopMetal1", 111.84, 595.32], ["TopMetal1", 174.16, 595.32], ["TopMetal1", 236.48, 595.32], ["TopMetal1", 298.80, 595.32], ["TopMetal1", 361.12, 595.32], ["TopMetal1", 423.44, 595.32], ["TopMetal1", 485.76, 595.32], ["TopMetal1", 548.08, 595.32], ["TopMetal1", 610.40, 595.32], ["TopMetal1", 672.72, 595.32],
+  ["TopMetal1", 49.52, 1166.54], ["TopMetal1", 111.84, 1166.54], ["TopMetal1", 174.16, 1166.54], ["TopMetal1", 236.48, 1166.54], ["TopMetal1", 298.80, 1166.54], ["TopMetal1", 361.12, 1166.54], ["TopMetal1", 423.44, 1166.54], ["TopMetal1", 485.76, 1166.54], ["TopMetal1", 548.08, 1166.54], ["TopMetal1", 610.40, 1166.54], ["TopMetal1", 672.72, 1166.54],
 ]
 sources.VSS = [
-  ["TopMetal1", 54.44, 21.10], ["TopMetal1", 123.32, 21.10], ["TopMetal1", 192.20, 21.10], ["TopMetal1", 261.08, 21.10], ["TopMetal1", 329.96, 21.10], ["TopMetal1", 398.84, 21.10], ["TopMetal1", 467.72, 21.10], ["TopMetal1", 536.60, 21.10], ["TopMetal1", 605.48, 21.10], ["TopMetal1", 674.36, 21.10], ["TopMetal1", 743.24, 21.10],
-  ["TopMetal1", 54.44, 544.48], ["TopMetal1", 123.32, 544.48], ["TopMetal1", 192.20, 544.48], ["TopMetal1", 261.08, 544.48], ["TopMetal1", 329.96, 544.48], ["TopMetal1", 398.84, 544.48], ["TopMetal1", 467.72, 544.48], ["TopMetal1", 536.60, 544.48], ["TopMetal1", 605.48, 544.48], ["TopMetal1", 674.36, 544.48], ["TopMetal1", 743.24, 544.48],
-  ["TopMetal1", 54.44, 1064.86], ["TopMetal1", 123.32, 1064.86], ["TopMetal1", 192.20, 1064.86], ["TopMetal1", 261.08, 1064.86], ["TopMetal1", 329.96, 1064.86], ["TopMetal1", 398.84, 1064.86], ["TopMetal1", 467.72, 1064.86], ["TopMetal1", 536.60, 1064.86], ["TopMetal1", 605.48, 1064.86], ["TopMetal1", 674.36, 1064.86], ["TopMetal1", 743.24, 1064.86],
+  ["TopMetal1", 80.68, 21.10], ["TopMetal1", 143.00, 21.10], ["TopMetal1", 205.32, 21.10], ["TopMetal1", 267.64, 21.10], ["TopMetal1", 329.96, 21.10], ["TopMetal1", 392.28, 21.10], ["TopMetal1", 454.60, 21.10], ["TopMetal1", 516.92, 21.10], ["TopMetal1", 579.24, 21.10], ["TopMetal1", 641.56, 21.10], ["TopMetal1", 703.88, 21.10],
+  ["TopMetal1", 80.68, 595.32], ["TopMetal1", 143.00, 595.32], ["TopMetal1", 205.32, 595.32], ["TopMetal1", 267.64, 595.32], ["TopMetal1", 329.96, 595.32], ["TopMetal1", 392.28, 595.32], ["TopMetal1", 454.60, 595.32], ["TopMetal1", 516.92, 595.32], ["TopMetal1", 579.24, 595.32], ["TopMetal1", 641.56, 595.32], ["TopMetal1", 703.88, 595.32],
+  ["TopMetal1", 80.68, 1166.54], ["TopMetal1", 143.00, 1166.54], ["TopMetal1", 205.32, 1166.54], ["TopMetal1", 267.64, 1166.54], ["TopMetal1", 329.96, 1166.54], ["TopMetal1", 392.28, 1166.54], ["TopMetal1", 454.60, 1166.54], ["TopMetal1", 516.92, 1166.54], ["TopMetal1", 579.24, 1166.54], ["TopMetal1", 641.56, 1166.54], ["TopMetal1", 703.88, 1166.54],
 ]
 
 # test_mode has no use inside the partition: its reset comes from the top's

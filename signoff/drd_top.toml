@@ -89,34 +89,36 @@ load_ff = 20
 # the chip's TopMetal2 rail pairs cross the top's TopMetal1 straps in the
 # margins and channels over the partitions' south bands, mid-height and
 # north bands, and every strap in the middle of the north strip; the
-# partitions' own straps are pins of their abstracts, fed in their own runs
+# partitions' own straps are pins of their abstracts, fed in their own runs;
+# the points are printed by scripts/feed_points.tcl from the routed top
 [power]
 sources.VDD = [
-  ["TopMetal1", 18.04, 43.78], ["TopMetal1", 857.72, 43.78], ["TopMetal1", 1684.28, 43.78], ["TopMetal1", 2510.84, 43.78], ["TopMetal1", 3365.60, 43.78],
-  ["TopMetal1", 18.04, 567.16], ["TopMetal1", 857.72, 567.16], ["TopMetal1", 1684.28, 567.16], ["TopMetal1", 2510.84, 567.16], ["TopMetal1", 3365.60, 567.16],
-  ["TopMetal1", 18.04, 1087.54], ["TopMetal1", 857.72, 1087.54], ["TopMetal1", 1684.28, 1087.54], ["TopMetal1", 2510.84, 1087.54], ["TopMetal1", 3365.60, 1087.54],
-  ["TopMetal1", 59.36, 1247.56], ["TopMetal1", 128.24, 1247.56], ["TopMetal1", 197.12, 1247.56], ["TopMetal1", 266.00, 1247.56], ["TopMetal1", 334.88, 1247.56], ["TopMetal1", 403.76, 1247.56],
-  ["TopMetal1", 472.64, 1247.56], ["TopMetal1", 541.52, 1247.56], ["TopMetal1", 610.40, 1247.56], ["TopMetal1", 679.28, 1247.56], ["TopMetal1", 748.16, 1247.56], ["TopMetal1", 817.04, 1247.56],
-  ["TopMetal1", 885.92, 1247.56], ["TopMetal1", 954.80, 1247.56], ["TopMetal1", 1023.68, 1247.56], ["TopMetal1", 1092.56, 1247.56], ["TopMetal1", 1161.44, 1247.56], ["TopMetal1", 1230.32, 1247.56],
-  ["TopMetal1", 1299.20, 1247.56], ["TopMetal1", 1368.08, 1247.56], ["TopMetal1", 1436.96, 1247.56], ["TopMetal1", 1505.84, 1247.56], ["TopMetal1", 1574.72, 1247.56], ["TopMetal1", 1643.60, 1247.56],
-  ["TopMetal1", 1712.48, 1247.56], ["TopMetal1", 1781.36, 1247.56], ["TopMetal1", 1850.24, 1247.56], ["TopMetal1", 1919.12, 1247.56], ["TopMetal1", 1988.00, 1247.56], ["TopMetal1", 2056.88, 1247.56],
-  ["TopMetal1", 2125.76, 1247.56], ["TopMetal1", 2194.64, 1247.56], ["TopMetal1", 2263.52, 1247.56], ["TopMetal1", 2332.40, 1247.56], ["TopMetal1", 2401.28, 1247.56], ["TopMetal1", 2470.16, 1247.56],
-  ["TopMetal1", 2539.04, 1247.56], ["TopMetal1", 2607.92, 1247.56], ["TopMetal1", 2676.80, 1247.56], ["TopMetal1", 2745.68, 1247.56], ["TopMetal1", 2814.56, 1247.56], ["TopMetal1", 2883.44, 1247.56],
-  ["TopMetal1", 2952.32, 1247.56], ["TopMetal1", 3021.20, 1247.56], ["TopMetal1", 3090.08, 1247.56], ["TopMetal1", 3158.96, 1247.56], ["TopMetal1", 3227.84, 1247.56], ["TopMetal1", 3296.72, 1247.56],
-  ["TopMetal1", 3365.60, 1247.56],
+  ["TopMetal1", 26.56, 43.78], ["TopMetal1", 774.40, 43.78], ["TopMetal1", 1522.24, 43.78], ["TopMetal1", 2270.08, 43.78], ["TopMetal1", 3017.92, 43.78],
+  ["TopMetal1", 26.56, 618.00], ["TopMetal1", 774.40, 618.00], ["TopMetal1", 1522.24, 618.00], ["TopMetal1", 2270.08, 618.00], ["TopMetal1", 3017.92, 618.00],
+  ["TopMetal1", 26.56, 1189.22], ["TopMetal1", 774.40, 1189.22], ["TopMetal1", 1522.24, 1189.22], ["TopMetal1", 2270.08, 1189.22], ["TopMetal1", 3017.92, 1189.22],
+  ["TopMetal1", 26.56, 1349.43], ["TopMetal1", 88.88, 1349.43], ["TopMetal1", 151.20, 1349.43], ["TopMetal1", 213.52, 1349.43], ["TopMetal1", 275.84, 1349.43], ["TopMetal1", 338.16, 1349.43],
+  ["TopMetal1", 400.48, 1349.43], ["TopMetal1", 462.80, 1349.43], ["TopMetal1", 525.12, 1349.43], ["TopMetal1", 587.44, 1349.43], ["TopMetal1", 649.76, 1349.43], ["TopMetal1", 712.08, 1349.43],
+  ["TopMetal1", 774.40, 1349.43], ["TopMetal1", 836.72, 1349.43], ["TopMetal1", 899.04, 1349.43], ["TopMetal1", 961.36, 1349.43], ["TopMetal1", 1023.68, 1349.43], ["TopMetal1", 1086.00, 1349.43],
+  ["TopMetal1", 1148.32, 1349.43], ["TopMetal1", 1210.64, 1349.43], ["TopMetal1", 1272.96, 1349.43], ["TopMetal1", 1335.28, 1349.43], ["TopMetal1", 1397.60, 1349.43], ["TopMetal1", 1459.92, 1349.43],
+  ["TopMetal1", 1522.24, 1349.43], ["TopMetal1", 1584.56, 1349.43], ["TopMetal1", 1646.88, 1349.43], ["TopMetal1", 1709.20, 1349.43], ["TopMetal1", 1771.52, 1349.43], ["TopMetal1", 1833.84, 1349.43],
+  ["TopMetal1", 1896.16, 1349.43], ["TopMetal1", 1958.48, 1349.43], ["TopMetal1", 2020.80, 1349.43], ["TopMetal1", 2083.12, 1349.43], ["TopMetal1", 2145.44, 1349.43], ["TopMetal1", 2207.76, 1349.43],
+  ["TopMetal1", 2270.08, 1349.43], ["TopMetal1", 2332.40, 1349.43], ["TopMetal1", 2394.72, 1349.43], ["TopMetal1", 2457.04, 1349.43], ["TopMetal1", 2519.36, 1349.43], ["TopMetal1", 2581.68, 1349.43],
+  ["TopMetal1", 2644.00, 1349.43], ["TopMetal1", 2706.32, 1349.43], ["TopMetal1", 2768.64, 1349.43], ["TopMetal1", 2830.96, 1349.43], ["TopMetal1", 2893.28, 1349.43], ["TopMetal1", 2955.60, 1349.43],
+  ["TopMetal1", 3017.92, 1349.43],
 ]
 sources.VSS = [
-  ["TopMetal1", 24.60, 43.78], ["TopMetal1", 851.48, 43.78], ["TopMetal1", 1678.04, 43.78], ["TopMetal1", 2504.60, 43.78], ["TopMetal1", 3331.16, 43.78],
-  ["TopMetal1", 24.60, 567.16], ["TopMetal1", 851.48, 567.16], ["TopMetal1", 1678.04, 567.16], ["TopMetal1", 2504.60, 567.16], ["TopMetal1", 3331.16, 567.16],
-  ["TopMetal1", 24.60, 1087.54], ["TopMetal1", 851.48, 1087.54], ["TopMetal1", 1678.04, 1087.54], ["TopMetal1", 2504.60, 1087.54], ["TopMetal1", 3331.16, 1087.54],
-  ["TopMetal1", 93.80, 1247.56], ["TopMetal1", 162.68, 1247.56], ["TopMetal1", 231.56, 1247.56], ["TopMetal1", 300.44, 1247.56], ["TopMetal1", 369.32, 1247.56], ["TopMetal1", 438.20, 1247.56],
-  ["TopMetal1", 507.08, 1247.56], ["TopMetal1", 575.96, 1247.56], ["TopMetal1", 644.84, 1247.56], ["TopMetal1", 713.72, 1247.56], ["TopMetal1", 782.60, 1247.56], ["TopMetal1", 851.48, 1247.56],
-  ["TopMetal1", 920.36, 1247.56], ["TopMetal1", 989.24, 1247.56], ["TopMetal1", 1058.12, 1247.56], ["TopMetal1", 1127.00, 1247.56], ["TopMetal1", 1195.88, 1247.56], ["TopMetal1", 1264.76, 1247.56],
-  ["TopMetal1", 1333.64, 1247.56], ["TopMetal1", 1402.52, 1247.56], ["TopMetal1", 1471.40, 1247.56], ["TopMetal1", 1540.28, 1247.56], ["TopMetal1", 1609.16, 1247.56], ["TopMetal1", 1678.04, 1247.56],
-  ["TopMetal1", 1746.92, 1247.56], ["TopMetal1", 1815.80, 1247.56], ["TopMetal1", 1884.68, 1247.56], ["TopMetal1", 1953.56, 1247.56], ["TopMetal1", 2022.44, 1247.56], ["TopMetal1", 2091.32, 1247.56],
-  ["TopMetal1", 2160.20, 1247.56], ["TopMetal1", 2229.08, 1247.56], ["TopMetal1", 2297.96, 1247.56], ["TopMetal1", 2366.84, 1247.56], ["TopMetal1", 2435.72, 1247.56], ["TopMetal1", 2504.60, 1247.56],
-  ["TopMetal1", 2573.48, 1247.56], ["TopMetal1", 2642.36, 1247.56], ["TopMetal1", 2711.24, 1247.56], ["TopMetal1", 2780.12, 1247.56], ["TopMetal1", 2849.00, 1247.56], ["TopMetal1", 2917.88, 1247.56],
-  ["TopMetal1", 2986.76, 1247.56], ["TopMetal1", 3055.64, 1247.56], ["TopMetal1", 3124.52, 1247.56], ["TopMetal1", 3193.40, 1247.56], ["TopMetal1", 3262.28, 1247.56], ["TopMetal1", 3331.16, 1247.56],
+  ["TopMetal1", 18.04, 43.78], ["TopMetal1", 782.28, 43.78], ["TopMetal1", 1530.12, 43.78], ["TopMetal1", 2277.96, 43.78], ["TopMetal1", 3049.08, 43.78],
+  ["TopMetal1", 18.04, 618.00], ["TopMetal1", 782.28, 618.00], ["TopMetal1", 1530.12, 618.00], ["TopMetal1", 2277.96, 618.00], ["TopMetal1", 3049.08, 618.00],
+  ["TopMetal1", 18.04, 1189.22], ["TopMetal1", 782.28, 1189.22], ["TopMetal1", 1530.12, 1189.22], ["TopMetal1", 2277.96, 1189.22], ["TopMetal1", 3049.08, 1189.22],
+  ["TopMetal1", 57.72, 1349.43], ["TopMetal1", 120.04, 1349.43], ["TopMetal1", 182.36, 1349.43], ["TopMetal1", 244.68, 1349.43], ["TopMetal1", 307.00, 1349.43], ["TopMetal1", 369.32, 1349.43],
+  ["TopMetal1", 431.64, 1349.43], ["TopMetal1", 493.96, 1349.43], ["TopMetal1", 556.28, 1349.43], ["TopMetal1", 618.60, 1349.43], ["TopMetal1", 680.92, 1349.43], ["TopMetal1", 743.24, 1349.43],
+  ["TopMetal1", 805.56, 1349.43], ["TopMetal1", 867.88, 1349.43], ["TopMetal1", 930.20, 1349.43], ["TopMetal1", 992.52, 1349.43], ["TopMetal1", 1054.84, 1349.43], ["TopMetal1", 1117.16, 1349.43],
+  ["TopMetal1", 1179.48, 1349.43], ["TopMetal1", 1241.80, 1349.43], ["TopMetal1", 1304.12, 1349.43], ["TopMetal1", 1366.44, 1349.43], ["TopMetal1", 1428.76, 1349.43], ["TopMetal1", 1491.08, 1349.43],
+  ["TopMetal1", 1553.40, 1349.43], ["TopMetal1", 1615.72, 1349.43], ["TopMetal1", 1678.04, 1349.43], ["TopMetal1", 1740.36, 1349.43], ["TopMetal1", 1802.68, 1349.43], ["TopMetal1", 1865.00, 1349.43],
+  ["TopMetal1", 1927.32, 1349.43], ["TopMetal1", 1989.64, 1349.43], ["TopMetal1", 2051.96, 1349.43], ["TopMetal1", 2114.28, 1349.43], ["TopMetal1", 2176.60, 1349.43], ["TopMetal1", 2238.92, 1349.43],
+  ["TopMetal1", 2301.24, 1349.43], ["TopMetal1", 2363.56, 1349.43], ["TopMetal1", 2425.88, 1349.43], ["TopMetal1", 2488.20, 1349.43], ["TopMetal1", 2550.52, 1349.43], ["TopMetal1", 2612.84, 1349.43],
+  ["TopMetal1", 2675.16, 1349.43], ["TopMetal1", 2737.48, 1349.43], ["TopMetal1", 2799.80, 1349.43], ["TopMetal1", 2862.12, 1349.43], ["TopMetal1", 2924.44, 1349.43], ["TopMetal1", 2986.76, 1349.43],
+  ["TopMetal1", 3049.08, 1349.43],
 ]
 
 # AHB inputs that the register map has no use for: the slave decodes

@@ -32,9 +32,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_port.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 
-# power grid, on the top's strap phase at x = 39.36 + p * 826.56
+# power grid, on the top's strap phase at x = 39.36 + p * 747.84; at 49.52
+# um the VDD straps cross the short VDD! pins at the pin edge of both turned
+# 256x32 macros, which run east and west on Metal4
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export STRAP_PHASE = 20.0
+export STRAP_PHASE = 49.52
 
 # placement
 export PLACE_DENSITY = 0.72

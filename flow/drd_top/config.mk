@@ -33,9 +33,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows_top.tcl
 
-# power grid; 59.36 um is the partition's 20.0 um strap phase seen from here
+# power grid; 88.88 um is the partition's 49.52 um strap phase seen from here
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export STRAP_PHASE = 59.36
+export STRAP_PHASE = 88.88
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_join.tcl
 
 # placement

@@ -2,7 +2,6 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_x1 [ord::dbu_to_microns [$die xMax]]
-set die_y1 [ord::dbu_to_microns [$die yMax]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
@@ -18,12 +17,9 @@ proc place {inst x y orient} {
   utl::info FLW 921 [format "%s at (%.2f, %.2f) %s" [$inst getName] $x $y $orient]
 }
 
-# flush east, half a Metal2 track off the site grid: on the grid some of
-# the macros' closely spaced pins have no access point
-proc east_x {inst} {
-  upvar die_x1 die_x1 site site
-  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  expr {floor(($die_x1 - $width) / $site) * $site - $site / 2}
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
 set wide {}
@@ -37,17 +33,23 @@ if {[llength $wide] != 2 || [llength $narrow] != 1} {
   utl::error FLW 922 "expected two 256x32 and one 256x16 ring macros, found [llength $wide] and [llength $narrow]"
 }
 set wide [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $wide]
-lassign $wide south north
+lassign $wide west east
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
 
-# south band of whole rows, then the halo on the macro's plain side
+# the 256x32 macros turned on the south band's halo, the west one with its
+# pins facing east and the east one facing west, so that the datapath runs
+# north between them. Macros flush east stand half a Metal2 track off the
+# site grid: on the grid some of their closely spaced pins have no access
+# point.
 set band_top [expr {$core_y0 + ceil($band / $row) * $row}]
-place $south [east_x $south] [expr {$band_top + $halo}] MX
+set turned_width [lindex [macro_size $east] 1]
+place $west $core_x0 [expr {$band_top + $halo}] R90
+place $east [expr {floor(($core_x1 - $turned_width) / $site) * $site - $site / 2}] [expr {$band_top + $halo}] R270
 
-set height [ord::dbu_to_microns [[$narrow getMaster] getHeight]]
-place $narrow [east_x $narrow] [expr {round(($die_y1 - $height) / 2 / 0.01) * 0.01}] R0
-
-set height [ord::dbu_to_microns [[$north getMaster] getHeight]]
-place $north [east_x $north] [expr {$core_y1 - $band - $halo - $height}] R0
+# the 256x16 upright, flush east under the north band, pins south
+lassign [macro_size $narrow] width height
+place $narrow [expr {floor(($core_x1 - $width) / $site) * $site - $site / 2}] [expr {$core_y1 - $band - $halo - $height}] R0
 
 # regional clock gate in the top row, under the clock pin at mid-north
 set gates {}
@@ -72,22 +74,21 @@ $gate setLocation $x $row_y
 $gate setPlacementStatus FIRM
 utl::info FLW 924 "[$gate getName] at the clock pin"
 
-# read data registers at the pin edge
-proc pin_edge_band {macro depth} {
+# read data registers at the pin edge, past the 20 um halo: two rows under
+# an upright macro, one column of flops (16.8 um) beside a turned one
+proc pin_edge_band {macro} {
   upvar core_y0 core_y0 row row
   set box [$macro getBBox]
   set x0 [ord::dbu_to_microns [$box xMin]]
+  set y0 [ord::dbu_to_microns [$box yMin]]
   set x1 [ord::dbu_to_microns [$box xMax]]
-  if {[$macro getOrient] eq "MX"} {
-    set edge [expr {[ord::dbu_to_microns [$box yMax]] + 20.0}]
-    set y0 [expr {$core_y0 + ceil(($edge - $core_y0) / $row) * $row}]
-    set y1 [expr {$y0 + $depth * $row}]
-  } else {
-    set edge [expr {[ord::dbu_to_microns [$box yMin]] - 20.0}]
-    set y1 [expr {$core_y0 + floor(($edge - $core_y0) / $row) * $row}]
-    set y0 [expr {$y1 - $depth * $row}]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  switch [$macro getOrient] {
+    R90 { return [list [expr {$x1 + 20.0}] $y0 [expr {$x1 + 40.0}] $y1] }
+    R270 { return [list [expr {$x0 - 40.0}] $y0 [expr {$x0 - 20.0}] $y1] }
   }
-  list $x0 $y0 $x1 $y1
+  set top [expr {$core_y0 + floor(($y0 - 20.0 - $core_y0) / $row) * $row}]
+  list $x0 [expr {$top - 2 * $row}] $x1 $top
 }
 
 foreach macro [concat $wide $narrow] {
@@ -105,26 +106,12 @@ foreach macro [concat $wide $narrow] {
   }
   set name "[$macro getName]_read"
   set region [odb::dbRegion_create $block $name]
-  lassign [pin_edge_band $macro 2] x0 y0 x1 y1
+  lassign [pin_edge_band $macro] x0 y0 x1 y1
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
   set group [odb::dbGroup_create $region $name]
   foreach flop $flops {
     $group addInst $flop
   }
-  utl::info FLW 925 [format "%d read data registers of %s at y %.2f to %.2f" [llength $flops] [$macro getName] $y0 $y1]
+  utl::info FLW 925 [format "%d read data registers of %s in (%.2f, %.2f) to (%.2f, %.2f)" [llength $flops] [$macro getName] $x0 $y0 $x1 $y1]
 }
 
-# the north band over the north macro is reached only past the macro's west
-# end, through the spine beside it: the global placer leaves both to the
-# port buffers, the regional gate and the wires, and the boundary registers
-# stand south of the macro, where only their port wires have to pass
-set box [$north getBBox]
-set band_y0 [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
-set spine_x1 [expr {[$box xMin] - [ord::microns_to_dbu $halo]}]
-foreach keepout [list \
-    [list $spine_x1 $band_y0 [$core xMax] [$core yMax]] \
-    [list [$core xMin] [$box yMin] $spine_x1 $band_y0]] {
-  set blockage [odb::dbBlockage_create $block {*}$keepout]
-  $blockage setSoft
-}
-utl::info FLW 926 "north band and west spine beside [$north getName] kept for routing"

@@ -8,7 +8,7 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 set site 0.48
 set row 3.78
 set west_margin 39.36
-set pitch 826.56
+set pitch 747.84
 set south_band [expr {5 * $row}]
 set gap 300.0
 

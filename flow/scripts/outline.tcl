@@ -23,27 +23,29 @@ proc snap_up {value grid} {
 set cell_area [read_figure $cells_report cell_area_um2]
 
 if {$level eq "drd_port"} {
-  # 810 um wide, core 10.08 um in from the west edge, rows to the east edge
-  set die_width 810.0
+  # 731.28 um wide, core 10.08 um in from the west edge, rows to the east edge
+  set die_width 731.28
   set core_x0 10.08
   set core_x1 [expr {$core_x0 + floor(($die_width - $core_x0) / $site) * $site}]
   set core_y0 [expr {2 * $row}]
   set top_margin $row
 
-  # ring macros with a 20 um halo on the pin side and 10 um elsewhere,
-  # flush with the east edge, so only the west halo lies in the core
-  set macros {{702.83 136.97} {702.83 136.97} {419.95 136.97}}
+  # the two 256x32 ring macros turned at the west and east edges with their
+  # pins facing inward, the 256x16 upright under the north band with its
+  # pins facing south; 20 um of halo on the pin side and 10 um elsewhere,
+  # less the halos beyond the core's west and east edges
+  set macros {{136.97 702.83 20.0 20.0} {136.97 702.83 20.0 20.0} {419.95 136.97 10.0 30.0}}
   set blocked 0.0
   foreach macro $macros {
-    lassign $macro width height
-    set blocked [expr {$blocked + ($width + 10.0) * ($height + 30.0)}]
+    lassign $macro width height halo_x halo_y
+    set blocked [expr {$blocked + ($width + $halo_x) * ($height + $halo_y)}]
   }
 
   set core_width [expr {$core_x1 - $core_x0}]
   set core_height [expr {($cell_area / $utilization + $blocked) / $core_width}]
   set die_height [snap_up [expr {$core_height + $core_y0 + $top_margin}] $top_metal_pitch]
 } else {
-  # partitions on a 826.56 um pitch behind a 39.36 um west margin, above a
+  # partitions on a 747.84 um pitch behind a 39.36 um west margin, above a
   # south band of the top's rows
   set channel [open $partition_def]
   set text [read $channel]
@@ -54,7 +56,7 @@ if {$level eq "drd_port"} {
   set partition_height [expr {double($y1 - $y0) / $dbu}]
 
   set west_margin 39.36
-  set pitch 826.56
+  set pitch 747.84
   set south_band [expr {6 * $row}]
   set die_width [snap_up [expr {2 * $west_margin + 3 * $pitch + $partition_width}] $site]
   set core_x0 [expr {4 * $site}]

@@ -31,12 +31,15 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set south $far
-    set north $near
-  } else {
-    set south $near
-    set north $far
+  set west $near
+  set east $near
+  set south $near
+  set north $near
+  switch [$inst getOrient] {
+    R0 { set south $far }
+    MX { set north $far }
+    R90 { set east $far }
+    R270 { set west $far }
   }
-  cut_out [expr {[$box xMin] - $near}] [expr {[$box yMin] - $south}] [expr {[$box xMax] + $near}] [expr {[$box yMax] + $north}]
+  cut_out [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]
 }

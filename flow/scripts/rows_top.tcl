@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] rows.tcl]
 
-# the abstract blocks Metal1 to its edge, so no row may touch a partition,
-# and the rows beside one keep 1.92 um from it: its SRAMs stand 0.53 um
+# the abstract blocks Metal1 to its edge, so no row, rails included, may
+# come within 1.92 um of a partition above or below it, and the rows
+# beside one keep 1.92 um from it as well: its SRAMs stand within 1 um
 # inside its east edge, and their n-well and buried n-layer need 1.8 and
 # 2.2 um of p-well to the top cells' n-wells, which reach 0.24 um past the
 # cells
@@ -20,7 +21,9 @@ foreach row [$block getRows] {
   foreach partition $partitions {
     set beside [expr {[$box yMin] < [$partition yMax] && [$partition yMin] < [$box yMax]}]
     set across [expr {[$box xMin] < [$partition xMax] && [$partition xMin] < [$box xMax]}]
-    if {$across && ([$box yMax] == [$partition yMin] || [$box yMin] == [$partition yMax])} { set gone 1 }
+    set below [expr {[$partition yMin] - [$box yMax]}]
+    set above [expr {[$box yMin] - [$partition yMax]}]
+    if {$across && (($below >= 0 && $below < $keep) || ($above >= 0 && $above < $keep))} { set gone 1 }
     set gap [expr {[$box xMin] - [$partition xMax]}]
     if {$beside && $gap >= 0 && $gap < $keep} {
       set left [expr {max($left, ($keep - $gap + $step - 1) / $step)}]
