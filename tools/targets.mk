@@ -95,3 +95,16 @@ targets-cases:
 	@mkdir -p $(BUILD)/cases/four_state && cp $(PROJECT_ROOT)/rtl/top/drd_report_store.sv $(BUILD)/cases/four_state/ \
 		&& patch -s $(BUILD)/cases/four_state/drd_report_store.sv $(PROJECT_ROOT)/tests/cases/four_state_no_reset.patch
 	@$(call must_fail,cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/cases/four_state $(BUILD)/cases/four_state/drd_report_store.sv,four_state)
+
+# [power] sources of each level's sign-off configuration, printed from the
+# routed level
+.PHONY: feed-points case-supply
+feed-points:
+	@for level in drd_port drd_top; do \
+		echo "# $$level"; \
+		cd $(PROJECT_ROOT) && LEVEL=$$level $(ROUTER) -exit scripts/feed_points.tcl 2>&1 | grep -E "^(sources|  \[|\]|FAIL)"; \
+	done
+
+# the bad case of the SRAM supply check, from the partition's floorplan
+case-supply:
+	cd $(PROJECT_ROOT) && RESULTS=$(call results,drd_port) $(ROUTER) -exit tests/cases/floorplan_supply_port.tcl
