@@ -98,3 +98,22 @@ fast corner. Placement figures are with ideal clocks.
      - 36,009 tracks over 115% (estimate)
      - not routed
      - 290,775
+   * - signoff-4
+     - drd_port, drd_top
+     - clean checkout, SIGNOFF PASS at both levels, top strip 44.5%
+     - +0.449, +0.094
+     - 0, 0
+     - +0.091, +0.074
+     - 0, 0
+     - 0, 0
+     - 372,872, 312,035
+   * - outline-1
+     - drd_port, drd_top
+     - GDS; partition sign-off passed
+     - +1.381, +0.63 (flow)
+     - 0, 0
+     - +0.116, flow only
+     - 0, 0
+     - 0, 0
+     - see signoff-5
+
