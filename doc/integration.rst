@@ -205,7 +205,7 @@ numbering of the chains on ``scan_in[17:0]`` and ``scan_out[17:0]`` is given
 in section "Test ports" of *Ashore-DRD interface*. Each chain stays on one
 clock tree, either LCLK or HCLK. The lengths below are those that the scan
 shift simulation traced through the final routed netlists of both levels
-(run signoff-4).
+(runs signoff-4 and signoff-5).
 
 .. list-table::
    :header-rows: 1

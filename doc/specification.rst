@@ -696,7 +696,7 @@ From the measured cell area at 56% utilization (the derivation is in
      - 731.28 x 1,190.64
      - 870,691
    * - drd_top
-     - 221,753 of its own
+     - 221,682 of its own
      - 3,053.76 x 1,492.40
      - 4,557,431
 

@@ -248,8 +248,8 @@ margin, 3,053.76 um on the site grid. The height is the south band (a core
 margin of 3.78 um and five rows, 18.90 um), the partition, the north strip
 and a 3.78 um margin. The strip is (A / 0.56 + 2 x 804.48 x 148.78) over the
 core width, but never less than 118.78 + 30 + 126 = 274.78 um, so that
-126 um of rows remain under each report SRAM. With A = 221,753 um2 (11,832
-cells, 11,068 without buffers and ties) the area alone asks for 208 um, the
+126 um of rows remain under each report SRAM. With A = 221,682 um2 (11,818
+cells, 11,082 without buffers and ties) the area alone asks for 208 um, the
 floor governs, and the die is 3,053.76 x 1,492.40 um (4,557,431 um2,
 2.05:1).
 

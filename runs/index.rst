@@ -116,4 +116,13 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - see signoff-5
+   * - signoff-5
+     - drd_port, drd_top
+     - clean checkout, SIGNOFF PASS at both levels, top strip 50.2%
+     - +1.381, +0.062
+     - 0, 0
+     - +0.116, +0.113
+     - 0, 0
+     - 0, 0
+     - 370,595, 309,335
 
