@@ -716,16 +716,17 @@ if {$level eq "drd_port"} {
     }
     set strip [expr {$die_height - $py1}]
     puts [format "north strip %.2f um, outline %.2f x %.2f um" $strip $die_width $die_height]
-    if {$strip < 250.0 || $strip > 320.0} {
-      lappend problems [format "north strip of %.2f um, not about 275" $strip]
+    if {$strip < 230.0 || $strip > 290.0} {
+      lappend problems [format "north strip of %.2f um, not about 255" $strip]
     }
   }
   verdict outline $problems
 
-  # report SRAMs at the north edge around the central gap, pins south
+  # report SRAMs at the west and east ends of the north edge, pins south;
+  # the pins and the trunk root take the middle 400 um between them
   set problems {}
-  set gap_x0 0
-  set gap_x1 $die_width
+  set gap_x0 [expr {$die_width / 2 - 200.0}]
+  set gap_x1 [expr {$die_width / 2 + 200.0}]
   if {[llength $srams] != 2} {
     lappend problems "[llength $srams] report SRAMs, not 2"
   } else {
@@ -739,15 +740,14 @@ if {$level eq "drd_port"} {
         lappend problems [format "%s ends %.2f um below the north edge" [$sram getName] [expr {$core_y1 - $y1}]]
       }
     }
-    set gap_x0 [lindex [box [lindex $srams 0]] 2]
-    set gap_x1 [lindex [box [lindex $srams 1]] 0]
-    set gap [expr {$gap_x1 - $gap_x0}]
-    puts [format "central gap %.2f um" $gap]
-    if {$gap < 250.0 || $gap > 350.0} {
-      lappend problems [format "central gap of %.2f um, not about 300" $gap]
-    }
-    if {![near [expr {($gap_x0 + $gap_x1) / 2}] [expr {$die_width / 2}] 20.0]} {
-      lappend problems "the gap is not central"
+    lassign $srams west east
+    set west_gap [expr {[lindex [box $west] 0] - $core_x0}]
+    set east_gap [expr {$core_x1 - [lindex [box $east] 2]}]
+    puts [format "report SRAMs %.2f um from the core's west edge and %.2f um from its east edge" $west_gap $east_gap]
+    foreach edge {west east} value [list $west_gap $east_gap] {
+      if {$value < 10.0 - 0.01 || $value > 20.0} {
+        lappend problems [format "%s report SRAM %.2f um from the core's %s edge, not 10 to 20" $edge $value $edge]
+      }
     }
   }
   verdict macros $problems
@@ -789,7 +789,7 @@ if {$level eq "drd_port"} {
           lappend problems [format "%s on the %s edge at %.2f, not under partition %d" $name $edge $position $port]
         }
       } elseif {$edge ne "north" || $position < $gap_x0 || $position > $gap_x1} {
-        lappend problems [format "%s on the %s edge at %.2f, not in the central gap" $name $edge $position]
+        lappend problems [format "%s on the %s edge at %.2f, not at mid-north" $name $edge $position]
       }
     }
     if {[llength [$bterm getBPins]] == 0} {

@@ -10,7 +10,6 @@ set row 3.78
 set west_margin 39.36
 set pitch 747.84
 set south_band [expr {5 * $row}]
-set gap 300.0
 
 proc place {inst x y} {
   $inst setOrient R0
@@ -40,13 +39,18 @@ foreach partition [by_name $partitions] {
   incr index
 }
 
-set middle [expr {$die_x1 / 2}]
+# report SRAMs at the strip's west and east ends, flush north with their
+# pins south: the partitions' buses and the SRAMs' own converge on the
+# merge unit and register bank in the middle, where the strip then keeps
+# its full height for them
 lassign [by_name $srams] west east
 set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
 set height [ord::dbu_to_microns [[$west getMaster] getHeight]]
 set y [expr {$core_y1 - $height}]
-place $west [expr {floor(($middle - $gap / 2 - $width) / $site) * $site}] $y
-place $east [expr {ceil(($middle + $gap / 2) / $site) * $site}] $y
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+place $west [expr {ceil(($core_x0 + 10.0) / $site) * $site}] $y
+place $east [expr {floor(($core_x1 - 10.0 - $width) / $site) * $site}] $y
 
 # window control above each partition, its gate enable flop at the clock
 # entry, where the enable path has lost the leaf latency

@@ -64,15 +64,19 @@ if {$level eq "drd_port"} {
   set core_y0 $row
   set top_margin $row
 
-  # north strip: the report SRAMs with their halos, then the top's own
-  # cells at the target utilization, but never less than 126 um of rows
-  # under the SRAMs
+  # north strip: the report SRAMs flush with the core's north edge and their
+  # halos inside the core, then the top's own cells at 58% once routed.
+  # Scan flops, the trunk, port buffers, antenna and hold cells grow the
+  # top's area by 1.40 to 1.41 from synthesis to routing (runs signoff-3
+  # and signoff-5), and 58% leaves two points over the target for a run
+  # that grows less.
   set sram_width 784.48
   set sram_height 118.78
-  set blocked [expr {2 * ($sram_width + 20.0) * ($sram_height + 30.0)}]
+  set routed_growth 1.41
+  set routed_utilization 0.58
+  set blocked [expr {2 * ($sram_width + 20.0) * ($sram_height + 20.0)}]
   set core_width [expr {$core_x1 - $core_x0}]
-  set strip [expr {($cell_area / $utilization + $blocked) / $core_width}]
-  set strip [expr {max($strip, $sram_height + 30.0 + 126.0)}]
+  set strip [expr {($cell_area * $routed_growth / $routed_utilization + $blocked) / $core_width}]
   set die_height [snap_up [expr {$south_band + $partition_height + $strip + $top_margin}] $top_metal_pitch]
 }
 
