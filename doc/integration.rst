@@ -96,19 +96,19 @@ Pins
      - Position
    * - ``lclk``, ``hclk``, ``tclk``
      - north
-     - central gap between the report SRAMs
+     - middle 300 um of the north edge, between the report SRAMs
    * - ``lrst_n``, ``hrst_n``
      - north
-     - central gap
+     - middle of the north edge
    * - ``ahb_*``
      - north
-     - central gap
+     - middle of the north edge
    * - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_last``, ``rpt_ready``
      - north
-     - central gap
+     - middle of the north edge
    * - ``test_mode``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - north
-     - central gap
+     - middle of the north edge
    * - ``fe<p>_sample[79:0]``, ``fe<p>_window_open``,
        ``fe<p>_window_close``, ``fe<p>_phase_preset[7:0]``
      - south

@@ -678,7 +678,7 @@ Outline
 The four partitions stand in a row along the south edge, and the top's logic
 and the report SRAMs in a strip along the north edge. From south to north the
 height is the top's south band of about 20 um, the partitions and the north
-strip of about 275 um, plus core margins. The first estimates gave an outline
+strip of about 250 um, plus core margins. The first estimates gave an outline
 of about 3,300 by 1,610 um, about 2:1.
 
 From the measured cell area at 56% utilization (the derivation is in
@@ -697,10 +697,10 @@ From the measured cell area at 56% utilization (the derivation is in
      - 870,691
    * - drd_top
      - 221,682 of its own
-     - 3,053.76 x 1,492.40
-     - 4,557,431
+     - 3,053.76 x 1,469.44
+     - 4,487,317
 
-The block is 2.05:1. The partition's two 256x32 ring macros are turned, so
+The block is 2.08:1. The partition's two 256x32 ring macros are turned, so
 its width is set by the datapath between them and not by the 702.83 um
 length of a macro. With the macros upright the partition had to be 810 um
 wide, and at 56% it was only 1,088.96 um high, which made the block 2.42:1
@@ -728,22 +728,23 @@ Port 0 uses the west margin.
 North strip
 ~~~~~~~~~~~
 
-The strip is about 275 um high. The two report SRAMs stand at the north edge,
-either side of a central gap of about 300 um, with their pins facing south.
-With a macro height of 118.78 um, a 20 um halo on the pin side and 10 um on
-the north, at least 275 - 118.78 - 20 - 10 = 126 um of rows remain under each
-SRAM. The SRAMs stand flush with the core's north edge, so their north halo
-lies outside the core, and the routed top has 133.44 um of rows under them.
-The gap holds the clock, reset, AHB, report and test pins, the clock
-multiplexers and trunk root, and the HCLK logic. The report store logic sits
-south of the SRAMs. The merge unit and the register bank are central, and
-the window control of each port sits above its partition.
+The two report SRAMs stand at the west and east ends of the strip, flush
+with the core's north edge and 10 um in from its west and east edges, with
+their pins facing south. The middle of the north edge, between them, holds
+the clock, reset, AHB, report and test pins, the clock multiplexers and
+trunk root, and the HCLK logic. The merge unit and the register bank are
+central, the report store logic sits between them and the SRAMs, and the
+window control of each port sits above its partition, under the SRAMs for
+ports 0 and 3.
 
-The rows under the SRAMs carry the partitions' configuration and candidate
-buses and the SRAMs' data buses to the central merge unit and register bank,
-so the strip is not cut to the 56% of its area. At 250 um, and at 222.70 um
-in the upright floorplan, the placed top failed the routability check (runs
-outline-1 and strip-1). The strip is therefore filled to about 50%.
+The partitions' configuration and candidate buses and the SRAMs' data buses
+all converge on the merge unit and the register bank. With the SRAMs
+flanking a central gap, they met over the SRAMs' inner ends, and every
+strip shorter than about 275 um failed the routability check at placement
+(runs strip-1 and outline-1). With the SRAMs at the ends the middle keeps
+the strip's full height, and the strip is sized for 58% of the top's routed
+cell area (the derivation is in *Ashore-DRD timing budgets*, section
+"Outlines"): 249.54 um of core rows, with 110.76 um of rows under each SRAM.
 
 Partition
 ~~~~~~~~~
@@ -853,7 +854,7 @@ corner. The rows assumed, at the heights of the routed block, are:
      - 1,189.22 um
      - the partitions' north bands
    * - 4
-     - 1,349.43 um
+     - 1,338.09 um
      - the middle of the north strip
 
 Rows 1 to 3 follow the partition's bands and mid-height whatever its final
@@ -899,7 +900,7 @@ arrival at each regional gate and the gating-check slack on its enable.
 
 HCLK enters beside LCLK, passes the second test multiplexer, and drives a
 conventional tree over the AHB slave and the HCLK side of the bridge in the
-central gap.
+middle of the north strip.
 
 Scan
 ----

@@ -246,21 +246,28 @@ Top. The width is fixed by the row of partitions: a west margin of
 39.36 um, three pitches of 747.84 um, the last partition and an equal east
 margin, 3,053.76 um on the site grid. The height is the south band (a core
 margin of 3.78 um and five rows, 18.90 um), the partition, the north strip
-and a 3.78 um margin. The strip is (A / 0.56 + 2 x 804.48 x 148.78) over the
-core width, but never less than 118.78 + 30 + 126 = 274.78 um, so that
-126 um of rows remain under each report SRAM. With A = 221,682 um2 (11,818
-cells, 11,082 without buffers and ties) the area alone asks for 208 um, the
-floor governs, and the die is 3,053.76 x 1,492.40 um (4,557,431 um2,
-2.05:1).
+and a 3.78 um margin. The report SRAMs stand at the strip's west and east
+ends, flush with the core's north edge, so with their halos inside the core
+they block 2 x 804.48 x 138.78 = 223,291 um2 of it. The strip is sized from
+the routed cell area: scan flops, the trunk, port buffers, antenna and hold
+cells grew the top's own area by 1.40 to 1.41 from synthesis to routing
+(221,753 to 312,035 um2 in run signoff-3, 221,682 to 309,335 um2 in run
+signoff-5). The strip is (1.41 A / 0.58 + 223,291) over the core width
+of 3,049.44 um, at 58% to leave two points over the target for a run that
+grows less. With A = 221,682 um2 (11,818 cells, 11,082 without buffers and
+ties) the strip is 250.0 um, and the die is 3,053.76 x 1,469.44 um
+(4,487,317 um2, 2.08:1), with 249.54 um of strip in the core's rows and
+110.76 um of rows under each SRAM.
 
-The strip is then filled to about 37% by the synthesized cells and to 50%
-by the routed ones, under the target. The rows under the SRAMs carry the
-partitions' and SRAMs' buses east and west to the central merge unit and
-register bank, and a shorter strip leaves too few tracks for them. Sized for
-60% of the routed area (222.70 um, run strip-1) and for 58% (250 um, run
-outline-1), the placed top failed the routability check with 14% and 6% of
-the die over its routing supply, against 3% for the 274.78 um strip. The
-strip's 56% stays open.
+The strip's height was first held at 274.78 um so that at least 126 um of
+rows remained under each report SRAM (design review finding B2), with the
+SRAMs flanking a central gap of 300 um. That strip filled to 44.5% in the
+upright floorplan and 50.2% in the turned one. Shorter strips with the SRAMs
+in the middle failed the routability check at placement, because every bus
+to the merge unit and register bank met over the SRAMs' inner ends: with
+222.70 um 14% of the die and with 250 um 6% of the die were over their
+routing supply (runs strip-1 and outline-1). With the SRAMs at the ends a
+strip of 249.5 um has 0% of the die over its supply (run strip-2).
 
 Before the ring macros were turned, the partition was 810 um wide, set by
 the 702.83 um macro and an 87 um spine beside it, and 1,088.96 um high, and

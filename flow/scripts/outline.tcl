@@ -68,8 +68,9 @@ if {$level eq "drd_port"} {
   # halos inside the core, then the top's own cells at 58% once routed.
   # Scan flops, the trunk, port buffers, antenna and hold cells grow the
   # top's area by 1.40 to 1.41 from synthesis to routing (runs signoff-3
-  # and signoff-5), and 58% leaves two points over the target for a run
-  # that grows less.
+  # and signoff-5). The sum also counts the cells of the south band and
+  # channels and the rows lost beside the partitions, which the utilization
+  # script leaves out, so 58% here measured 56.7% (run strip-2).
   set sram_width 784.48
   set sram_height 118.78
   set routed_growth 1.41
