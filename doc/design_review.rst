@@ -8,10 +8,12 @@ requirements and the architecture. They worked cases through it step by step
 and corners, the clock and power structure, and the design's hazards),
 recomputed its budgets, and reported only faults that they could show with a
 failing case. Findings O cover ordinary operation, E limits, errors and mode
-changes, and B budgets. Rows L1 to L9 are cases found later on the design.
-L7 is the review of a change to the fine-timing unit, and L8 and L9 are the
-review of the turned ring macros, which replace the partition outline of B4
-(810 um on an 826.56 um pitch) with 731.28 um on a 747.84 um pitch. *Ashore-DRD specification* describes
+changes, and B budgets. Rows L1 to L10 are cases found later on the design.
+L7 is the review of a change to the fine-timing unit, L8 and L9 the review
+of the turned ring macros, which replace the partition outline of B4 (810 um
+on an 826.56 um pitch) with 731.28 um on a 747.84 um pitch, and L10 the
+move of the report SRAMs to the strip's ends, which replaces the strip of
+B2. *Ashore-DRD specification* describes
 the design with every fix in place.
 
 .. list-table::
@@ -263,3 +265,18 @@ the design with every fix in place.
        ``VDDARRAY!`` pins.
      - CI floorplan check that every SRAM supply pin has a via, with its
        bad case, run outline-1
+   * - L10
+     - Report SRAMs flanking the central gap. Every bus to the merge unit
+       and register bank meets over the SRAMs' inner ends, so a strip under
+       about 275 um does not route (222.70 um: 14% of the die over its
+       routing supply, 250 um: 6%), and the 275 um strip of B2 fills to only
+       50.2% against 56%.
+     - serious
+     - The SRAMs stand at the strip's west and east ends and the middle keeps
+       the strip's full height. The strip is sized for 58% of the routed
+       area, which measured 56.7%, and leaves 110.76 um of rows under each
+       SRAM. B2's 126 um is no longer needed there: those rows hold only the
+       window control of ports 0 and 3 and the SRAMs' pin registers, about
+       1,000 cells against room for about 3,600.
+     - routability check at placement, utilization target script, CI
+       floorplan check of the SRAMs' position, run strip-2

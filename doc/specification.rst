@@ -649,7 +649,7 @@ The block contains 14 kit SRAMs, each behind a wrapper module.
      - 2
      - 784.48 x 118.78
      - R0, pins south
-     - north edge, either side of the centre gap
+     - north edge, at the west and east ends of the strip
 
 The kit's macros have all signal pins on their south edge in R0, and their
 views allow them to be turned. The BIST
