@@ -4,3 +4,9 @@ source $::env(CONSTRAINTS_DIR)/func.sdc
 # timed on lclk and get hold repair
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival lclk] 2.0 [get_ports scan_en]
+
+# the flow's extraction reads a long wire's slew at about half of what
+# sign-off reads (1.51 against 2.82 ns at the end of a 1,925 um wire from a
+# drive-2 buffer), so the flow holds every slew to 1.2 ns; the flow's slew
+# margin is then taken off this limit, not the library's 2.5 ns
+set_max_transition 1.2 [current_design]

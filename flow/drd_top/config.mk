@@ -47,8 +47,8 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-# slow edges are kept well inside the library's 2.5 ns
-export SLEW_MARGIN = 60
+# slow edges are kept near 1.0 ns: 20% off the flow constraints' 1.2 ns
+export SLEW_MARGIN = 20
 # sign-off reads the wires' capacitance 12% higher than the flow
 export CAP_MARGIN = 15
 export TNS_END_PERCENT = 100
@@ -73,7 +73,7 @@ export ROUTE_ADJUSTMENTS = Metal2 0.1 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco_route.tcl
 export ROUTED_SETUP_MARGIN = 0.6
 export ROUTED_HOLD_MARGIN = 0.1
-export ROUTED_SLEW_MARGIN = 60
+export ROUTED_SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
