@@ -125,4 +125,22 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 370,595, 309,335
+   * - strip-2
+     - drd_top
+     - GDS; electrical checks only
+     - +0.58 (flow)
+     - 0
+     - +0.124 (flow)
+     - 0
+     - 0
+     - 312,579
+   * - signoff-6
+     - drd_port, drd_top
+     - clean checkout, SIGNOFF PASS at both levels, every target met
+     - +1.381, +0.350
+     - 0, 0
+     - +0.116, +0.086
+     - 0, 0
+     - 0, 0
+     - 370,595, 312,579
 

@@ -18,16 +18,16 @@ drd_port,wire_length_um,1.15288e+06
 drd_top,bench_drain_beats_per_cycle,1
 drd_top,bench_lowest_resolving_entries,5
 drd_top,bench_sustained_bits_per_cycle,10
-drd_top,cell_area_um2,309335
-drd_top,core_area_um2,4.51854e+06
-drd_top,die_area_um2,4.55743e+06
+drd_top,cell_area_um2,312579
+drd_top,core_area_um2,4.44938e+06
+drd_top,die_area_um2,4.48732e+06
 drd_top,excepted_endpoints,782
 drd_top,exceptions,15
-drd_top,hold_slack_ns,0.113086
+drd_top,hold_slack_ns,0.086253
 drd_top,max_delays_ns,12
 drd_top,period_ns,8.037
-drd_top,power_mw,89.5603
-drd_top,setup_slack_ns,0.061645
+drd_top,power_mw,89.694
+drd_top,setup_slack_ns,0.349555
 drd_top,synth_cells,11818
 drd_top,timed_endpoints,14286
-drd_top,wire_length_um,1.98005e+06
+drd_top,wire_length_um,1.94241e+06
