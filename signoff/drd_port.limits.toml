@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+cells = 36000                  # a ceiling: twice the estimate of 18,000 cells, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 2.0
@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_sustained_bits_per_cycle"
 min = 10.0
+
+# the outline at 56% utilization of the routed standard-cell area, with 2.5% for the row and strap grids and for the spread of routed area between runs
+[[goal]]
+figure = "die_area_um2"
+max = 1010000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000
+cells = 24000                  # a ceiling: twice the estimate of 12,000 cells, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 1.0
@@ -54,3 +54,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_sustained_bits_per_cycle"
 min = 10.0
+
+# the outline at 56% utilization of the routed standard-cell area, with 2.5% for the row and strap grids and for the spread of routed area between runs
+[[goal]]
+figure = "die_area_um2"
+max = 5100000
