@@ -91,6 +91,7 @@ targets-cases:
 	@cd $(PROJECT_ROOT) && scripts/power_activity.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/power
 	@$(call must_fail,$(call target_check,idle_power,$(BAD_FLAT) $(call activity,$(BUILD)/cases/power) CORNER=slow MODE=func,$(BUILD)/cases/idle_power.log),idle_power)
 	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_sparse_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization.log),utilization)
+	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_dense_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization_dense.log),utilization_dense)
 	@$(call must_fail,cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/scan,scan_shift)
 	@mkdir -p $(BUILD)/cases/four_state && cp $(PROJECT_ROOT)/rtl/top/drd_report_store.sv $(BUILD)/cases/four_state/ \
 		&& patch -s $(BUILD)/cases/four_state/drd_report_store.sv $(PROJECT_ROOT)/tests/cases/four_state_no_reset.patch
