@@ -681,30 +681,32 @@ height is the top's south band of about 20 um, the partitions and the north
 strip of about 250 um, plus core margins. The first estimates gave an outline
 of about 3,300 by 1,610 um, about 2:1.
 
-From the measured cell area at 56% utilization (the derivation is in
-*Ashore-DRD timing budgets*, section "Outlines") the outlines are:
+Each outline is sized for 56% utilization of its routed standard-cell area
+(the derivation is in *Ashore-DRD timing budgets*, section "Outlines"):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cell area (um2)
+     - Synthesized cell area (um2)
+     - Planned routed cell area (um2)
      - Die (um)
      - Die area (um2)
    * - drd_port
      - 308,774
-     - 731.28 x 1,190.64
-     - 870,691
+     - 370,529
+     - 731.28 x 1,344.80
+     - 983,426
    * - drd_top
      - 221,682 of its own
-     - 3,053.76 x 1,469.44
-     - 4,487,317
+     - 312,572
+     - 3,053.76 x 1,633.44
+     - 4,988,095
 
-The block is 2.08:1. The partition's two 256x32 ring macros are turned, so
+The block is 1.87:1. The partition's two 256x32 ring macros are turned, so
 its width is set by the datapath between them and not by the 702.83 um
 length of a macro. With the macros upright the partition had to be 810 um
-wide, and at 56% it was only 1,088.96 um high, which made the block 2.42:1
-(run outline-1).
+wide, which made the block 2.42:1 (run outline-1).
 
 The partitions are 731.28 um wide and are placed on a pitch of 747.84 um.
 The pitch is 38 x 19.68 um, and 19.68 um is the least common multiple of the
@@ -742,9 +744,8 @@ all converge on the merge unit and the register bank. With the SRAMs
 flanking a central gap, they met over the SRAMs' inner ends, and every
 strip shorter than about 275 um failed the routability check at placement
 (runs strip-1 and outline-1). With the SRAMs at the ends the middle keeps
-the strip's full height, and the strip is sized for 58% of the top's routed
-cell area (the derivation is in *Ashore-DRD timing budgets*, section
-"Outlines"): 249.54 um of core rows, with 110.76 um of rows under each SRAM.
+the strip's full height. The strip has 257.04 um of core rows, with
+118.26 um of rows under each SRAM.
 
 Partition
 ~~~~~~~~~
@@ -768,7 +769,7 @@ Inside a partition the data flows from south to north.
        channel of about 405 um for the ingress next to their lower pins and
        the correlator array above it
    * - datapath
-     - about 370
+     - about 530
      - full-width rows for the peak picker, list and fine timing, with the
        256x16 ring macro against the east edge under the north band and its
        pins facing south
@@ -805,12 +806,18 @@ TopMetal2 is left to chip power at both levels.
 Utilization
 ~~~~~~~~~~~
 
-Utilization is standard-cell area over the core area less the macros and
-their halos, measured by the project's own script at each level. For the top
-it counts the top's own cells over the north strip less the report SRAMs and
-their halos. The south band and the channels hold only port buffers and
-repeaters and are reported apart, because counting their area with the strip
-would show the top far emptier than its strip is.
+Utilization is the standard-cell area of the routed level over the free
+area of its core. The cell area counts logic, scan, clock tree, repair, hold
+and antenna cells, and leaves out fill and decap cells (the kit has no tap
+cells). The free area is the core less the macros and their halos. An SRAM's
+halo is 20 um on its pin side and 10 um elsewhere. At the top a partition's
+halo is the south band, the channels and the margins around it up to the
+first row of the north strip, because these hold only the port buffers and
+repeaters of the partitions' signals, so the top's free area is the north
+strip less the report SRAMs and their halos. The top's cells in the band and
+channels still count. Both levels must lie between 54% and 58%, and the
+outlines are sized for 56%. The project's utilization script measures it on
+each routed level.
 
 Power grid
 ----------
@@ -848,13 +855,13 @@ corner. The rows assumed, at the heights of the routed block, are:
      - 43.78 um
      - the partitions' south bands
    * - 2
-     - 618.00 um
+     - 695.08 um
      - the partitions' mid-height
    * - 3
-     - 1,189.22 um
+     - 1,343.38 um
      - the partitions' north bands
    * - 4
-     - 1,338.09 um
+     - 1,498.33 um
      - the middle of the north strip
 
 Rows 1 to 3 follow the partition's bands and mid-height whatever its final

@@ -226,38 +226,49 @@ and get hold repair. Sign-off holds ``scan_en`` in each mode.
 Outlines
 --------
 
-The outline of each level follows from its synthesized standard-cell area
-``A`` at the target utilization of 56%, where utilization is cell area over
-the core less the macros and their halos (20 um on the pin side, 10 um
-elsewhere). Heights are rounded up to the 3.28 um TopMetal1 pitch and the
-core is a whole number of 3.78 um rows.
+Each outline is sized so that the routed standard-cell area fills 56% of
+the free core area, with utilization as defined in *Ashore-DRD
+specification*, section "Utilization". The routed area is the synthesized
+area ``A`` times the growth from scan flops, the clock tree, repair, hold
+and antenna cells, as measured on the routed levels. Heights are rounded up
+to the 3.28 um TopMetal1 pitch and the core is a whole number of 3.78 um
+rows.
 
 Partition. The die is 731.28 um wide with the core 10.08 um in from the
 west edge and its rows reaching 0.24 um from the east edge, 720.96 um. The
 two 256x32 ring macros are turned against the west and east edges and the
 256x16 stands upright against the east edge, so with their halos inside the
 core they block 2 x 156.97 x 722.83 + 429.95 x 166.97 = 298,716 um2. The
-core height is (A / 0.56 + 298,716) / 720.96, and the die adds 7.56 um below
-and 3.78 um above. With A = 308,774 um2 (20,981 cells, 19,787 without
-buffers and ties, at five list entries) the core asks for 1,179.12 um, the
-die is 731.28 x 1,190.64 um (870,691 um2) and holds 311 rows.
+partition's area grew by 1.20 from synthesis to routing (308,774 to
+370,595 um2 in run signoff-6). The core height is (1.20 A / 0.56 + 298,716)
+/ 720.96, and the die adds 7.56 um below and 3.78 um above. With
+A = 308,774 um2 (20,981 cells, 19,787 without buffers and ties, at five
+list entries) the core asks for 1,332.08 um, the die is 731.28 x 1,344.80 um
+(983,426 um2) and holds 352 rows, 1,330.56 um.
 
 Top. The width is fixed by the row of partitions: a west margin of
 39.36 um, three pitches of 747.84 um, the last partition and an equal east
 margin, 3,053.76 um on the site grid. The height is the south band (a core
-margin of 3.78 um and five rows, 18.90 um), the partition, the north strip
-and a 3.78 um margin. The report SRAMs stand at the strip's west and east
-ends, flush with the core's north edge, so with their halos inside the core
-they block 2 x 804.48 x 138.78 = 223,291 um2 of it. The strip is sized from
-the routed cell area: scan flops, the trunk, port buffers, antenna and hold
-cells grew the top's own area by 1.40 to 1.41 from synthesis to routing
-(221,753 to 312,035 um2 in run signoff-3, 221,682 to 309,335 um2 in run
-signoff-5). The strip is (1.41 A / 0.58 + 223,291) over the core width
-of 3,049.44 um, at 58% to leave two points over the target for a run that
-grows less. With A = 221,682 um2 (11,818 cells, 11,082 without buffers and
-ties) the strip is 250.0 um, and the die is 3,053.76 x 1,469.44 um
-(4,487,317 um2, 2.08:1), with 249.54 um of strip in the core's rows and
-110.76 um of rows under each SRAM.
+margin of 3.78 um and five rows, 18.90 um), the partition, the gap to the
+strip's first row, the north strip and a 3.78 um margin. The strip's rows
+start on the row grid at least 1.92 um above the partitions, 4.66 um above
+them for this partition height. The report SRAMs stand at the strip's west
+and east ends, flush with the core's north edge, so with their halos inside
+the core they block 2 x 804.48 x 138.78 = 223,291 um2 of it. Scan flops,
+the trunk, port buffers, antenna and hold cells grew the top's own area by
+1.40 to 1.41 from synthesis to routing (221,753 to 312,035 um2 in run
+signoff-3, 221,682 to 312,579 um2 in run signoff-6). The strip is
+(1.41 A / 0.56 + 223,291) over the core width of 3,049.44 um. With
+A = 221,682 um2 (11,818 cells, 11,082 without buffers and ties) the strip
+asks for 256.27 um, and the die is 3,053.76 x 1,633.44 um (4,988,095 um2,
+1.87:1), with 257.04 um of strip in the core's rows and 118.26 um of rows
+under each SRAM.
+
+The outlines of runs signoff-4 to signoff-6 were sized differently for the
+two levels. The partition was sized for 56% of its synthesized area, so it
+measured 67.6% once routed, and the strip was sized for 58% of its routed
+area and measured over the strip alone. Run signoff-6 reads 59.4% for that
+strip by the one definition above (design review P1).
 
 The strip's height was first held at 274.78 um so that at least 126 um of
 rows remained under each report SRAM (design review finding B2), with the

@@ -521,8 +521,10 @@ proc report_region {name region insts} {
   return $value
 }
 
-# synthesized cell area over the free core, which sized the outline
-proc outline_utilization {free} {
+# planned routed cell area over the free core, which sized the outline:
+# the synthesized area grows by 1.20 in the partition and 1.41 in the top
+# (Ashore-DRD timing budgets, section "Outlines")
+proc outline_utilization {free growth} {
   set report build/$::level/synth/cells.txt
   if {![file exists $report]} {
     puts "FAIL utilization: no synthesis report $report"
@@ -532,7 +534,7 @@ proc outline_utilization {free} {
   set text [read $channel]
   close $channel
   regexp -line {^cell_area_um2 (\S+)$} $text -> synthesized
-  expr {100.0 * $synthesized / $free}
+  expr {100.0 * $growth * $synthesized / $free}
 }
 
 proc free_area {region} {
@@ -646,10 +648,10 @@ if {$level eq "drd_port"} {
   report_region south_band [list $core_x0 $core_y0 $core_x1 $band_top] $cells
   report_region datapath [list $core_x0 $band_top $core_x1 $north_band] $cells
   report_region north_band [list $core_x0 $north_band $core_x1 $core_y1] $cells
-  set sized [outline_utilization [free_area $core_box]]
-  puts [format "region outline_from_synthesis utilization %.1f%%" $sized]
+  set sized [outline_utilization [free_area $core_box] 1.20]
+  puts [format "region outline_planned_routed utilization %.1f%%" $sized]
   if {![near $sized 56.0 1.5]} {
-    lappend problems [format "outline holds the synthesized cells at %.1f%%, not 56%%" $sized]
+    lappend problems [format "outline holds the planned routed cells at %.1f%%, not 56%%" $sized]
   }
   if {$whole > 72.0} {
     lappend problems [format "placed utilization %.1f%% is over 72%%" $whole]
@@ -805,10 +807,15 @@ if {$level eq "drd_port"} {
   set band_area 0.0
   foreach inst $band_cells { set band_area [expr {$band_area + [area $inst]}] }
   puts [format "region band_and_channels cells %d area %.1f um2" [llength $band_cells] $band_area]
-  set sized [outline_utilization [free_area $strip_region]]
-  puts [format "region outline_from_synthesis utilization %.1f%%" $sized]
-  if {$sized > 57.5} {
-    lappend problems [format "north strip holds the synthesized cells at %.1f%%, over 56%%" $sized]
+  set first_row $core_y1
+  foreach row [$block getRows] {
+    set row_y0 [ord::dbu_to_microns [[$row getBBox] yMin]]
+    if {$row_y0 >= $strip_y0 - 0.01 && $row_y0 < $first_row} { set first_row $row_y0 }
+  }
+  set sized [outline_utilization [free_area [list $core_x0 $first_row $core_x1 $core_y1]] 1.41]
+  puts [format "region outline_planned_routed utilization %.1f%%" $sized]
+  if {![near $sized 56.0 1.5]} {
+    lappend problems [format "north strip holds the planned routed cells at %.1f%%, not 56%%" $sized]
   }
   if {$strip_value > 72.0} {
     lappend problems [format "placed north strip utilization %.1f%% is over 72%%" $strip_value]

@@ -76,13 +76,13 @@ load_ff = 20
 [power]
 sources.VDD = [
   ["TopMetal1", 49.52, 21.10], ["TopMetal1", 111.84, 21.10], ["TopMetal1", 174.16, 21.10], ["TopMetal1", 236.48, 21.10], ["TopMetal1", 298.80, 21.10], ["TopMetal1", 361.12, 21.10], ["TopMetal1", 423.44, 21.10], ["TopMetal1", 485.76, 21.10], ["TopMetal1", 548.08, 21.10], ["TopMetal1", 610.40, 21.10], ["TopMetal1", 672.72, 21.10],
-  ["TopMetal1", 49.52, 595.32], ["TopMetal1", 111.84, 595.32], ["TopMetal1", 174.16, 595.32], ["TopMetal1", 236.48, 595.32], ["TopMetal1", 298.80, 595.32], ["TopMetal1", 361.12, 595.32], ["TopMetal1", 423.44, 595.32], ["TopMetal1", 485.76, 595.32], ["TopMetal1", 548.08, 595.32], ["TopMetal1", 610.40, 595.32], ["TopMetal1", 672.72, 595.32],
-  ["TopMetal1", 49.52, 1166.54], ["TopMetal1", 111.84, 1166.54], ["TopMetal1", 174.16, 1166.54], ["TopMetal1", 236.48, 1166.54], ["TopMetal1", 298.80, 1166.54], ["TopMetal1", 361.12, 1166.54], ["TopMetal1", 423.44, 1166.54], ["TopMetal1", 485.76, 1166.54], ["TopMetal1", 548.08, 1166.54], ["TopMetal1", 610.40, 1166.54], ["TopMetal1", 672.72, 1166.54],
+  ["TopMetal1", 49.52, 672.40], ["TopMetal1", 111.84, 672.40], ["TopMetal1", 174.16, 672.40], ["TopMetal1", 236.48, 672.40], ["TopMetal1", 298.80, 672.40], ["TopMetal1", 361.12, 672.40], ["TopMetal1", 423.44, 672.40], ["TopMetal1", 485.76, 672.40], ["TopMetal1", 548.08, 672.40], ["TopMetal1", 610.40, 672.40], ["TopMetal1", 672.72, 672.40],
+  ["TopMetal1", 49.52, 1320.70], ["TopMetal1", 111.84, 1320.70], ["TopMetal1", 174.16, 1320.70], ["TopMetal1", 236.48, 1320.70], ["TopMetal1", 298.80, 1320.70], ["TopMetal1", 361.12, 1320.70], ["TopMetal1", 423.44, 1320.70], ["TopMetal1", 485.76, 1320.70], ["TopMetal1", 548.08, 1320.70], ["TopMetal1", 610.40, 1320.70], ["TopMetal1", 672.72, 1320.70],
 ]
 sources.VSS = [
   ["TopMetal1", 80.68, 21.10], ["TopMetal1", 143.00, 21.10], ["TopMetal1", 205.32, 21.10], ["TopMetal1", 267.64, 21.10], ["TopMetal1", 329.96, 21.10], ["TopMetal1", 392.28, 21.10], ["TopMetal1", 454.60, 21.10], ["TopMetal1", 516.92, 21.10], ["TopMetal1", 579.24, 21.10], ["TopMetal1", 641.56, 21.10], ["TopMetal1", 703.88, 21.10],
-  ["TopMetal1", 80.68, 595.32], ["TopMetal1", 143.00, 595.32], ["TopMetal1", 205.32, 595.32], ["TopMetal1", 267.64, 595.32], ["TopMetal1", 329.96, 595.32], ["TopMetal1", 392.28, 595.32], ["TopMetal1", 454.60, 595.32], ["TopMetal1", 516.92, 595.32], ["TopMetal1", 579.24, 595.32], ["TopMetal1", 641.56, 595.32], ["TopMetal1", 703.88, 595.32],
-  ["TopMetal1", 80.68, 1166.54], ["TopMetal1", 143.00, 1166.54], ["TopMetal1", 205.32, 1166.54], ["TopMetal1", 267.64, 1166.54], ["TopMetal1", 329.96, 1166.54], ["TopMetal1", 392.28, 1166.54], ["TopMetal1", 454.60, 1166.54], ["TopMetal1", 516.92, 1166.54], ["TopMetal1", 579.24, 1166.54], ["TopMetal1", 641.56, 1166.54], ["TopMetal1", 703.88, 1166.54],
+  ["TopMetal1", 80.68, 672.40], ["TopMetal1", 143.00, 672.40], ["TopMetal1", 205.32, 672.40], ["TopMetal1", 267.64, 672.40], ["TopMetal1", 329.96, 672.40], ["TopMetal1", 392.28, 672.40], ["TopMetal1", 454.60, 672.40], ["TopMetal1", 516.92, 672.40], ["TopMetal1", 579.24, 672.40], ["TopMetal1", 641.56, 672.40], ["TopMetal1", 703.88, 672.40],
+  ["TopMetal1", 80.68, 1320.70], ["TopMetal1", 143.00, 1320.70], ["TopMetal1", 205.32, 1320.70], ["TopMetal1", 267.64, 1320.70], ["TopMetal1", 329.96, 1320.70], ["TopMetal1", 392.28, 1320.70], ["TopMetal1", 454.60, 1320.70], ["TopMetal1", 516.92, 1320.70], ["TopMetal1", 579.24, 1320.70], ["TopMetal1", 641.56, 1320.70], ["TopMetal1", 703.88, 1320.70],
 ]
 
 # test_mode has no use inside the partition: its reset comes from the top's

@@ -41,8 +41,11 @@ if {$level eq "drd_port"} {
     set blocked [expr {$blocked + ($width + $halo_x) * ($height + $halo_y)}]
   }
 
+  # scan flops, the tree, repair, hold and antenna cells grow the area by
+  # 1.20 from synthesis to routing (run signoff-6: 308,774 to 370,595 um2)
+  set routed_growth 1.20
   set core_width [expr {$core_x1 - $core_x0}]
-  set core_height [expr {($cell_area / $utilization + $blocked) / $core_width}]
+  set core_height [expr {($cell_area * $routed_growth / $utilization + $blocked) / $core_width}]
   set die_height [snap_up [expr {$core_height + $core_y0 + $top_margin}] $top_metal_pitch]
 } else {
   # partitions on a 747.84 um pitch behind a 39.36 um west margin, above a
@@ -65,20 +68,21 @@ if {$level eq "drd_port"} {
   set top_margin $row
 
   # north strip: the report SRAMs flush with the core's north edge and their
-  # halos inside the core, then the top's own cells at 58% once routed.
+  # halos inside the core, then the top's own cells at 56% once routed.
   # Scan flops, the trunk, port buffers, antenna and hold cells grow the
-  # top's area by 1.40 to 1.41 from synthesis to routing (runs signoff-3
-  # and signoff-5). The sum also counts the cells of the south band and
-  # channels and the rows lost beside the partitions, which the utilization
-  # script leaves out, so 58% here measured 56.7% (run strip-2).
+  # top's area by 1.41 from synthesis to routing (run signoff-6: 221,682 to
+  # 312,579 um2). The strip's rows start 1.92 um or more above the
+  # partitions, on the row grid.
   set sram_width 784.48
   set sram_height 118.78
   set routed_growth 1.41
-  set routed_utilization 0.58
+  set keep 1.92
   set blocked [expr {2 * ($sram_width + 20.0) * ($sram_height + 20.0)}]
   set core_width [expr {$core_x1 - $core_x0}]
-  set strip [expr {($cell_area * $routed_growth / $routed_utilization + $blocked) / $core_width}]
-  set die_height [snap_up [expr {$south_band + $partition_height + $strip + $top_margin}] $top_metal_pitch]
+  set partition_y1 [expr {$south_band + $partition_height}]
+  set strip_y0 [expr {$core_y0 + ceil(($partition_y1 + $keep - $core_y0) / $row - 1e-9) * $row}]
+  set strip [expr {($cell_area * $routed_growth / $utilization + $blocked) / $core_width}]
+  set die_height [snap_up [expr {$strip_y0 + $strip + $top_margin}] $top_metal_pitch]
 }
 
 set rows [expr {int(floor(($die_height - $core_y0 - $top_margin) / $row + 1e-9))}]
