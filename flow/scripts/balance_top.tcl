@@ -61,14 +61,24 @@ dict for {driver name} $roots {
   set net [$block findNet $name]
   set sinks [clock_sinks $net]
   set added {}
-  while {[mean_arrival $sinks] < $target - $::env(BALANCE_TOLERANCE) && [llength $added] < 40} {
+  set mean [mean_arrival $sinks]
+  set step 0.0
+  set steps {}
+  while {$mean < $target - $::env(BALANCE_TOLERANCE) && [llength $added] < 40} {
+    # stop short when the last buffer's step would overshoot the target by
+    # more than the tree now falls short of it
+    if {$mean + $step - $target > $target - $mean} break
     lappend added [insert_buffer -buffer_cell $::env(BALANCE_BUFFER) -net $name -buffer_name ${driver}_balance]
     estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_arrival $sinks]
+    set step [expr {$mean - $previous}]
+    lappend steps [format %.3f $step]
   }
   foreach buffer $added {
     set_dont_touch $buffer
   }
-  utl::info FLW 985 [format "%s: %d buffers, mean arrival %.3f ns against %.3f ns" $driver [llength $added] [mean_arrival $sinks] $target]
+  utl::info FLW 985 [format "%s: %d buffers, mean arrival %.3f ns against %.3f ns, steps %s" $driver [llength $added] [mean_arrival $sinks] $target $steps]
 }
 
 # the flow times function only, where the crossings between the two trees
