@@ -696,12 +696,12 @@ Each outline is sized for 56% utilization of its routed standard-cell area
      - 308,774
      - 370,529
      - 731.28 x 1,344.80
-     - 983,426
+     - 983,425
    * - drd_top
-     - 221,682 of its own
-     - 312,572
+     - 221,398 of its own
+     - 312,171
      - 3,053.76 x 1,633.44
-     - 4,988,095
+     - 4,988,134
 
 The block is 1.87:1. The partition's two 256x32 ring macros are turned, so
 its width is set by the datapath between them and not by the 702.83 um
@@ -745,7 +745,7 @@ flanking a central gap, they met over the SRAMs' inner ends, and every
 strip shorter than about 275 um failed the routability check at placement
 (runs strip-1 and outline-1). With the SRAMs at the ends the middle keeps
 the strip's full height. The strip has 257.04 um of core rows, with
-118.26 um of rows under each SRAM.
+117.18 um (31 rows) under each SRAM's halo.
 
 Partition
 ~~~~~~~~~
@@ -1070,8 +1070,8 @@ extracted parasitics, at the partition and top levels.
    * - static IR drop per rail
      - 2.0% in the partition, 1.0% in the top, 3% in all
      - sign-off
-   * - utilization, partition and top strip
-     - 56%
+   * - utilization, partition and top
+     - 54% to 58%, outlines sized for 56%
      - utilization, floorplan check
    * - channel width
      - 20 um or less

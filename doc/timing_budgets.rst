@@ -238,17 +238,22 @@ Partition. The die is 731.28 um wide with the core 10.08 um in from the
 west edge and its rows reaching 0.24 um from the east edge, 720.96 um. The
 two 256x32 ring macros are turned against the west and east edges and the
 256x16 stands upright against the east edge, so with their halos inside the
-core they block 2 x 156.97 x 722.83 + 429.95 x 166.97 = 298,716 um2. The
-partition's area grew by 1.20 from synthesis to routing (308,774 to
-370,595 um2 in run signoff-6). The core height is (1.20 A / 0.56 + 298,716)
-/ 720.96, and the die adds 7.56 um below and 3.78 um above. With
+core they block 2 x 156.97 x 722.83 + 429.95 x 166.97 = 298,714 um2. The
+east macros stand half a Metal2 track inside the core's east edge, so
+0.55 um and 0.29 um of their east halos fall inside the core as well, and
+the measured free area is 446 um2 (0.04 points) smaller. The partition's
+area grew by 1.20 from synthesis to routing (308,774 to
+370,595 um2 in run signoff-6). The core height is (1.20 A / 0.56 + 298,714)
+/ 720.96, and the die adds at least 7.56 um below and 3.78 um above. With
 A = 308,774 um2 (20,981 cells, 19,787 without buffers and ties, at five
-list entries) the core asks for 1,332.08 um, the die is 731.28 x 1,344.80 um
-(983,426 um2) and holds 352 rows, 1,330.56 um.
+list entries) the core asks for 1,332.07 um, and the die is rounded up to
+731.28 x 1,344.80 um (983,425 um2). It holds 352 whole rows, 1,330.56 um,
+which leaves 6.68 um above the core and puts the plan at 56.1%.
 
 Top. The width is fixed by the row of partitions: a west margin of
-39.36 um, three pitches of 747.84 um, the last partition and an equal east
-margin, 3,053.76 um on the site grid. The height is the south band (a core
+39.36 um, three pitches of 747.84 um and the last partition make
+3,014.16 um, and with an east margin of 39.60 um the die is 3,053.76 um on
+the site grid. The height is the south band (a core
 margin of 3.78 um and five rows, 18.90 um), the partition, the gap to the
 strip's first row, the north strip and a 3.78 um margin. The strip's rows
 start on the row grid at least 1.92 um above the partitions, 4.66 um above
@@ -258,11 +263,11 @@ the core they block 2 x 804.48 x 138.78 = 223,291 um2 of it. Scan flops,
 the trunk, port buffers, antenna and hold cells grew the top's own area by
 1.40 to 1.41 from synthesis to routing (221,753 to 312,035 um2 in run
 signoff-3, 221,682 to 312,579 um2 in run signoff-6). The strip is
-(1.41 A / 0.56 + 223,291) over the core width of 3,049.44 um. With
-A = 221,682 um2 (11,818 cells, 11,082 without buffers and ties) the strip
-asks for 256.27 um, and the die is 3,053.76 x 1,633.44 um (4,988,095 um2,
-1.87:1), with 257.04 um of strip in the core's rows and 118.26 um of rows
-under each SRAM.
+(1.41 A / 0.56 + 223,291) over the core width of 3,049.92 um. With
+A = 221,398 um2 (11,802 cells, 11,092 without buffers and ties, run
+outline-2) the strip asks for 256.0 um, and the die is 3,053.76 x
+1,633.44 um (4,988,134 um2, 1.87:1), with 257.04 um of strip in the core's
+rows and 117.18 um of rows (31) under each SRAM's halo.
 
 The outlines of runs signoff-4 to signoff-6 were sized differently for the
 two levels. The partition was sized for 56% of its synthesized area, so it

@@ -761,13 +761,9 @@ if {$level eq "drd_port"} {
   set problems {}
   set strip_y0 [expr {[llength $partitions] ? [lindex [box [lindex $partitions 0]] 3] : $core_y0}]
   set band_cells {}
-  set strip_cells {}
   foreach inst $cells {
     lassign [box $inst] x0 y0 x1 y1
-    if {$y0 >= $strip_y0 - 0.01} {
-      lappend strip_cells $inst
-      continue
-    }
+    if {$y0 >= $strip_y0 - 0.01} continue
     lappend band_cells $inst
     if {[is_flop $inst]} {
       lappend problems "flop [$inst getName] in the south band or a channel"
@@ -800,19 +796,23 @@ if {$level eq "drd_port"} {
   }
   verdict pins $problems
 
-  # utilization of the north strip, the band and channels apart
+  # utilization: every top cell over the north strip from its first row,
+  # the band and channels being the partitions' halo
   set problems {}
-  set strip_region [list $core_x0 $strip_y0 $core_x1 $core_y1]
-  set strip_value [report_region north_strip $strip_region $strip_cells]
-  set band_area 0.0
-  foreach inst $band_cells { set band_area [expr {$band_area + [area $inst]}] }
-  puts [format "region band_and_channels cells %d area %.1f um2" [llength $band_cells] $band_area]
   set first_row $core_y1
   foreach row [$block getRows] {
     set row_y0 [ord::dbu_to_microns [[$row getBBox] yMin]]
     if {$row_y0 >= $strip_y0 - 0.01 && $row_y0 < $first_row} { set first_row $row_y0 }
   }
-  set sized [outline_utilization [free_area [list $core_x0 $first_row $core_x1 $core_y1]] 1.41]
+  set strip_free [free_area [list $core_x0 $first_row $core_x1 $core_y1]]
+  set used 0.0
+  foreach inst $cells { set used [expr {$used + [area $inst]}] }
+  set strip_value [expr {$strip_free > 0 ? 100.0 * $used / $strip_free : 1e9}]
+  puts [format "region north_strip utilization %.1f%%" $strip_value]
+  set band_area 0.0
+  foreach inst $band_cells { set band_area [expr {$band_area + [area $inst]}] }
+  puts [format "region band_and_channels cells %d area %.1f um2" [llength $band_cells] $band_area]
+  set sized [outline_utilization $strip_free 1.41]
   puts [format "region outline_planned_routed utilization %.1f%%" $sized]
   if {![near $sized 56.0 1.5]} {
     lappend problems [format "north strip holds the planned routed cells at %.1f%%, not 56%%" $sized]

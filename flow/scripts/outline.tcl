@@ -26,7 +26,7 @@ if {$level eq "drd_port"} {
   # 731.28 um wide, core 10.08 um in from the west edge, rows to the east edge
   set die_width 731.28
   set core_x0 10.08
-  set core_x1 [expr {$core_x0 + floor(($die_width - $core_x0) / $site) * $site}]
+  set core_x1 [expr {$core_x0 + floor(($die_width - $core_x0) / $site + 1e-9) * $site}]
   set core_y0 [expr {2 * $row}]
   set top_margin $row
 
@@ -63,7 +63,7 @@ if {$level eq "drd_port"} {
   set south_band [expr {6 * $row}]
   set die_width [snap_up [expr {2 * $west_margin + 3 * $pitch + $partition_width}] $site]
   set core_x0 [expr {4 * $site}]
-  set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site) * $site}]
+  set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site + 1e-9) * $site}]
   set core_y0 $row
   set top_margin $row
 
