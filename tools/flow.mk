@@ -154,10 +154,19 @@ check-cases:
 	cd $(PROJECT_ROOT) && for case in tests/cases/floorplan_*.def; do \
 		level=$$(sed -n 's/^DESIGN \(drd_[a-z]*\) ;/\1/p' $$case); \
 		log=$(BUILD)/cases/$$(basename $$case .def).log; \
-		if LEVEL=$$level DEF=$$case MACROS="$(PORT_MACROS) $(TOP_MACROS)" $(ROUTER) -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+		if LEVEL=$$level DEF=$$case PARTITION_DEF=tests/cases/scan_port.def MACROS="$(PORT_MACROS) $(TOP_MACROS)" \
+			$(ROUTER) -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 			echo "$$case: the check passed a bad layout"; exit 1; \
 		fi; \
-		echo "$$case: fails as it must"; grep -m4 "^FAIL" $$log; \
+		expected=$${case%.def}.fail; \
+		if [ -f $$expected ]; then \
+			while read -r line; do \
+				grep -qxF -- "$$line" $$log || { echo "$$case: the check failed without '$$line'"; exit 1; }; \
+			done < $$expected; \
+			echo "$$case: fails as it must"; cat $$expected; \
+		else \
+			echo "$$case: fails as it must"; grep -m4 "^FAIL" $$log; \
+		fi; \
 	done
 	cd $(PROJECT_ROOT) && for case in tests/cases/constraints_*_port.sdc; do \
 		log=$(BUILD)/cases/$$(basename $$case .sdc).log; \
