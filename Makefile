@@ -19,11 +19,13 @@ bench-port:
 bench-top:
 	signoff run signoff/drd_top.toml --only lock,design,bench,coverage,mutants
 
-# every landing: sources, the partition through global placement with its
-# equivalence, both levels' constraints, and the floorplan and scan targets;
-# the top is synthesized against the placed partition's views, so CI need not
-# route it
-CI_STEPS = bench-port bench-top place-port equivalence-port check-floorplan-port check-cases early-port early-top-netlist
+# every landing: sources, both levels through global placement with the
+# partition's equivalence, both levels' constraints, and the floorplan and
+# scan targets; the top is synthesized and placed against the placed
+# partition's views, so CI need not route either level. The bad cases read
+# the partition's LEF view, so they come after the top's placement
+CI_STEPS = bench-port bench-top place-port equivalence-port check-floorplan-port early-port early-top-netlist \
+	place-top check-floorplan-top check-cases
 
 ci:
 	@passed=0; failed=0; \

@@ -132,9 +132,17 @@ Test ports
 
 ``test_mode`` and ``scan_en`` are 0 in function. In scan shift both are 1,
 TCLK replaces LCLK and HCLK, and the 18 chains shift on ``tclk`` from
-``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 are in the partitions
-(chains 4p to 4p+3 in port p), chain 16 is the top's LCLK chain and chain 17
-its HCLK chain. Chain lengths are given in the integration notes.
+``scan_in[i]`` to ``scan_out[i]``. Chain lengths are given in the
+integration notes.
+
+=========  =====  ===================================================
+Chain      Clock  Flip-flops from scan input to scan output
+=========  =====  ===================================================
+4p + j     LCLK   a segment of the top's LCLK flops, then chain j of
+                  port p (j from 0 to 3)
+16         LCLK   the rest of the top's LCLK flops
+17         HCLK   the top's HCLK flops
+=========  =====  ===================================================
 
 Registers
 ---------

@@ -912,16 +912,44 @@ middle of the north strip.
 Scan
 ----
 
-Every flop is a scan flop. Each partition has four chains and the top two,
-one on LCLK and one on HCLK, which makes 18 chains on ``scan_in[17:0]`` and
-``scan_out[17:0]``. Each chain stays on one clock tree, so none crosses
-between the LCLK and HCLK trees, whose insertion delays differ. The scan
-ports are declared in the RTL. Chains are stitched by location after the
-first global placement. A chain never ends on the first stage of a
-synchronizer, because the wire to the scan output would load that stage and
-shorten its settling time. The chain numbering is given in *Ashore-DRD
-interface*, section "Test ports", and the chain lengths and the use of
-``test_mode`` and ``scan_en`` in *Ashore-DRD integration notes*.
+Every flop is a scan flop. Each partition has four chains, hardened with it,
+and the top has two of its own, one on LCLK and one on HCLK, which makes 18
+chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. The scan ports are
+declared in the RTL. Each chain stays on one clock tree, so none crosses
+between the LCLK and HCLK trees, whose insertion delays differ.
+
+The longest chain sets the shift time, so the top's LCLK flops are shared
+out over the LCLK chains. Each chain of a partition has a segment of top
+flops in front of it, from the top's scan input to the partition's scan
+input, and the remaining flops form the top's own LCLK chain. The segments
+are sized from the partition's chain lengths, which are traced in its
+placement, so that every LCLK chain comes out at the same length to within
+a few flops. The longest LCLK chain must not be more than 10% over the mean
+of the LCLK chains. The HCLK flops form the top's HCLK chain on their own.
+
+Chains are stitched by location after the first global placement. Each
+partition takes the top flops nearest its scan inputs for its segments, cut
+into sectors around the inputs, and each segment runs row by row toward the
+partition, so that its last flop lies next to the input that it drives. The
+top's own chains take the flops that remain. Neither a chain nor a segment
+ends on the first stage of a synchronizer, because the wire that leaves it
+would load that stage and shorten its settling time.
+
+Where a chain passes from a top flop into a partition, it passes from a leaf
+of the top's tree into the partition's gated tree. Hold on that step is met
+by hold repair, not by a lockup latch. In shift both sides are clocked by
+TCLK through the LCLK trunk, and the top's leaf trees are built to the
+partitions' latency, so the skew across the step is that of any two LCLK
+flops, far below the half period of hold that a latch would add. The top's flow
+leaves ``scan_en`` free and times the step against the hold check of the
+partition's Liberty view like any other shift path, and the flat timing of
+the routed levels checks it in shift at both corners. A latch would also be
+a cell that the scan swap, the chain checks and the shift simulation do not
+handle.
+
+The chain numbering is given in *Ashore-DRD interface*, section "Test
+ports", and the chain lengths and the use of ``test_mode`` and ``scan_en``
+in *Ashore-DRD integration notes*.
 
 Verification and sign-off
 -------------------------

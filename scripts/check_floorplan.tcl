@@ -218,70 +218,193 @@ proc fanout {net} {
   return $found
 }
 
-# the next element of a scan chain: a scan data pin or a scan output port
+# the next element of a scan chain: a scan data pin, a partition's scan
+# input or a scan output port
 proc scan_sinks {net} {
   set found {}
   foreach load [fanout $net] {
     lassign $load pin what inversions
-    if {$pin eq "SCD" || ($pin eq "port" && [string match scan_out* $what])} {
-      lappend found [list [expr {$pin eq "port" ? "port" : "flop"}] $what $inversions]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $what $inversions]
+    } elseif {$pin eq "port"} {
+      if {[string match scan_out* $what]} { lappend found [list port $what $inversions] }
+    } elseif {[[$what getMaster] isBlock] && [regexp {^scan_in\[\d+\]$} $pin]} {
+      lappend found [list partition [list $what $pin] $inversions]
     }
   }
   return $found
 }
 
-# scan chains
-proc check_chains {chains} {
+# chain lengths of the partition, traced in the DEF of its placement from
+# each scan input through buffers and inverters to its scan output
+proc partition_chains {def} {
+  if {![file exists $def]} {
+    error "no partition placement $def"
+  }
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nCOMPONENTS [^\n]*\n(.*?)\nEND COMPONENTS} $text -> components]
+      || ![regexp {\nNETS [^\n]*\n(.*?)\nEND NETS} $text -> nets]} {
+    error "$def has no components or nets"
+  }
+  set masters {}
+  foreach {match inst master} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $components] {
+    dict set masters $inst $master
+  }
+  set pins {}
+  set net_of {}
+  foreach {match net body} [regexp -all -inline {\n\s*- (\S+)([^;]*);} "\n$nets"] {
+    foreach {match inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} [lindex [split $body +] 0]] {
+      dict lappend pins $net [list $inst $pin]
+      dict set net_of "$inst $pin" $net
+    }
+  }
+
+  set lengths {}
+  for {set chain 0} {[dict exists $net_of "PIN scan_in\[$chain\]"]} {incr chain} {
+    set net [dict get $net_of "PIN scan_in\[$chain\]"]
+    set length 0
+    set next ""
+    while {$length <= [dict size $masters]} {
+      set queue [list $net]
+      set found {}
+      while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach connection [dict get $pins $current] {
+          lassign $connection inst pin
+          if {$inst eq "PIN"} {
+            if {[string match scan_out* $pin]} { lappend found $pin }
+            continue
+          }
+          set master [dict get $masters $inst]
+          if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+            lappend found $inst
+          } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
+            lappend queue [dict get $net_of "$inst X"]
+          } elseif {[string match sg13g2_inv* $master] && $pin eq "A"} {
+            lappend queue [dict get $net_of "$inst Y"]
+          }
+        }
+      }
+      if {[llength $found] != 1} {
+        error "$def: chain $chain has [llength $found] scan loads after $length flops"
+      }
+      set next [lindex $found 0]
+      if {[string match scan_out* $next]} break
+      incr length
+      set net [dict get $net_of "$next Q"]
+    }
+    if {$next ne "scan_out\[$chain\]"} {
+      error "$def: chain $chain ends at $next"
+    }
+    lappend lengths $length
+  }
+  if {[llength $lengths] == 0} {
+    error "$def has no scan input"
+  }
+  return $lengths
+}
+
+# chains as the configuration lists them: {chain clock partition index},
+# where a chain through a partition names it and its chain there
+proc chain_list {chains {partition ""} {offset 0}} {
+  set list {}
+  foreach {clock first count} $chains {
+    for {set index $first} {$index < $first + $count} {incr index} {
+      lappend list [list [expr {$offset + $index}] $clock $partition $index]
+    }
+  }
+  return $list
+}
+
+# scan chains: each partition's chain with the top's flops in front of it
+# counts as one, and no chain of a clock may be more than 10% over the
+# clock's mean
+proc check_chains {chains {inside {}}} {
   set block [ord::get_db_block]
   set problems {}
   set seen {}
   set lengths {}
-  foreach {clock first count} $chains {
-    for {set chain $first} {$chain < $first + $count} {incr chain} {
-      set bterm [$block findBTerm "scan_in\[$chain\]"]
-      if {$bterm eq "NULL"} {
-        lappend problems "no port scan_in\[$chain\]"
+  foreach spec [lsort -integer -index 0 $chains] {
+    lassign $spec chain clock partition index
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} {
+      lappend problems "no port scan_in\[$chain\]"
+      continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set own 0
+    set last ""
+    set entered ""
+    set ended 0
+    while {$length < 100000} {
+      set after [expr {$last ne "" ? [$last getName] : $entered ne "" ? "$entered/scan_out\[$index\]" : "scan_in"}]
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        lappend problems "chain $chain: [llength $sinks] scan sinks after $after"
+        break
+      }
+      lassign [lindex $sinks 0] kind what inversions
+      if {$inversions % 2} {
+        lappend problems "chain $chain: odd inversions after $after"
+      }
+      if {$kind eq "port"} {
+        if {$what ne "scan_out\[$chain\]"} {
+          lappend problems "chain $chain ends at $what"
+        }
+        set ended 1
+        break
+      }
+      if {$kind eq "partition"} {
+        lassign $what inst pin
+        if {[$inst getName] ne $partition || $pin ne "scan_in\[$index\]" || $entered ne ""} {
+          lappend problems "chain $chain enters [$inst getName]/$pin"
+          break
+        }
+        if {$last ne "" && [string match *stage1* [$last getName]]} {
+          lappend problems "chain $chain leaves the top on the synchronizer stage [$last getName]"
+        }
+        if {[llength $inside] <= $index} {
+          lappend problems "chain $chain: no length of $partition chain $index"
+          break
+        }
+        set entered $partition
+        incr length [lindex $inside $index]
+        set last ""
+        set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+        if {$net eq "NULL"} {
+          lappend problems "chain $chain: $partition/scan_out\[$index\] is open"
+          break
+        }
         continue
       }
-      set net [$bterm getNet]
-      set length 0
-      set last ""
-      set ended 0
-      while {$length < 100000} {
-        set sinks [scan_sinks $net]
-        if {[llength $sinks] != 1} {
-          lappend problems "chain $chain: [llength $sinks] scan sinks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
-          break
-        }
-        lassign [lindex $sinks 0] kind what inversions
-        if {$inversions % 2} {
-          lappend problems "chain $chain: odd inversions after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
-        }
-        if {$kind eq "port"} {
-          if {$what ne "scan_out\[$chain\]"} {
-            lappend problems "chain $chain ends at $what"
-          }
-          set ended 1
-          break
-        }
-        if {[dict exists $seen $what]} {
-          lappend problems "chain $chain: [$what getName] is on two chains"
-          break
-        }
-        dict set seen $what 1
-        set root [clock_root [[$what findITerm CLK] getNet]]
-        if {$root ne $clock} {
-          lappend problems "chain $chain: [$what getName] is clocked from '$root', not $clock"
-        }
-        incr length
-        set last $what
-        set net [[$what findITerm Q] getNet]
+      if {[dict exists $seen $what]} {
+        lappend problems "chain $chain: [$what getName] is on two chains"
+        break
       }
-      if {$ended && $last ne "" && [string match *stage1* [$last getName]]} {
-        lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+      dict set seen $what 1
+      set root [clock_root [[$what findITerm CLK] getNet]]
+      if {$root ne $clock} {
+        lappend problems "chain $chain: [$what getName] is clocked from '$root', not $clock"
       }
-      dict lappend lengths $clock $length
+      incr length
+      incr own
+      set last $what
+      set net [[$what findITerm Q] getNet]
+    }
+    if {$ended && $last ne "" && [string match *stage1* [$last getName]]} {
+      lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    if {$partition ne "" && $entered eq ""} {
+      lappend problems "chain $chain does not pass $partition"
+    }
+    dict lappend lengths $clock $length
+    if {$partition eq ""} {
       puts [format "chain %d %s %d flops" $chain $clock $length]
+    } else {
+      puts [format "chain %d %s %d flops, %d in front of %s" $chain $clock $length $own $partition]
     }
   }
   set scan_flops 0
@@ -296,10 +419,13 @@ proc check_chains {chains} {
     }
   }
   dict for {clock counts} $lengths {
-    if {[llength $counts] < 2 || [tcl::mathfunc::min {*}$counts] == 0} continue
-    set spread [expr {double([tcl::mathfunc::max {*}$counts]) / [tcl::mathfunc::min {*}$counts]}]
-    if {$spread > 1.1} {
-      lappend problems [format "%s chain lengths %s differ by %.0f%%" $clock $counts [expr {100 * ($spread - 1)}]]
+    if {[llength $counts] < 2} continue
+    set mean [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}]
+    set longest [tcl::mathfunc::max {*}$counts]
+    set over [expr {$mean > 0 ? 100.0 * ($longest / $mean - 1) : 0.0}]
+    puts [format "chains %s: %d, mean %.1f, longest %d, %.1f%% over the mean" $clock [llength $counts] $mean $longest $over]
+    if {$longest > 1.1 * $mean} {
+      lappend problems [format "longest %s chain of %d flops is %.1f%% over the mean of %.1f" $clock $longest $over $mean]
     }
   }
   if {$scan_flops == 0} {
@@ -663,7 +789,7 @@ if {$level eq "drd_port"} {
     verdict routing_setting [list "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not Metal5"]
   }
   verdict straps [check_straps [setting STRAP_PHASE]]
-  verdict chains [check_chains [setting SCAN_CHAINS]]
+  verdict chains [check_chains [chain_list [setting SCAN_CHAINS]]]
   verdict scan_enable [check_scan_enable]
 } else {
   # partitions in a row on the shared pitch
@@ -840,7 +966,23 @@ if {$level eq "drd_port"} {
     }
   }
   verdict straps $problems
-  verdict chains [check_chains [setting SCAN_CHAINS]]
+
+  # the top's own chains, and each partition's chains behind the top's
+  # flops in front of them, numbered from port 0
+  set chains [chain_list [setting SCAN_CHAINS]]
+  set port_chains [chain_list [setting SCAN_CHAINS drd_port]]
+  set index 0
+  foreach partition $partitions {
+    lappend chains {*}[chain_list [setting SCAN_CHAINS drd_port] [$partition getName] [expr {$index * [llength $port_chains]}]]
+    incr index
+  }
+  set partition_def [expr {[info exists ::env(PARTITION_DEF)] ? $::env(PARTITION_DEF) : "build/drd_port/placed.def"}]
+  if {[catch {partition_chains $partition_def} inside]} {
+    verdict chains [list $inside]
+  } else {
+    puts "chains of the partition: [join $inside {, }] flops"
+    verdict chains [check_chains $chains $inside]
+  }
   verdict scan_enable [check_scan_enable]
 }
 

@@ -50,6 +50,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set inversions 0
   set end ""
   set visited {}
+  set levels {}
   while {$end eq ""} {
     set stops [next_stops $net]
     if {[llength $stops] != 1} {
@@ -68,6 +69,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     dict set visited [$object getName] 1
+    dict incr levels [expr {[regexp {^([^/]+)/} [$object getName] -> level] ? $level : "top"}]
     incr length
     set net [[$object findITerm Q] getNet]
   }
@@ -76,7 +78,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend problems "chain $chain ends at $end"
     continue
   }
-  puts "chain $chain length $length inversions $inversions"
+  puts "chain $chain length $length inversions $inversions: [join [lmap {level count} $levels { list $level $count }] {, }]"
   lappend lines "$chain $length $inversions"
 }
 

@@ -35,7 +35,7 @@ yosys -q -l "$out/srams.log" -p "read_liberty -lib $sram/RM_IHPSG13_2P_256x32_c2
 CORNER=slow MODE=shift TOP_NETLIST=$top PORT_NETLIST=$port TOP_SPEF=none PORT_SPEF=none CHAINS=$out/chains.txt \
   "$ROUTER" -exit scripts/scan_chains.tcl > "$out/chains.log" 2>&1
 status=$?
-grep -E "^(check|FAIL)" "$out/chains.log"
+grep -E "^(chain|check|FAIL)" "$out/chains.log"
 [ $status -eq 0 ] || fail "chains not traced: see $out/chains.log"
 echo "scan_shift chain lengths $(cut -d ' ' -f 2 "$out/chains.txt" | tr '\n' ' ')"
 
