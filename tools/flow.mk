@@ -242,24 +242,179 @@ early-port: place-port
 early-top: place-top
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/drd_top.toml --early $(BUILD)/drd_top/placed.def
 
-# hand-off views of both levels, copied from the last final stage: calling
-# the final stage again streams the GDS anew, and its new bytes no longer
-# match the sign-off reports
+# hand-off views of both levels, for a chip team that has the kit and none
+# of this machine: build/handoff/LEVEL[.MODE][.CORNER].KIND and MANIFEST.tsv
+# (doc/integration.rst, "Hand-off views"). The layouts are copied from the
+# last final stage: calling the final stage again streams the GDS anew, and
+# its new bytes no longer match the sign-off reports. The parasitics are
+# those that sign-off extracted and timed, so sign-off must have run on
+# these layouts: each layout's sha256 is checked against its report.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FROM := $(foreach level,drd_port drd_top,$(addprefix $(BUILD)/$(level)/final.,gds v spef)) \
-	$(BUILD)/drd_port/abstract/drd_port.lef $(BUILD)/drd_port/abstract/drd_port_slow.lib
-.PHONY: handoff signoff signoff-port signoff-top
-handoff: $(HANDOFF_FROM)
-	mkdir -p $(HANDOFF)
-	for level in drd_port drd_top; do \
-		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
-		for mode in func shift; do cp $(PROJECT_ROOT)/constraints/$$level/$$mode.sdc $(HANDOFF)/$$level.$$mode.sdc; done; \
+HANDOFF_LEVELS := drd_port drd_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+# sign-off's corner names, which name its parasitics
+signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
+level_views = $(if $(filter drd_top,$(1)),$(TOP_ABSTRACT),$(BUILD)/drd_port/abstract)
+# the commit, with a note when the worktree differs from it
+HANDOFF_COMMIT = $(shell cd $(PROJECT_ROOT) && git rev-parse HEAD)$(shell cd $(PROJECT_ROOT) && \
+	n=$$(git status --porcelain | wc -l) && [ $$n -gt 0 ] && echo " (worktree dirty: $$n paths)")
+HANDOFF_ENV = cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+# every view is made again when the commit or the worktree's state changes,
+# so that the manifest names the commit that each view was built from
+HANDOFF_STAMP := $(HANDOFF)/.commit
+.PHONY: handoff-commit
+handoff-commit:
+$(HANDOFF_STAMP): handoff-commit
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_COMMIT)" | cmp -s - $@ || echo "$(HANDOFF_COMMIT)" > $@
+
+# the top's own views, made as the partition's are: each corner in a run of
+# its own, from the flow's final constraints without driving cells, which
+# the views would count into every arc. Each corner reads sign-off's
+# parasitics of that corner, the maximum RC at the slow one and the minimum
+# at the fast one, not the flow's single nominal extraction, with which the
+# slow view's clock-to-output came out up to 0.36 ns short on the last
+# signed-off layout.
+# The abstract's supply pins then get the partitions' TopMetal1 straps too,
+# which the top joins on their tracks and which its obstruction would
+# otherwise hide from the chip's grid.
+TOP_ABSTRACT := $(BUILD)/drd_top/abstract
+TOP_RESULTS := $(call results,drd_top)
+TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ABSTRACT)/drd_top_$(corner).lib) $(TOP_ABSTRACT)/drd_top.lef
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/drd_top.$(corner).spef) \
+		$(BUILD)/drd_top/final.def $(BUILD)/drd_port/abstract/drd_port.lef \
+		$(PROJECT_ROOT)/scripts/handoff_top_lef.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl
+	mkdir -p $(TOP_ABSTRACT)
+	grep -v "^set_driving_cell" $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/7_abstract.sdc
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/7_abstract.odb
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(HANDOFF)/drd_top.$$corner.spef $(TOP_RESULTS)/7_abstract.spef; \
+		$(call orfs,drd_top) do-generate_abstract ABSTRACT_SOURCE=7_abstract CORNERS=$$corner \
+			> $(TOP_ABSTRACT)/abstract_$$corner.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
+		cp $(TOP_RESULTS)/drd_top_$$corner.lib $(TOP_ABSTRACT)/; \
 	done
-	cp $(BUILD)/drd_port/abstract/drd_port.lef $(HANDOFF)/
-	for corner in slow typ fast; do cp $(BUILD)/drd_port/abstract/drd_port_$$corner.lib $(HANDOFF)/; done
-	ls -l $(HANDOFF)
+	$(HANDOFF_ENV) LEF_IN=$(TOP_RESULTS)/drd_top.lef LEF_OUT=$(TOP_ABSTRACT)/drd_top.lef DEF=$(BUILD)/drd_top/final.def \
+		PORT_VIEWS=$(BUILD)/drd_port/abstract $(VIEWER) -no_init -no_splash -exit scripts/handoff_top_lef.tcl \
+		> $(TOP_ABSTRACT)/lef.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/lef.log; exit 1; }
+	grep "^handoff_top_lef" $(TOP_ABSTRACT)/lef.log
+
+abstract-top: $(TOP_VIEWS)
+
+# layouts, and sign-off's parasitics of each corner, once sign-off's report
+# names this layout
+define handoff_level
+$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/signoff/$(1)/report.json $(HANDOFF_STAMP)
+	mkdir -p $$(@D)
+	cd $(PROJECT_ROOT) && scripts/handoff_signed.sh $(1) build/$(1)/final.gds build/$(1)/final.def
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1).%.spef: $(BUILD)/$(1)/final.def $(BUILD)/signoff/$(1)/report.json $(HANDOFF_STAMP)
+	mkdir -p $$(@D)
+	cd $(PROJECT_ROOT) && scripts/handoff_signed.sh $(1) build/$(1)/final.def
+	cp $(BUILD)/signoff/$(1)/parasitics/$$(call signoff_corner,$$*).spef $$@
+
+# netlists from the routed layout, antenna diodes kept, as the parasitics
+# name them
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(BUILD)/$(1)/final.def $(if $(filter drd_top,$(1)),$(BUILD)/drd_port/abstract/drd_port.lef) \
+		$(PROJECT_ROOT)/scripts/handoff_netlist.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_ENV) LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def PORT_VIEWS=$(BUILD)/drd_port/abstract \
+		OUT=$(HANDOFF)/$(1).v PG_OUT=$(HANDOFF)/$(1).pg.v \
+		$(VIEWER) -no_init -no_splash -exit scripts/handoff_netlist.tcl > $(HANDOFF)/$(1).netlist.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/$(1).netlist.log; exit 1; }
+	grep "^handoff_netlist" $(HANDOFF)/$(1).netlist.log && rm $(HANDOFF)/$(1).netlist.log
+
+$(HANDOFF)/$(1).lef: $(call level_views,$(1))/$(1).lef $(HANDOFF_STAMP)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_%.lib: $(call level_views,$(1))/$(1)_%.lib $(HANDOFF_STAMP)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+$(BUILD)/signoff/%/report.json:
+	@echo "handoff: no sign-off report $@; the hand-off delivers the parasitics that sign-off timed, so run make signoff-port signoff-top on these layouts first"
+	@exit 1
+
+# constraints with every figure resolved, one corner and mode a session: the
+# committed SDC read as sign-off reads it, on the layout and the corner's
+# parasitics, then written back as the timer holds it
+define handoff_sdc
+$(HANDOFF)/$(1).$(2).$(3).sdc: $(HANDOFF)/$(1).$(3).spef $(BUILD)/$(1)/final.def $(PROJECT_ROOT)/constraints/$(1)/$(2).sdc \
+		$(if $(filter drd_top,$(1)),$(BUILD)/drd_port/abstract/drd_port_$(3).lib) \
+		$(PROJECT_ROOT)/scripts/handoff_sdc.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(HANDOFF_STAMP)
+	$(HANDOFF_ENV) LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF=$(BUILD)/$(1)/final.def SPEF=$(HANDOFF)/$(1).$(3).spef \
+		PORT_VIEWS=$(BUILD)/drd_port/abstract OUT=$$@ COMMIT="commit $$(HANDOFF_COMMIT)" \
+		$(VIEWER) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$@.log 2>&1 \
+		|| { rm -f $$@; tail -20 $$@.log; exit 1; }
+	grep "^handoff_sdc" $$@.log && rm $$@.log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# the top's placing facts and trunk plan from its routed layout, with the
+# feed points of both sign-off configurations checked on its straps
+$(HANDOFF)/drd_top.floorplan.txt $(HANDOFF)/drd_top.trunk_plan.txt &: $(BUILD)/drd_top/final.def \
+		$(BUILD)/drd_port/abstract/drd_port.lef $(PROJECT_ROOT)/signoff/drd_top.toml $(PROJECT_ROOT)/signoff/drd_port.toml \
+		$(PROJECT_ROOT)/scripts/handoff_layout.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_ENV) DEF=$(BUILD)/drd_top/final.def PORT_VIEWS=$(BUILD)/drd_port/abstract \
+		POWER=signoff/drd_top.toml PORT_POWER=signoff/drd_port.toml \
+		FLOORPLAN=$(HANDOFF)/drd_top.floorplan.txt TRUNK=$(HANDOFF)/drd_top.trunk_plan.txt COMMIT="commit $(HANDOFF_COMMIT)" \
+		$(VIEWER) -no_init -no_splash -exit scripts/handoff_layout.tcl > $(HANDOFF)/layout.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/layout.log; exit 1; }
+	grep -E "^(handoff_layout|FAIL)" $(HANDOFF)/layout.log && rm $(HANDOFF)/layout.log
+
+# the trunk report of each corner and the scan chains, from the project's
+# target scripts, which run them again only if they are missing or older
+# than the netlists
+$(BUILD)/reports/trunk_slow.txt $(BUILD)/reports/trunk_fast.txt &: $(BUILD)/drd_top/final.v $(BUILD)/drd_port/final.v
+	$(MAKE) --no-print-directory trunk-report
+
+$(BUILD)/scan/final/chains.txt: $(BUILD)/drd_top/final.v $(BUILD)/drd_port/final.v
+	$(MAKE) --no-print-directory scan-shift
+
+$(HANDOFF)/drd_top.trunk_%.txt: $(BUILD)/reports/trunk_%.txt $(HANDOFF_STAMP)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/drd_top.scan_chains.txt: $(BUILD)/scan/final/chains.txt $(HANDOFF_STAMP)
+	mkdir -p $(@D)
+	{ echo "# scan chains of drd_top as traced through the routed netlists: chain, flip-flops, inverters on the way"; \
+		cat $<; } > $@
+
+$(HANDOFF)/%.rst: $(PROJECT_ROOT)/doc/%.rst $(HANDOFF_STAMP)
+	mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v .pg.v \
+		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib .$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))) \
+	$(addprefix $(HANDOFF)/drd_top.,trunk_slow.txt trunk_fast.txt trunk_plan.txt floorplan.txt scan_chains.txt) \
+	$(addprefix $(HANDOFF)/,integration.rst interface.rst specification.rst)
+
+.PHONY: handoff handoff-readback abstract-top signoff signoff-port signoff-top
+# with several corners in one session every timing view gets the slow
+# corner's clock-to-output, so each level's must be faster at the fast corner
+handoff: $(HANDOFF_VIEWS)
+	rm -f $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF)/*))
+	for level in $(HANDOFF_LEVELS); do \
+		$(HANDOFF_ENV) LEVEL=$$level VIEWS=$(HANDOFF) $(VIEWER) -no_init -no_splash -exit scripts/handoff_clock_output.tcl || exit 1; \
+	done
+	cd $(PROJECT_ROOT) && scripts/handoff_manifest.sh $(HANDOFF) "$(HANDOFF_COMMIT)"
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and MANIFEST.tsv in $(HANDOFF)"
+
+# each hand-off SDC read back in plain OpenSTA on the hand-off's netlist,
+# parasitics and Liberty, one line a file, logs in build/reports; any error,
+# warning in the SDC, warning about an unmatched object or check_setup
+# finding fails it
+handoff-readback: $(filter %.sdc %.v %.spef %.lib,$(HANDOFF_VIEWS))
+	@cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+		scripts/handoff_readback.sh $(HANDOFF) $(BUILD)/reports "$(HANDOFF_LEVELS)" "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)"
 
 # both levels from nothing to GDS, one whole sign-off run at a time, the
 # project's own target scripts and the hand-off views; every step runs even
