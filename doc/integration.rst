@@ -6,9 +6,145 @@ south edge faces the four burst-mode receiver front ends, and its north edge
 faces the ranging engine, the AHB-Lite fabric and the clock, reset and test
 sources. It contains four copies of the hardened port partition ``drd_port``
 and 14 SRAMs. Its signals are routed up to TopMetal1, and TopMetal2 over the
-block is left to chip power. The outline and the pin positions are given by
-the LEF view. The ports and registers are specified in *Ashore-DRD
-interface*, and the structure in *Ashore-DRD specification*.
+block is left to chip power. The ports and registers are specified in
+*Ashore-DRD interface*, and the structure in *Ashore-DRD specification*.
+Both documents are in the hand-off folder beside these notes.
+
+This text gives rules and where each figure comes from. A figure that a run
+measures is written as a placeholder, *(run signoff-7)*, which the record of
+the final sign-off run fills in. The same figure stands, for whatever layout
+the hand-off was built from, in the hand-off file named beside it (section
+"Hand-off views"). A chip team should take figures from those files.
+
+Placing the block
+-----------------
+
+The outline is the ``SIZE`` of ``drd_top.lef`` and the ``die`` line of
+``drd_top.floorplan.txt``: *(run signoff-7)* um wide and *(run signoff-7)* um
+high. The four partitions stand in a row along the south edge, with the top's
+south band under them and its north strip above them; their boxes are listed
+in ``drd_top.floorplan.txt``.
+
+The block is signed off unturned (R0). Mirrored about its vertical axis (MY)
+it is electrically the same block, with port 0 at the east. It must not be
+turned by 90 degrees: its TopMetal1
+supply straps run north and south and are fed by the chip's horizontal
+TopMetal2 rails (section "Supply"). Mirrored about its horizontal axis (MX,
+R180) the pin sides swap, which does not suit the device floorplan.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, except the
+pins. TopMetal2 is free over the block and is meant for the chip's power
+rails. The block's TopMetal1 also carries signals, the LCLK trunk among them,
+so chip signals on TopMetal2 over the block would couple to them and are not
+allowed.
+
+Pins
+----
+
+Every signal pin lies on the north or the south edge, on Metal2 or Metal4,
+the two layers that the pin placer uses on those edges; the samples are all on
+Metal4. ``drd_top.floorplan.txt`` lists each pin group with its side,
+layers and span along the edge, and the LEF gives each pin's shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - Pins
+     - Side
+     - Position
+   * - ``lclk``, ``hclk``, ``tclk``
+     - north
+     - within 6 um of the middle of the north edge
+   * - ``lrst_n``, ``hrst_n``, ``test_mode``, ``scan_en``
+     - north
+     - 8 to 30 um west of the middle
+   * - ``ahb_*``
+     - north
+     - 32 to 145 um west of the middle
+   * - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_last``, ``rpt_ready``
+     - north
+     - 8 to 105 um east of the middle
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - north
+     - 107 to 145 um east of the middle
+   * - ``fe<p>_sample[79:0]``
+     - south
+     - under partition ``u_port<p>``, each at the x of the partition's own
+       sample pin, port 0 at the west
+   * - ``fe<p>_window_open``, ``fe<p>_window_close``,
+       ``fe<p>_phase_preset[7:0]``
+     - south
+     - from 12 um west to 16 um east of partition ``u_port<p>``'s west edge
+
+Each top port has a buffer placed at the pin: the south ports' buffers stand
+in the south band under their pins. The regions above are the pin placer's
+constraints (``flow/scripts/pins_top.tcl``), so they hold for any outline.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. ``VDDARRAY!`` of the SRAMs
+is joined to ``VDD`` inside the block. The grid has Metal1 rails, Metal5
+straps over the upright SRAMs and vertical TopMetal1 straps. The TopMetal1
+straps are 2.2 um wide, in VDD and VSS pairs every 62.32 um (19 TopMetal1
+tracks), each VSS strap 31.16 um east of its VDD strap, on the phase that puts
+a VDD strap 49.52 um from each partition's west edge. The partitions' straps
+lie on the same tracks as the top's and are joined to them, so one continuous
+grid runs over the whole block from its south edge to its north edge. A few
+more VSS straps stand in the west and east margins and in the channels.
+``drd_top.floorplan.txt`` lists the straps of each net: positions, pitch,
+width, and how many run the full height (*(run signoff-7)* VDD and
+*(run signoff-7)* VSS positions).
+
+The supply pins of ``drd_top.lef`` are these TopMetal1 straps over their full
+length, the stretches over the partitions included. (``write_abstract_lef``
+gives the top's own straps only; the hand-off adds the partitions' straps to
+the pins, ``scripts/handoff_top_lef.tcl``, since its obstruction would
+otherwise hide them from the chip's grid.)
+
+The chip's power rails run horizontally on TopMetal2 over the block and
+connect by TopVia2 to each TopMetal1 strap of the same net that they cross.
+The static IR drop of the block is counted from those crossings, with a
+VDD and a VSS rail side by side at each of four rows. The chip must place at
+least one such rail pair across the full width of the block at each row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Row
+     - Height
+     - Over
+   * - 1
+     - 21.10 um above the partitions' south edge
+     - the partitions' south bands
+   * - 2
+     - half the partitions' height above their south edge
+     - the partitions' mid-height
+   * - 3
+     - 24.10 um below the partitions' north edge
+     - the partitions' north bands
+   * - 4
+     - midway between the partitions' north edge and the core's north edge
+     - the middle of the north strip
+
+The heights above the block's south edge follow the partition height. For
+the routed block they are the ``feed rows`` of ``drd_top.floorplan.txt``,
+*(run signoff-7)*. That file prints them from the two sign-off
+configurations, ``signoff/drd_top.toml`` and ``signoff/drd_port.toml``
+(section ``[power]``; the partition's own analysis fed its straps at rows 1 to
+3, the top's fed its straps in the margins, channels and north strip), and
+checks that every feed point stands on a strap of its net and that the
+partition's rows are the top's. Further rails only lower the drop.
+
+The specification's static drop of 3% of the supply per rail is shared as
+2.0% inside the partition and 1.0% in the top (24 mV and 12 mV at the typical
+corner's 1.20 V). Sign-off measured *(run signoff-7)* in the partition and
+*(run signoff-7)* in the top. These figures are estimates: the analysis is
+static, with the workload's power at the typical corner, the SRAMs' power from
+the kit's typical view, and ideal supplies at the crossings. The drop in the
+chip's grid up to the crossings is outside the block's share.
 
 Clocks
 ------
@@ -22,25 +158,46 @@ Clocks
      - Requirement
    * - ``lclk``
      - chip clock tree, locked to the line reference
-     - must run whenever a front end can send a strobe or the ranging
-       engine can take reports
+     - 8.037 ns in the constraints (124.416 MHz); must run whenever a front
+       end can send a strobe or the ranging engine can take reports
    * - ``hclk``
      - fabric clock
-     - no phase relation to ``lclk`` is needed
+     - 10.0 ns; no phase relation to ``lclk`` is needed
    * - ``tclk``
      - test pad
-     - used in scan shift only, and held low in function
+     - 40.0 ns; used in scan shift only, and held low in function
 
-All three clocks enter at the middle of the north edge. Their periods and
-uncertainties are those of section "Clocks and modes" of the specification.
-The block stops the clocks of its partitions between windows by itself. The
-logic that watches the strobes runs on the ungated trunk, so ``lclk`` itself
-must not be gated by the chip to save power.
+Their uncertainties are those of section "Clocks and modes" of the
+specification. The block stops the clocks of its partitions between windows
+by itself. The logic that watches the strobes runs on the ungated trunk, so
+``lclk`` itself must not be gated by the chip to save power.
 
-The insertion delay from each clock pin to the block's registers is given in
-the Liberty views. The port budgets below count from the mean clock arrival
-at those registers, so the chip registers that exchange data with the block
-must be balanced to that insertion delay.
+All three clocks enter at the middle of the north edge. ``lclk`` and ``tclk``
+meet at a clock multiplexer under the pins, ``u_lclk_mux``, which
+``test_mode`` switches. Its output drives the LCLK trunk: a root buffer under
+the multiplexer, a centre buffer one row above the partitions, a west and an
+east half, one tap above the clock pin of each partition and one tap for each
+of the top's two regional gates, all routed at double width and double
+spacing. ``drd_top.trunk_plan.txt`` lists the trunk's cells, places and nets
+as routed. Each partition tap drives the partition's clock pin, behind which
+stand its regional gate and its own tree, and a tree for the top's ungated
+registers near it; the two other taps drive the top's regional gates and
+their trees. The top's trees are built to the partitions' latency. ``hclk``
+and ``tclk`` meet at a second multiplexer, ``u_hclk_mux``, which drives a
+plain tree over the HCLK logic.
+
+The trunk's insertion from the ``lclk`` pin to the partitions' clock pins and
+to the top's two regional gates is given for each corner in the header of
+every hand-off SDC of ``drd_top`` (early and late arrival at each pin), and
+at the six regional gates in the trunk reports ``drd_top.trunk_slow.txt`` and
+``drd_top.trunk_fast.txt``: *(run signoff-7)* ns late at the slow corner and
+*(run signoff-7)* ns at the fast one, within a window of *(run signoff-7)* ns.
+The insertion to the block's registers is the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``lclk`` and ``hclk`` in the Liberty views, and
+the mean arrival over all the top's registers is in each SDC header:
+*(run signoff-7)* ns for ``lclk`` and *(run signoff-7)* ns for ``hclk`` at the
+slow corner. The port budgets below count from that mean arrival, so the chip
+registers that exchange data with the block must be balanced to it.
 
 Resets
 ------
@@ -50,75 +207,112 @@ Resets
    :widths: 10 22 40 28
 
    * - Pin
-     - Assertion
+     - Assertion, least length
      - Release
      - Clock that must run
    * - ``lrst_n``
-     - asynchronous, at any time
+     - asynchronous, at any time; at least 6 LCLK cycles (48.3 ns)
      - at any time, synchronized inside the block
      - ``lclk`` and ``hclk``
    * - ``hrst_n``
-     - asynchronous, at any time
-     - synchronous to ``hclk``, within the AHB input budget
+     - asynchronous, at any time; at least 3 HCLK cycles (30 ns)
+     - synchronous to ``hclk``, within the AHB input budget of 5.0 ns
      - ``hclk``
 
-The minimum low time of each reset is given in section "Resets" of
-*Ashore-DRD interface*, with the effect of each reset alone. ``hrst_n`` has no
-release synchronizer inside the block. Its rising edge must be launched from
-``hclk`` at the chip, like an AHB HRESETn, and arrive within the input delay
-of the AHB inputs, because the HCLK flops of the block check recovery and
-removal against it. ``lrst_n`` may rise at any time. While ``lrst_n`` is held
-at its minimum length, ``hclk`` must run as well as ``lclk``, because that
-length includes the synchronizer that shows the LCLK reset to the HCLK side of
-the bridge.
+``hrst_n`` has no release synchronizer inside the block. Its rising edge must
+be launched from ``hclk`` at the chip, like an AHB HRESETn, and arrive within
+the input delay of the AHB inputs, because the HCLK flops of the block check
+recovery and removal against it. ``lrst_n`` may rise at any time; it passes a
+two-stage synchronizer on the ungated trunk. While ``lrst_n`` is held at its
+least length, ``hclk`` must run as well as ``lclk``, because that length
+includes the synchronizer that shows the LCLK reset to the HCLK side of the
+bridge and the restart of the regional gates.
 
 No order is required between the two resets. At power-up both are held low
 until the clocks are stable and then released in either order. Either reset
 can be asserted alone at any later time, and the other domain keeps working.
-During ``lrst_n`` and the cycles after it given in the interface, the block
-takes no strobe, sample or report transfer, so the front ends and the ranging
-engine see no window and no report. An AHB access in that time ends with
-ERROR.
+While the LCLK domain is in reset and in the first two cycles after
+``lrst_n`` rises, the block takes no strobe, sample or report transfer; a
+strobe in the third cycle may or may not be taken, and from the fourth cycle
+on strobes are taken. An AHB access that starts while the LCLK domain is in
+reset, or meets a reset before it completes, ends with ERROR. The effect of
+each reset alone is given in section "Resets" of *Ashore-DRD interface*.
 
 With ``test_mode`` at 1 the LCLK reset synchronizer is bypassed, so ``lrst_n``
 reaches the LCLK flops directly. Both resets must be held high during scan
 shift.
 
-Pins
+Scan
 ----
+
+The block has 18 scan chains, four in each partition and two at the top, on
+``scan_in[17:0]`` and ``scan_out[17:0]``. Chain 4p to 4p+3 are in partition
+p, chain 16 is the top's LCLK chain and chain 17 its HCLK chain. Each chain
+stays on one clock tree. ``drd_top.scan_chains.txt`` gives each chain's
+length and the inverters on its way, as traced through the routed netlists
+for the scan shift simulation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 10 44
 
-   * - Pins
-     - Side
-     - Position
-   * - ``lclk``, ``hclk``, ``tclk``
-     - north
-     - middle 300 um of the north edge, between the report SRAMs
-   * - ``lrst_n``, ``hrst_n``
-     - north
-     - middle of the north edge
-   * - ``ahb_*``
-     - north
-     - middle of the north edge
-   * - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_last``, ``rpt_ready``
-     - north
-     - middle of the north edge
-   * - ``test_mode``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
-     - north
-     - middle of the north edge
-   * - ``fe<p>_sample[79:0]``, ``fe<p>_window_open``,
-       ``fe<p>_window_close``, ``fe<p>_phase_preset[7:0]``
-     - south
-     - under or beside partition ``u_port<p>``, port 0 at the west
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 4p, 4p+1, 4p+2 (port p)
+     - LCLK
+     - *(run signoff-7)* each
+   * - 4p+3 (port p)
+     - LCLK
+     - *(run signoff-7)*
+   * - 16
+     - LCLK
+     - *(run signoff-7)*
+   * - 17
+     - HCLK
+     - *(run signoff-7)*
 
-Each top port has a buffer placed at the port. The south pins are grouped by
-port, from port 0 at the west to port 3 at the east.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 24 40
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``lrst_n``, ``hrst_n``
+     - Clocks
+   * - function
+     - 0
+     - 0
+     - as the system needs
+     - ``lclk`` and ``hclk``, ``tclk`` low
+   * - shift
+     - 1
+     - 1
+     - high
+     - ``tclk`` at up to 25 MHz, ``lclk`` and ``hclk`` low
+
+With ``test_mode`` at 1 the two clock multiplexers pass ``tclk`` to the LCLK
+trunk and the HCLK tree. They are plain multiplexers, so ``test_mode`` must
+change only while ``lclk``, ``hclk`` and ``tclk`` are low, to avoid a runt
+pulse on the trees. ``scan_en`` reaches the scan flops and the test enables of
+the regional gates through a buffer tree, and it must be stable before the
+first ``tclk`` edge of a shift.
+
+Only function and shift are timed. The paths between the LCLK and HCLK trees
+pass only through the bridge synchronizers and are not timed in any mode, so
+capture patterns must not rely on them.
 
 Port budgets
 ------------
+
+An input delay is the time after the clock edge at which the chip's signal
+reaches the pin, and the block keeps the rest of the period less the
+uncertainty. An output delay is the time that the chip's path from the pin to
+its register needs, setup included. Both count from the mean arrival of the
+clock at the block's registers at each corner. Every minimum delay is 0 ns,
+for hold.
+
+Function (``func``), with ``test_mode``, ``scan_en`` and ``tclk`` held at 0:
 
 .. list-table::
    :header-rows: 1
@@ -162,142 +356,249 @@ Port budgets
      -
      - 5.0 ns
      - 20 fF
+   * - ``scan_in[16:0]``, ``scan_out[16:0]`` (idle)
+     - ``lclk``
+     - 4.4 ns
+     - 4.4 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``scan_in[17]``, ``scan_out[17]`` (idle)
+     - ``hclk``
+     - 4.4 ns
+     - 4.4 ns
+     - ``sg13g2_buf_2``, 20 fF
    * - ``lrst_n``
      - none
-     - asynchronous
+     - asynchronous, bounded to 4.0 ns into the synchronizer
      -
-     -
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``tclk``
-     - shift constraints
-     - shift constraints
-     -
+     - ``sg13g2_buf_2``
 
-An input delay is the time after the clock edge at which the chip's signal
-reaches the pin, and the block keeps the rest of the period less the
-uncertainty. An output delay is the time that the chip's path from the pin to
-its register needs, setup included. The minimum input and output delays are
-0 ns for hold. ``test_mode`` and ``scan_en`` are static in function, and the
-block is timed with them at 0.
+Shift (``shift``), with ``test_mode``, ``scan_en``, ``lrst_n`` and ``hrst_n``
+held at 1 and ``lclk`` and ``hclk`` at 0: every ``scan_*``, ``fe*``,
+``rpt_*`` and ``ahb_*`` port is timed on ``tclk`` with 10.0 ns in and out, a
+quarter of the 40 ns period, with the same drivers and loads.
 
-Supply
-------
+The clock pins are driven by ``sg13g2_buf_8`` in both modes. The hand-off
+SDC of each mode and corner holds these budgets resolved: each delay is given
+against ``-reference_pin``, the register clock pin nearest the mean arrival
+at that corner, whose early and late arrival the file's header gives.
 
-The block has one supply pair, ``VDD`` and ``VSS``. ``VDDARRAY!`` of the SRAMs
-is joined to ``VDD`` inside the block. The grid has Metal1 rails, Metal5
-straps and vertical TopMetal1 straps, and the TopMetal1 straps run
-continuously across all four partitions and the top. The power pins in the
-LEF view are these TopMetal1 straps.
-
-The block uses no TopMetal2. The chip's power rails run horizontally on
-TopMetal2 over the block and connect to each TopMetal1 strap of the same net
-that they cross. The static IR drop of the block is counted from those
-crossings. Its analysis assumes rail pairs at the feed rows given in section
-"Power grid" of the specification, so the chip must place TopMetal2 rails at
-least over those rows. Further rails only lower the drop. The drop in the
-chip grid up to the feed points is outside the block's budget.
-
-Scan
-----
-
-The block has 18 scan chains, four in each partition and two at the top. The
-numbering of the chains on ``scan_in[17:0]`` and ``scan_out[17:0]`` is given
-in section "Test ports" of *Ashore-DRD interface*. Each chain stays on one
-clock tree, either LCLK or HCLK. The lengths below are those that the scan
-shift simulation traced through the final routed netlists of both levels
-(runs signoff-4 and signoff-5).
+Asynchronous crossings and timing exceptions
+--------------------------------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 16 54
 
-   * - Chains
-     - Clock
-     - Flip-flops
-   * - 4p, 4p+1, 4p+2 (port p)
-     - LCLK
-     - 652 each
-   * - 4p+3 (port p)
-     - LCLK
-     - 649
-   * - 16
-     - LCLK
-     - 2,820
-   * - 17
-     - HCLK
-     - 71
+   * - Signal
+     - From, to
+     - Method
+   * - bridge request
+     - HCLK, LCLK
+     - level, two-stage synchronizer, four-phase handshake
+   * - bridge acknowledge
+     - LCLK, HCLK
+     - level, two-stage synchronizer
+   * - held address and write data
+     - HCLK, LCLK
+     - qualified data, stable while the request is high
+   * - held read data
+     - LCLK, HCLK
+     - qualified data, stable while the acknowledge is high
+   * - LCLK reset state
+     - LCLK, HCLK
+     - two-stage synchronizer
+   * - ``lrst_n`` release
+     - pin, LCLK
+     - two-stage reset synchronizer, bypassed in test mode
+   * - ``hrst_n`` release
+     - pin, HCLK
+     - none, timed as an HCLK input
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 10 24 40
+   :widths: 42 58
 
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - ``lrst_n``, ``hrst_n``
-     - Clocks
-   * - function
-     - 0
-     - 0
-     - as the system needs
-     - ``lclk`` and ``hclk``, ``tclk`` low
-   * - shift
-     - 1
-     - 1
-     - high
-     - ``tclk`` at up to 25 MHz, ``lclk`` and ``hclk`` not used
+   * - Exception (mode ``func``)
+     - Reason
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``hclk`` to
+       ``lclk`` and from ``lclk`` to ``hclk``, with
+       ``set_false_path -hold`` both ways
+     - the request and acknowledge levels pass two-stage synchronizers and
+       the held address and data are read only after the synchronized
+       level, so each crossing is bounded to one LCLK period; the clocks
+       have no hold relation
+   * - ``set_max_delay 4.0 -ignore_clock_latency -from lrst_n``, with
+       ``set_false_path -hold -from lrst_n``
+     - ``lrst_n`` is asserted at any time and released through the
+       two-stage synchronizer, which takes any release time
+   * - ``set_case_analysis 0`` on ``test_mode``, ``scan_en`` and ``tclk``
+     - static test controls and the idle test clock
+   * - in mode ``shift``: ``set_case_analysis 1`` on ``test_mode``,
+       ``scan_en``, ``lrst_n`` and ``hrst_n``, and 0 on ``lclk`` and
+       ``hclk``
+     - the chains shift on ``tclk`` with the resets released and the
+       function clocks deselected
 
-With ``test_mode`` at 1 the two clock multiplexers at the top pass ``tclk``
-to the LCLK trunk and the HCLK tree. They are plain multiplexers, so
-``test_mode`` must change only while ``lclk``, ``hclk`` and ``tclk`` are low,
-to avoid a runt pulse on the trees. ``scan_en`` reaches the scan flops and
-the test enables of the regional gates through a buffer tree, and it must be
-stable before the first ``tclk`` edge of a shift.
+There is no clock group and no multicycle path. All paths between the chip
+and the block are timed with the budgets above; the chip needs no exception
+for them. The derivation of the bounds is in *Ashore-DRD timing budgets*.
 
-Only function and shift are timed. The paths between the LCLK and HCLK trees
-pass only through the bridge synchronizers and are not timed in any mode, so
-capture patterns must not rely on them.
+Parasitics
+----------
+
+Sign-off extracts the routed layout with OpenROAD's extraction and the kit's
+rules ``IHP_rcx_patterns.rules``, which are nominal only, and its own via
+resistances (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm and TopVia2
+2.2 ohm a cut). It makes its corners from that one
+extraction by the capacitance unit in the SPEF header:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - File
+     - Sign-off corner
+     - RC
+   * - ``LEVEL.slow.spef``
+     - slow_1p08V_125C
+     - maximum RC: ``*C_UNIT 1.12 PF``, nominal capacitance times 1.12,
+       nominal resistance
+   * - ``LEVEL.typ.spef``
+     - typ_1p20V_25C
+     - nominal: ``*C_UNIT 1 PF``
+   * - ``LEVEL.fast.spef``
+     - fast_1p32V_m40C
+     - minimum RC: ``*C_UNIT 0.88 PF``, nominal capacitance times 0.88,
+       nominal resistance
+
+These are the files that sign-off timed, copied from its run on the same
+layout. A reader that ignores the header's unit factor reads the nominal
+parasitics at every corner. The factors are sign-off's stand-in for the
+spread of the kit's other rule sets, about 11% from nominal. The partition's
+file covers one copy; in a flat analysis each copy reads it under its
+instance (``read_spef -path u_port<p>``).
+
+The flow's own extraction (``6_final.spef``) uses the same rules file, once,
+at nominal RC. The partition's Liberty views, and through them the top's
+sign-off, rest on it, as do the project's own flat timing and trunk reports.
+The top's Liberty views are written from sign-off's parasitics of each corner.
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from the last routed layouts, once sign-off has run on those layouts: it
+checks each layout's sha256 against sign-off's report before it copies the
+GDS and the parasitics. The README gives the status of that run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 22 32
+   :widths: 30 14 56
 
-   * - View
-     - Levels
+   * - File
      - Variants
-     - Contents
-   * - GDS
-     - ``drd_top``
+     - Contents and origin
+   * - ``drd_top.gds``, ``drd_port.gds``
      - one
-     - full layout, with the partitions, cells and SRAMs merged in
-   * - LEF
-     - ``drd_port``, ``drd_top``
+     - full layout from the flow's final stage, the partitions, cells and
+       SRAMs merged in
+   * - ``drd_top.lef``
      - one
-     - outline, pins, obstructions up to TopMetal1, TopMetal1 power pins
-   * - Liberty
-     - ``drd_port``, ``drd_top``
-     - slow and fast corner
-     - timing abstract of the routed level, clock insertion delays
-   * - netlist
-     - ``drd_port``, ``drd_top``
+     - outline, signal pins with their antenna data, obstructions up to
+       TopMetal1, supply pins on every TopMetal1 strap
+   * - ``drd_top_CORNER.lib``
+     - slow, typ, fast
+     - timing model of the routed top, each corner written in a session of
+       its own with sign-off's parasitics of that corner, from the flow's
+       final constraints without driving cells; clock insertion as clock
+       tree paths. Function mode: ``test_mode`` and ``tclk`` at 0 and
+       ``scan_en`` free, so the scan enable's arcs are in it. Each file's
+       library is named ``drd_top``: read each with its own corner
+   * - ``drd_port.lef``, ``drd_port_CORNER.lib``
+     - slow, typ, fast
+     - the partition's views as the top used them (its LEF without the
+       TopMetal1 obstruction, its models with the flow's nominal
+       parasitics); for analysis only, the chip places ``drd_top``
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
      - one
-     - final routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - ``drd_port``, ``drd_top``
-     - slow and fast corner
-     - extracted parasitics of the routed level
-   * - SDC
-     - ``drd_port``, ``drd_top``
-     - ``func`` and ``shift``
-     - constraints by mode
-   * - clock trunk
-     - ``drd_top``
-     - slow and fast corner
-     - trunk layout with its report of arrival at each regional gate and
-       gating-check slack on each enable
+     - routed netlist with the scan chains stitched and the antenna diodes
+       kept, without and with supply pins; fill cells left out
+   * - ``LEVEL.CORNER.spef``
+     - slow, typ, fast
+     - sign-off's parasitics (section "Parasitics")
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - ``func``, ``shift``; slow, typ, fast
+     - the committed constraints with every figure resolved (below)
+   * - ``drd_top.trunk_slow.txt``, ``drd_top.trunk_fast.txt``
+     - slow, fast
+     - trunk arrival at each regional gate and gating-check slack on each
+       enable (``scripts/trunk_report.tcl``, flat netlists with the flow's
+       nominal parasitics)
+   * - ``drd_top.trunk_plan.txt``
+     - one
+     - the LCLK trunk's cells, places, rules and routed nets
+   * - ``drd_top.floorplan.txt``
+     - one
+     - outline, partitions and SRAMs, pin groups by side and layer, the
+       TopMetal1 straps, and the feed rows
+   * - ``drd_top.scan_chains.txt``
+     - one
+     - length of each scan chain
+   * - ``integration.rst``, ``interface.rst``, ``specification.rst``
+     - one
+     - these notes and the documents they refer to
+   * - ``MANIFEST.tsv``
+     - one
+     - one row a view: file, level, kind, corner, mode, the commit it was
+       built from (with a note when the worktree differed from it), the
+       verdict of sign-off on the level's layout, sha256 and a note
 
-The corners are those of section "Targets" of the specification.
-``make handoff`` builds all views from one full run into ``build/handoff/``.
-The README gives the status of that run, including whether it is signed off.
+The committed SDC files source the sign-off installation's helper and
+resolve the port budgets from the mean clock arrival as they are read. For
+the hand-off, each level, mode and corner is read once more as sign-off reads
+it, in a session of its own on the routed layout and that corner's
+parasitics, and written back by ``write_sdc`` (``scripts/handoff_sdc.tcl``).
+The result has no Tcl and no helper; it sets propagated clocks, on-chip
+variation by derates, case analysis, drivers and loads, and its header gives
+the clock arrivals at that corner. ``drd_top``'s files time the partitions by
+``drd_port_CORNER.lib``, as sign-off does. Analysis needs recovery, removal
+and clock-gating checks on, which are tool settings and not SDC.
+
+``make handoff-readback`` reads each hand-off SDC back in a fresh session of
+plain OpenSTA on the hand-off's netlist, parasitics and Liberty, and the
+kit's cell and SRAM libraries, and prints one line a file. Any error, any
+warning while the SDC is read, any warning about an object that matches
+nothing or any finding of ``check_setup`` fails it. Each line also gives the
+worst setup and hold slack beside sign-off's for the same mode and corner.
+For the final run: *(run signoff-7)*.
+
+``make handoff`` also checks that every clock-to-output arc of each level's
+Liberty views is faster at the fast corner than at the slow one, and prints
+both: for ``drd_top``'s ``lclk`` outputs *(run signoff-7)* ns at the slow
+corner and *(run signoff-7)* ns at the fast one, at the least clock slew and
+load.
+
+Not checked at this level
+-------------------------
+
+* Density. Sign-off runs the kit's DRC deck without the density rules, and
+  the GDS holds filler cells but no metal, Activ or GatPoly fill. The chip
+  fills the block's area and checks density over it.
+* Antennas on nets that cross a partition's edge. Sign-off's antenna check
+  reads each partition as its abstract, and the kit's deck passes most such
+  cases. A stricter copy of the deck (``signoff help closing``) was run by
+  hand on the top's GDS of runs signoff-4 to signoff-6 and found none; it is
+  not part of ``make signoff`` and must be run on the final GDS,
+  *(run signoff-7)*. Nets from the chip into the block's pins are the chip's
+  to check, with the antenna data of ``drd_top.lef``.
+* Flat timing. Sign-off times the top with each partition by its Liberty
+  view. The project's flat timing of both netlists (``make targets``) covers
+  the hierarchy, with the flow's nominal parasitics.
+* Estimates resting on typical-corner models: the static IR drop and the
+  power figures, which use the typical corner's power, the SRAMs' from the
+  kit's typical view. The SRAMs themselves are the kit's black boxes.
+* The Liberty views are function-mode models; shift is timed on the netlist
+  with the ``shift`` SDC. The model writer leaves out exceptions given with
+  ``-to`` or ``-through`` (the clock-crossing bounds), which makes the model
+  tighter, not looser. The partition's views rest on nominal parasitics at
+  every corner.

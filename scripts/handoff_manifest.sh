@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# usage: handoff_manifest.sh HANDOFF "COMMIT": from the project's root, writes
+# HANDOFF/MANIFEST.tsv, one row a view: file, level, kind, corner, mode, the
+# commit it was built from (with a note when the worktree was dirty), the
+# verdict of the sign-off run on the level's layout (whose sha256 make
+# checked), the file's sha256 and a note
+set -u
+handoff=$1
+commit=$2
+manifest=$handoff/MANIFEST.tsv
+
+verdict() {
+  local report=build/signoff/$1/report.json
+  if [ -f "$report" ]; then
+    grep -o '"verdict": "[A-Z]*"' "$report" | head -n 1 | sed 's/.*: "\(.*\)"/\1/'
+  else
+    echo "none"
+  fi
+}
+
+rc() {
+  case $1 in
+    slow) echo "slow_1p08V_125C, maximum RC: nominal extraction with capacitance x1.12" ;;
+    typ) echo "typ_1p20V_25C, nominal RC" ;;
+    fast) echo "fast_1p32V_m40C, minimum RC: nominal extraction with capacitance x0.88" ;;
+  esac
+}
+
+{
+  printf "file\tlevel\tkind\tcorner\tmode\tcommit\tlayout_signoff\tsha256\tnote\n"
+  for path in $(ls "$handoff" | sort); do
+    file=$(basename "$path")
+    case $file in MANIFEST.tsv*) continue ;; esac
+    level=-; kind=-; corner=-; mode=-; note=-
+    case $file in
+      drd_port*) level=drd_port ;;
+      drd_top*) level=drd_top ;;
+      *.rst) level=block ;;
+    esac
+    case $file in
+      *.gds) kind=gds; note="full layout, streamed by the flow's final stage" ;;
+      *.lef) kind=lef; note="abstract: outline, pins, obstructions, TopMetal1 supply pins" ;;
+      *_slow.lib|*_typ.lib|*_fast.lib)
+        kind=liberty; corner=${file##*_}; corner=${corner%.lib}; mode=func
+        if [ "$level" = drd_top ]; then parasitics="sign-off's parasitics of the corner"; else parasitics="the flow's nominal parasitics"; fi
+        note="timing model of the routed level written alone at this corner, from the flow's final SDC (scan_en free) without driving cells, with $parasitics" ;;
+      *.pg.v) kind=netlist; note="routed netlist with supply pins, antenna diodes kept, fill left out" ;;
+      *.v) kind=netlist; note="routed netlist, antenna diodes kept, fill left out" ;;
+      *.spef)
+        kind=spef; corner=${file#*.}; corner=${corner%.spef}
+        note="sign-off's parasitics, $(rc "$corner")" ;;
+      *.sdc)
+        kind=sdc; rest=${file#*.}; mode=${rest%%.*}; corner=${rest#*.}; corner=${corner%.sdc}
+        note="constraints/$level/$mode.sdc with every figure resolved at this corner" ;;
+      drd_top.trunk_plan.txt) kind=trunk-plan; mode=func; note="lclk trunk cells and nets as routed" ;;
+      drd_top.trunk_*.txt)
+        kind=trunk-report; mode=func; corner=${file#drd_top.trunk_}; corner=${corner%.txt}
+        note="scripts/trunk_report.tcl: trunk arrival at the regional gates, gating-check slack" ;;
+      drd_top.floorplan.txt) kind=floorplan; note="outline, pins by side and layer, TopMetal1 straps, feed rows" ;;
+      drd_top.scan_chains.txt) kind=scan-chains; mode=shift; note="chain lengths traced through the routed netlists" ;;
+      *.rst) kind=document; note="doc/$file" ;;
+      *) echo "handoff_manifest: $file is no known view" >&2; exit 1 ;;
+    esac
+    signed=-
+    [ "$level" = drd_port ] || [ "$level" = drd_top ] && signed=$(verdict "$level")
+    sum=$(sha256sum "$handoff/$file" | cut -d ' ' -f 1)
+    printf "%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n" "$file" "$level" "$kind" "$corner" "$mode" "$commit" "$signed" "$sum" "$note"
+  done
+} > "$manifest.new" || { rm -f "$manifest.new"; exit 1; }
+mv "$manifest.new" "$manifest"
+echo "handoff_manifest: $(($(wc -l < "$manifest") - 1)) views in $manifest, commit $commit"
