@@ -200,16 +200,26 @@ $(eval $(call finish_level,drd_port,port))
 $(eval $(call finish_level,drd_top,top))
 
 # partition views: each corner in a run of its own and from constraints
-# without driving cells, which the views would count into every arc
+# without driving cells, which the views would count into every arc. From
+# the routed partition each corner reads the parasitics that sign-off
+# extracted for it (maximum RC at the slow corner, minimum at the fast),
+# so the top is built and signed off against the views that match the
+# partition's own sign-off; the placed partition of CI has none
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_FROM = $(call results,drd_port)/$(ABSTRACT_STAGE)
-$(BUILD)/drd_port/abstract/drd_port_slow.lib $(BUILD)/drd_port/abstract/drd_port.lef &: $(ABSTRACT_FROM).odb $(ABSTRACT_FROM).sdc
+ABSTRACT_SIGNED = $(filter 6_final,$(ABSTRACT_STAGE))
+$(BUILD)/drd_port/abstract/drd_port_slow.lib $(BUILD)/drd_port/abstract/drd_port.lef &: $(ABSTRACT_FROM).odb $(ABSTRACT_FROM).sdc \
+		$(if $(ABSTRACT_SIGNED),$(BUILD)/signoff/drd_port/report.json)
 	mkdir -p $(BUILD)/drd_port/abstract
 	grep -v "^set_driving_cell" $(ABSTRACT_FROM).sdc > $(call results,drd_port)/7_abstract.sdc
 	cp $(ABSTRACT_FROM).odb $(call results,drd_port)/7_abstract.odb
 	rm -f $(call results,drd_port)/7_abstract.spef
-	if [ -f $(ABSTRACT_FROM).spef ]; then cp $(ABSTRACT_FROM).spef $(call results,drd_port)/7_abstract.spef; fi
+	$(if $(ABSTRACT_SIGNED),cd $(PROJECT_ROOT) && scripts/handoff_signed.sh drd_port build/drd_port/final.def)
 	for corner in slow typ fast; do \
+		if [ -n "$(ABSTRACT_SIGNED)" ]; then \
+			case $$corner in slow) name=slow_1p08V_125C;; typ) name=typ_1p20V_25C;; fast) name=fast_1p32V_m40C;; esac; \
+			cp $(BUILD)/signoff/drd_port/parasitics/$$name.spef $(call results,drd_port)/7_abstract.spef || exit 1; \
+		fi; \
 		$(call orfs,drd_port) do-generate_abstract ABSTRACT_SOURCE=7_abstract CORNERS=$$corner || exit 1; \
 		cp $(call results,drd_port)/drd_port_$$corner.lib $(BUILD)/drd_port/abstract/; \
 	done
@@ -225,7 +235,7 @@ PORT_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(PORT_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 equivalence-port: place-port
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	cd $(PROJECT_ROOT) && $(SYNTHESIS) ref --top drd_port \
+	cd $(PROJECT_ROOT) && $(SYNTHESIS) ref --top drd_port --names slang \
 		$(addprefix --lib ,$(PORT_SLOW_LIBS)) \
 		--remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v \
 		rtl/common/drd_pkg.sv $(filter-out %/drd_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/port/*.sv)
@@ -417,14 +427,14 @@ handoff-readback: $(filter %.sdc %.v %.spef %.lib,$(HANDOFF_VIEWS))
 		scripts/handoff_readback.sh $(HANDOFF) $(BUILD)/reports "$(HANDOFF_LEVELS)" "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)"
 
 # both levels from nothing to GDS, one whole sign-off run at a time, the
-# project's own target scripts and the hand-off views; every step runs even
-# when one before it fails
-SIGNOFF_STEPS = signoff-port signoff-top targets handoff
+# project's own target scripts and the hand-off views; the partition is
+# signed off before its views are written, since they take its sign-off
+# parasitics. Every step runs even when one before it fails
+LEVEL_STEPS = final-port signoff-port abstract-port final-top signoff-top
+SIGNOFF_STEPS = $(LEVEL_STEPS) targets handoff handoff-readback
 
 signoff:
-	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/reports $(BUILD)/handoff
-	$(MAKE) --no-print-directory final-port abstract-port
-	$(MAKE) --no-print-directory final-top
+	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

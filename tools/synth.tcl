@@ -40,7 +40,9 @@ set package rtl/common/drd_pkg.sv
 set sources [concat $package [lsearch -all -inline -not -exact $common $package]]
 if {$level eq "drd_port"} {
   lappend sources {*}[lsort [glob rtl/port/*.sv]]
-  read_rtl -top drd_port {*}$sources
+  # array bits are named by their place in the whole array, as the sign-off
+  # reading of the RTL names them, so that every register pairs by name there
+  read_rtl -top drd_port -arrays bits {*}$sources
 } else {
   lappend sources {*}[lsort [glob rtl/top/*.sv]] rtl/port/drd_port.sv
   if {$partition_lib eq ""} {

@@ -1,13 +1,19 @@
 # uses the variables of flow.mk, so it is included after it
 FINAL_TOP_NETLIST ?= $(BUILD)/drd_top/final.v
 FINAL_PORT_NETLIST ?= $(BUILD)/drd_port/final.v
-FINAL_TOP_SPEF ?= $(call results,drd_top)/6_final.spef
-FINAL_PORT_SPEF ?= $(call results,drd_port)/6_final.spef
+# sign-off's parasitics of the corner in the shell variable corner
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef
+FINAL_TOP_SPEF ?= $(call signoff_spef,drd_top)
+FINAL_PORT_SPEF ?= $(call signoff_spef,drd_port)
 FINAL_TOP_DEF ?= $(call results,drd_top)/6_final.def
 FINAL_PORT_DEF ?= $(call results,drd_port)/6_final.def
 REPORTS := $(BUILD)/reports
 
-FINAL_FLAT = TOP_NETLIST=$(FINAL_TOP_NETLIST) PORT_NETLIST=$(FINAL_PORT_NETLIST) \
+# timing reads the netlists written from the routed layouts, whose antenna
+# diodes the parasitics name, and simulation the flow's netlists
+TIMED_TOP_NETLIST ?= $(HANDOFF)/drd_top.v
+TIMED_PORT_NETLIST ?= $(HANDOFF)/drd_port.v
+FINAL_FLAT = TOP_NETLIST=$(TIMED_TOP_NETLIST) PORT_NETLIST=$(TIMED_PORT_NETLIST) \
 	TOP_SPEF=$(FINAL_TOP_SPEF) PORT_SPEF=$(FINAL_PORT_SPEF) REPORTS=$(REPORTS)
 BAD_FLAT = TOP_NETLIST=tests/cases/flat_bad_top.v PORT_NETLIST=tests/cases/flat_bad_port.v \
 	TOP_SPEF=none PORT_SPEF=none REPORTS=$(BUILD)/cases/reports
@@ -17,6 +23,8 @@ activity = WORKLOAD_SAIF=$(1)/workload.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=
 TARGET_CHECKS = flat-timing clock-targets trunk-report gated-share idle-power utilization scan-shift four-state
 
 .PHONY: targets targets-cases $(TARGET_CHECKS)
+
+flat-timing clock-targets trunk-report gated-share idle-power: $(TIMED_TOP_NETLIST) $(TIMED_PORT_NETLIST)
 
 # one script in laypnr: $(1) script, $(2) environment, $(3) log; constraints
 # that match nothing and parasitics of cells missing from the netlist fail
@@ -50,13 +58,13 @@ trunk-report:
 	done; exit $$status
 
 gated-share:
-	@$(call target_check,gated_share,$(FINAL_FLAT) CORNER=slow MODE=func,$(REPORTS)/gated_share.log)
+	@corner=slow; $(call target_check,gated_share,$(FINAL_FLAT) CORNER=slow MODE=func,$(REPORTS)/gated_share.log)
 
 # standard-cell power with every window closed against the workload, from
 # the activity of both runs on the routed netlists
 idle-power:
 	@cd $(PROJECT_ROOT) && scripts/power_activity.sh $(FINAL_TOP_NETLIST) $(FINAL_PORT_NETLIST) $(BUILD)/power/final
-	@$(call target_check,idle_power,$(FINAL_FLAT) $(call activity,$(BUILD)/power/final) CORNER=slow MODE=func,$(REPORTS)/idle_power.log)
+	@corner=slow; $(call target_check,idle_power,$(FINAL_FLAT) $(call activity,$(BUILD)/power/final) CORNER=slow MODE=func,$(REPORTS)/idle_power.log)
 
 utilization:
 	@status=0; \
