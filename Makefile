@@ -3,8 +3,10 @@ include tools/targets.mk
 
 .PHONY: all bench bench-port bench-top placed ci early-top-netlist
 
-# every level to GDS and the hand-off views
-all: handoff
+# every level to GDS, signed off, and the hand-off views, in order and
+# stopping at the first failure
+all:
+	@for step in $(LEVEL_STEPS) handoff; do $(MAKE) --no-print-directory $$step || exit 1; done
 
 placed: place-port place-top picture-port picture-top
 

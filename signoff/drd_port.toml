@@ -97,11 +97,3 @@ reason = "the partition keeps the test port of its boundary, but its only test-m
 scheme = "other"
 from = ["lrst_n"]
 reason = "lrst_n is the top's synchronized LCLK reset, asserted asynchronously and released while window control holds clock_enable low, so no edge of the partition's gated clock meets the release"
-
-# Synthesis splits the correlator's sum arrays into per-bit registers under
-# new names and re-encodes a few list and queue fields that are only read
-# when valid. The equivalence checker proves the routed netlist equal to the
-# RTL with registers free (tools/logs), so these rest on the random runs here.
-[[retimed]]
-registers = ["u_correlator.*", "u_list.*", "u_fine_queue.*", "u_fine_timing.*"]
-reason = "synthesis renames the correlator's arrays and re-encodes fields read only when valid; the routed netlist is proved equal to the RTL with registers free"
