@@ -21,13 +21,28 @@ bench-port:
 bench-top:
 	signoff run signoff/drd_top.toml --only lock,design,bench,coverage,mutants
 
-# every landing: sources, both levels through global placement with the
-# partition's equivalence, both levels' constraints, and the floorplan and
-# scan targets; the top is synthesized and placed against the placed
-# partition's views, so CI need not route either level. The bad cases read
-# the partition's LEF view, so they come after the top's placement
-CI_STEPS = bench-port bench-top place-port equivalence-port check-floorplan-port early-port early-top-netlist \
+# every landing: sources, the bench's checks inside the design on their
+# patched copies, both levels through global placement with the partition's
+# equivalence, both levels' constraints, and the floorplan and scan targets;
+# the top is synthesized and placed against the placed partition's views,
+# so CI need not route either level. The bad cases read the partition's LEF
+# view, so they come after the top's placement
+CI_STEPS = bench-port bench-top bench-cases place-port equivalence-port check-floorplan-port early-port early-top-netlist \
 	place-top check-floorplan-top check-cases
+
+# the bench's checks inside the design, each on a patched copy of the RTL
+# (tests/cases): both copies are built at once, and each run must end in
+# BENCH FAIL on its own check
+.PHONY: bench-cases
+bench-cases:
+	@mkdir -p $(BUILD)/cases/bench; \
+	bash tests/cases/bench_case.sh $(BUILD)/cases/bench/reset_enable tests/cases/bench_reset_enable.patch resets \
+		'partition [0-3]: clock_enable 1 at an LCLK edge' > $(BUILD)/cases/bench/reset_enable.txt 2>&1 & reset=$$!; \
+	bash tests/cases/bench_case.sh $(BUILD)/cases/bench/store_gate_idle tests/cases/bench_store_gate_idle.patch merge \
+		'merge and store gate: enable 1 after' > $(BUILD)/cases/bench/store_gate_idle.txt 2>&1 & gate=$$!; \
+	wait $$reset; reset=$$?; wait $$gate; gate=$$?; \
+	cat $(BUILD)/cases/bench/reset_enable.txt $(BUILD)/cases/bench/store_gate_idle.txt; \
+	[ $$reset -eq 0 ] && [ $$gate -eq 0 ]
 
 ci:
 	@passed=0; failed=0; \

@@ -889,7 +889,11 @@ of the bridge, the reset synchronizer and the gate enable registers are on the
 ungated trunk. They are estimated at no more than about 3,000 of the 84,000
 cells, so the share of LCLK flops behind a regional gate is expected well
 above its target. With all windows closed, the store empty and no AHB access,
-only the trunk and that ungated logic toggle.
+only the trunk and that ungated logic toggle. Every regional gate's enable is
+low within two LCLK cycles of the block becoming idle, that is of the last of
+a partition lowering ``busy`` at the end of its drain, the last report beat
+taken from the store and the end of the bridge handshake of an AHB access,
+and it stays low while the block stays idle.
 
 The delay is budgeted as 1.5 ns of trunk and 2.0 ns of partition tree, and
 the top's leaf trees are built to match the partitions' latency. The
@@ -977,12 +981,13 @@ simulator. Each run is selected by a plusarg.
      - two responses in one cycle and one straddling the cycle boundary, a
        clean response with equal adjacent metrics, an equal pair 8 samples
        apart (same-cycle collision), a response ending in each of the last
-       four cycles, and a lone response in the last cycle with the merge
-       unit idle
+       four cycles, a lone response in the last cycle with the merge
+       unit idle, a same-cycle second peak at full scale (``second_power``
+       1024), and responses in window cycles 2, 4, 8 and 16
    * - ``test=merge``
      - all four ports closing in one cycle and in adjacent cycles, an empty
-       window beside busy ports and the port's next window, other pattern
-       lengths and thresholds, random ``rpt_ready``
+       window beside busy ports and the port's next window, an empty window
+       alone, other pattern lengths and thresholds, random ``rpt_ready``
    * - ``test=strobes``
      - close strobes 1 to 4 cycles after the open, strobes out of order, a
        close with no open, an open while open or draining, STATUS, commits
@@ -1005,9 +1010,25 @@ simulator. Each run is selected by a plusarg.
      - each reset asserted in each HCLK cycle of a bridge write and read,
        then an access in the first cycle after it
    * - ``test=truncation``
-     - a window of 262,144 cycles ended by its length, then a late close
+     - a window of 262,144 cycles ended by its length on each port, with
+       responses in window cycles 2^5 to 2^17, then a late close
 
-The resets run is also repeated from random start states.
+The resets run is also repeated from random start states. The responses at
+window cycles that are powers of two make fine timing read its first word,
+c-2, at cycle counts that set each cycle bit from 1 to 17.
+
+In the project's own runs, ``make bench`` in Verilator and the same runs in
+the simulator (``tools/``), every run also checks two rules inside the
+design. At each partition's boundary, ``clock_enable`` is low at every LCLK
+edge at which the partition's ``lrst_n`` is low and at the two edges after
+its release, which is what lets the partition's constraints cut hold from
+``lrst_n``. Every regional gate's enable is low within the figure given
+under "Clock structure" once the block is idle, and each run waits for that
+idle state before it checks the counters. These checks name signals inside
+``drd_top``, so the sign-off command's bench, which reaches only the
+design's ports and whose mutant and gate-level runs flatten the design, is
+built without them. ``make bench-cases`` runs each on a patched copy of the
+RTL (``tests/cases``) and fails unless the run fails on that check.
 
 Each run checks the drain bound and the beat order of the link. The workload
 prints ``FIGURE sustained_bits_per_cycle X``, where X is the lowest rate of
@@ -1049,7 +1070,8 @@ the partition and for the top. The project's own scripts cover the rest.
        channels, chains, routing layers
 
 CI runs the sign-off command's lock, design and bench checks and its early
-checks on each level, the flow through global placement of the partition,
+checks on each level, the bench's checks inside the design on their patched
+copies of the RTL, the flow through global placement of the partition,
 an equivalence check of that netlist against the RTL, and the floorplan and
 scan check. The full build from a clean checkout to GDS, with sign-off at
 each level and the scripts above, runs outside CI.

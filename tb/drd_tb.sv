@@ -634,6 +634,9 @@ module drd_tb;
     edge_time = $realtime;
     monitor_link(c);
     track_windows(c);
+`ifdef DRD_TB_INSIDE
+    check_inside();
+`endif
     lcount = c;
   end
 
@@ -965,6 +968,7 @@ module drd_tb;
     logic [31:0] data;
     wait_reports();
     wait_all_idle();
+    check_idle_gates(where);
     wait_cycles(4);
     check_presets(where);
     for (int p = 0; p < 4; p++) begin
@@ -1120,6 +1124,17 @@ module drd_tb;
 
   `include "drd_tb_tests.svh"
 
+`ifdef DRD_TB_INSIDE
+  `include "drd_tb_inside.svh"
+`else
+  // without the checks inside the design, as the sign-off command builds it
+  task automatic check_idle_gates(string where);
+  endtask
+
+  function automatic void report_inside();
+  endfunction
+`endif
+
   initial begin
     int watchdog_cycles;
     int seed;
@@ -1162,11 +1177,13 @@ module drd_tb;
     if (outcome_count[1][1] + outcome_count[2][0] + outcome_count[2][1] > 0)
       note($sformatf("accesses near an LCLK reset: %0d ERROR where required, %0d OKAY and %0d ERROR where either holds",
                      outcome_count[1][1], outcome_count[2][0], outcome_count[2][1]));
+    report_inside();
     if (errors == 0)
       $display("%0d reports checked, %0d preset checks, %0d lclk cycles", reports_received, preset_checks, lcount);
     if (errors > 0) begin
-      $error("%0d mismatches", errors);
+      // printed first, because Verilator stops at the $error
       $display("BENCH FAIL %0d mismatches in run %s", errors, test_name);
+      $error("%0d mismatches", errors);
     end else begin
       $display("BENCH PASS");
     end

@@ -220,8 +220,25 @@
         s.set_sample(n, -8);
       run_window(0, s, w);
       require(w.alternatives[0].count() > 0 && w.alternatives[0].list[0].metric == 1023, "no metric at its limit", w);
+
+      // Every other sample at -8 from cycle 11 on: alignments 15 and 17 of
+      // cycle 12 both reach the limit with all 16 taps at -8, so the second
+      // peak's power is 1024, the top bit of the field, and alignment 19 of
+      // cycles 11 and 12 holds a metric above 511 for the peak test across
+      // the cycle boundary.
+      s = new(24);
+      for (int n = SAMPLES * 12 - 15; n <= SAMPLES * 12 + 17; n += 2)
+        s.set_sample(n, -8);
+      run_window(0, s, w);
+      require(candidate_at(w, SAMPLES * 12 + 15) == 0 && w.got.size() > 0 && w.got[0][R_RESULT_VALID]
+              && w.got[0][R_SAME_CYCLE] && w.got[0][R_SECOND_ALIGNMENT +: 5] == 17 && w.got[0][R_SECOND_POWER +: 11] == 1024,
+              "full-scale same-cycle second peak does not give second_power 1024 at rank 0", w);
       set_detect(0, DETECT_RESET);
     end
+
+    // fine timing of candidates in window cycles 2, 4, 8 and 16, which set
+    // cycle bits 1 to 4; the earliest of the four words it reads is word c-2
+    cycle_bit_window(3, '{1, 2, 3, 4});
 
     // a response ending in each of the last four cycles, with strong noise after the window
     background = '{default: 7};
@@ -276,6 +293,47 @@
 
     tie_rule_windows();
     check_quiet("peaks");
+  endtask
+
+  // Responses whose peaks lie at alignment 3 of window cycles 2^b, so that
+  // fine timing reads word c-2, the first of its four words, at each of
+  // those cycle counts. The pattern reaches back 30 samples, into word c-2.
+  function automatic int cycle_bit_peak(int b);
+    return SAMPLES * (1 << b) + 3;
+  endfunction
+
+  function automatic void plan_cycle_bit_responses(int p, int opened, int bits[$]);
+    foreach (bits[i]) begin
+      drd_scene s;
+      s = pulse_scene(4, SAMPLES * 2 + 3, 5);
+      for (int c = 0; c < 4; c++)
+        sample_plan[p][opened + 5 + (1 << bits[i]) - 2 + c] = s.word(c);
+    end
+  endfunction
+
+  task automatic require_cycle_bits(drd_window_record w, int bits[$]);
+    foreach (bits[i]) begin
+      int rank;
+      rank = (w == null) ? -1 : candidate_at(w, cycle_bit_peak(bits[i]));
+      require(rank >= 0 && rank < w.got.size() && w.got[rank][R_RESULT_VALID],
+              $sformatf("port %0d: the response in window cycle %0d has no fine-timing result", w == null ? -1 : w.port,
+                        1 << bits[i]), w);
+    end
+  endtask
+
+  task automatic cycle_bit_window(int p, int bits[$]);
+    drd_scene s;
+    drd_window_record w;
+    int last;
+    last = 0;
+    foreach (bits[i])
+      if (bits[i] > last)
+        last = bits[i];
+    s = new((1 << last) + 4);
+    foreach (bits[i])
+      s.add_response(cycle_bit_peak(bits[i]) - 30, 0, 5, DETECT_RESET, 0, 0);
+    run_window(p, s, w);
+    require_cycle_bits(w, bits);
   endtask
 
   // the metric is eight times the sample
@@ -370,6 +428,13 @@
     require(w != null && w.alternatives[0].count() == 0, "empty window has candidates");
     run_window(2, burst_scene(40, 1, 12, 2, 41), w);
     require(w != null && w.got.size() > 0, "window after the empty one gives no report");
+
+    // an empty window alone: its partition's gate is the last to close
+    k = soon(6);
+    plan_window(1, k, noise_scene(8, 0));
+    wait_cycle(k + 8);
+    check_idle_gates("empty window alone");
+    wait_idle(1);
 
     // random backpressure over full lists, the last round at full scale
     for (int round = 0; round < 3; round++) begin
@@ -903,20 +968,29 @@
       plan_window(p, k, burst_scene(cycles, 1, cycles / 4 + p, 3, 41 + 6 * p));
   endtask
 
-  task automatic strobes_after_release(output int k);
+  task automatic strobes_after_release(realtime rose, output int k);
     int c;
-    // the rise is mid-cycle, so the next edge is the first after it
-    c = lcount + 1;
+    int next;
+    // c is the first cycle after the rise, whose edge is the first after it;
+    // the rise may fall at any phase, and an edge may have passed since
+    c = (edge_time > rose) ? lcount : lcount + 1;
+    if (lcount > c || (lcount == c && previous_edge_time > rose))
+      fail("bench: strobes after the release planned more than one edge after it");
+    // the first cycle whose strobes are still to be driven, at its falling edge
+    next = ($realtime < edge_time + 0.45 * lclk_period) ? lcount + 1 : lcount + 2;
     // the third cycle is left idle: the release may take two or three edges
-    open_plan[0][c] = 1;
-    open_plan[1][c + 1] = 1;
-    close_plan[3][c + 1] = 1;
+    if (c >= next)
+      open_plan[0][c] = 1;
+    if (c + 1 >= next) begin
+      open_plan[1][c + 1] = 1;
+      close_plan[3][c + 1] = 1;
+    end
     k = c + 4;
     for (int p = 0; p < 4; p++)
       plan_window(p, k, burst_scene(40, 1, 12, 2, 39));
     if (debug)
       $display("lrst_n rose at %0t: ignored opens in cycles %0d to %0d, windows open in cycle %0d", $realtime,
-               c, c + 1, k);
+               (c >= next) ? c : c + 1, c + 1, k);
   endtask
 
   // pending strobes and samples belong to windows that the reset abandons
@@ -1000,7 +1074,7 @@
         repeat (3)
           @(posedge hclk);
         lrst_mid_cycle(6);
-        strobes_after_release(k);
+        strobes_after_release($realtime, k);
         first_access_after_lrst('h40 + DETECT, 32'h155, "first access after LCLK reset alone");
       end
     join
@@ -1054,7 +1128,7 @@
             #(6 * lclk_period);
             lrst_n = 1;
             #(0.1 * lclk_period);
-            strobes_after_release(k);
+            strobes_after_release($realtime - 0.1 * lclk_period, k);
             first_access_after_lrst('h80 + PRESET, 32'h1CC, "first access after both resets");
           end
           begin
@@ -1189,6 +1263,9 @@
   // a window that reaches the longest length, then a late close
   task automatic test_truncation();
     int k;
+    // window cycles 2^b of each port's long window, for fine timing at
+    // cycle counts that set each upper cycle bit
+    int bits [4][$] = '{'{5, 6, 7}, '{8, 9, 10, 11}, '{12, 13, 14, 15}, '{16, 17}};
     reset_start(16, 4);
     ready_mode = READY_HIGH;
     background = '{default: 0};
@@ -1203,6 +1280,7 @@
       for (int c = 0; c < 4; c++)
         sample_plan[0][k + 5 + MAX_WINDOW_CYCLES - 4 + c] = s.word(c);
     end
+    plan_cycle_bit_responses(0, k, bits[0]);
     plan_window(1, k + 1000, burst_scene(40, 1, 10, 2, 40));
 
     // the other ports reach the length too, each a little later
@@ -1216,6 +1294,7 @@
       s = pulse_scene(8, SAMPLES * (4 + p) + 6 + p, 4);
       for (int c = 0; c < 8; c++)
         sample_plan[p][opened + 5 + MAX_WINDOW_CYCLES - 8 + c] = s.word(c);
+      plan_cycle_bit_responses(p, opened, bits[p]);
     end
     wait_cycle(k + MAX_WINDOW_CYCLES + 8);
     wait_reports();
@@ -1227,6 +1306,7 @@
       w = window_opened(0, k);
       require(w != null && w.truncated && w.got.size() > 0 && candidate_at(w, SAMPLES * (MAX_WINDOW_CYCLES - 1) + 14, 1) >= 0,
               "truncated window has no report from its last cycle", w);
+      require_cycle_bits(w, bits[0]);
     end
     wait_cycle(k + 1300 + MAX_WINDOW_CYCLES + 40);
     wait_reports();
@@ -1236,6 +1316,7 @@
       w = window_opened(p, k + 1300 + 7 * p);
       require(w != null && w.truncated && w.got.size() > 0 && w.got[0][R_TRUNCATED],
               $sformatf("port %0d: window at the longest length is not truncated", p), w);
+      require_cycle_bits(w, bits[p]);
     end
     check_quiet("truncation");
   endtask

@@ -1,4 +1,5 @@
 -DFUNCTIONAL
+-DDRD_TB_INSIDE
 +incdir+tb
 +libext+.sv+.v
 -y rtl/common
