@@ -133,7 +133,9 @@ The synchronized reset drives the asynchronous resets of the top's LCLK flops
 and, without a boundary register, the ``lrst_n`` port of each partition. While
 it is asserted, window control holds all ``clock_enable`` signals low. The
 partitions therefore reset with their clocks stopped, and their reset is
-released before their first gated edge.
+released before their first gated edge. A partition's ``clock_enable`` is low at the LCLK
+edge that releases its ``lrst_n`` and at the two edges after it, so its
+first gated edge comes no earlier than the third edge after the release.
 
 ``hrst_n`` is the AHB HRESETn of the HCLK domain. It is asserted
 asynchronously and released synchronously to HCLK by the system, with the
@@ -899,6 +901,46 @@ The delay is budgeted as 1.5 ns of trunk and 2.0 ns of partition tree, and
 the top's leaf trees are built to match the partitions' latency. The
 resulting 3.5 ns leaves 1.6 ns of the insertion target, and the matched trees
 keep the skew across the block within its target.
+
+The report SRAMs' clock pins hang on the tree of the merge and store gate,
+which spans the north strip from the middle to the SRAMs at both ends. The
+tree builder balances that tree to its farthest sinks, so the SRAM pins
+arrive with the store's flops and not apart from them. After the tree is
+built, each top tree behind a gate gets buffers at its root until its mean
+arrival is nearest that of the trees below the partition taps, in steps of
+one ``sg13g2_buf_4`` (about 0.13 ns at the slow corner). Buffers can only
+add delay, so a gated tree that comes out later than the taps cannot be
+pulled earlier by this step. Whatever skew remains is set by the
+partitions' own trees, which are hardened, against the latest top tree.
+
+.. list-table:: LCLK arrival at the slow corner by tree, run outline-2
+   :header-rows: 1
+
+   * - Sinks
+     - Earliest (ns)
+     - Latest (ns)
+   * - partition registers and SRAMs
+     - 2.292
+     - 2.433
+   * - window control and ungated registers on the taps
+     - 2.471
+     - 2.543
+   * - merge and report store, behind the store gate
+     - 2.469
+     - 2.571
+   * - report SRAM clock pins
+     - 2.469
+     - 2.471
+   * - register bank, behind the bank gate
+     - 2.565
+     - 2.632
+
+In the first floorplan with the report SRAMs at the strip's ends (run
+signoff-6) the store's tree came out 0.15 ns later once routed than the
+tree builder had estimated, and the skew was 0.502 ns. With the taller
+partitions their own trees are later, the top's trees meet them, and the
+skew is 0.340 ns, of which the bank tree's last balance step (0.06 ns over
+its target) is the largest top share.
 
 The enable of a partition's gate is launched in the top by a flop clocked at
 a leaf of the top's tree and placed at that partition's clock entry, and it is
