@@ -19,12 +19,8 @@ partitions' reset is released before their first gated edge. Two edges is
 what window control does, because it registers the strobe at the first edge
 after the release and sets the enable register at the second, and it agrees
 with the interface's rule that strobes are ignored in the first two cycles
-after ``lrst_n`` rises. Proposed for *Ashore-DRD specification*, section
-"Resets":
-
-   A partition's ``clock_enable`` is low at the LCLK edge that releases its
-   ``lrst_n`` and at the two edges after it, so that its first gated edge
-   comes no earlier than the third edge after the release.
+after ``lrst_n`` rises. *Ashore-DRD specification*, section "Resets", now
+gives the rule with that figure.
 
 Every run also checks that each regional gate's enable (the four
 partitions' ``clock_enable``, the merge and store gate's and the register
