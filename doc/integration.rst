@@ -479,9 +479,9 @@ file covers one copy; in a flat analysis each copy reads it under its
 instance (``read_spef -path u_port<p>``).
 
 The flow's own extraction (``6_final.spef``) uses the same rules file, once,
-at nominal RC. The partition's Liberty views, and through them the top's
-sign-off, rest on it, as do the project's own flat timing and trunk reports.
-The top's Liberty views are written from sign-off's parasitics of each corner.
+at nominal RC, and serves only the flow's own repair. The Liberty views of
+both levels are written from sign-off's parasitics of each corner, and the
+project's flat timing and trunk reports read the same files.
 
 Hand-off views
 --------------
@@ -517,8 +517,8 @@ GDS and the parasitics. The README gives the status of that run.
    * - ``drd_port.lef``, ``drd_port_CORNER.lib``
      - slow, typ, fast
      - the partition's views as the top used them (its LEF without the
-       TopMetal1 obstruction, its models with the flow's nominal
-       parasitics); for analysis only, the chip places ``drd_top``
+       TopMetal1 obstruction, its models written as the top's are); for
+       analysis only, the chip places ``drd_top``
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - one
      - routed netlist with the scan chains stitched and the antenna diodes
@@ -532,8 +532,8 @@ GDS and the parasitics. The README gives the status of that run.
    * - ``drd_top.trunk_slow.txt``, ``drd_top.trunk_fast.txt``
      - slow, fast
      - trunk arrival at each regional gate and gating-check slack on each
-       enable (``scripts/trunk_report.tcl``, flat netlists with the flow's
-       nominal parasitics)
+       enable (``scripts/trunk_report.tcl``, flat netlists with sign-off's
+       parasitics of the corner)
    * - ``drd_top.trunk_plan.txt``
      - one
      - the LCLK trunk's cells, places, rules and routed nets
@@ -593,12 +593,11 @@ Not checked at this level
   to check, with the antenna data of ``drd_top.lef``.
 * Flat timing. Sign-off times the top with each partition by its Liberty
   view. The project's flat timing of both netlists (``make targets``) covers
-  the hierarchy, with the flow's nominal parasitics.
+  the hierarchy, with sign-off's parasitics of each corner.
 * Estimates resting on typical-corner models: the static IR drop and the
   power figures, which use the typical corner's power, the SRAMs' from the
   kit's typical view. The SRAMs themselves are the kit's black boxes.
 * The Liberty views are function-mode models; shift is timed on the netlist
   with the ``shift`` SDC. The model writer leaves out exceptions given with
   ``-to`` or ``-through`` (the clock-crossing bounds), which makes the model
-  tighter, not looser. The partition's views rest on nominal parasitics at
-  every corner.
+  tighter, not looser.

@@ -42,7 +42,7 @@ rc() {
       *.lef) kind=lef; note="abstract: outline, pins, obstructions, TopMetal1 supply pins" ;;
       *_slow.lib|*_typ.lib|*_fast.lib)
         kind=liberty; corner=${file##*_}; corner=${corner%.lib}; mode=func
-        if [ "$level" = drd_top ]; then parasitics="sign-off's parasitics of the corner"; else parasitics="the flow's nominal parasitics"; fi
+        parasitics="sign-off's parasitics of the corner"
         note="timing model of the routed level written alone at this corner, from the flow's final SDC (scan_en free) without driving cells, with $parasitics" ;;
       *.pg.v) kind=netlist; note="routed netlist with supply pins, antenna diodes kept, fill left out" ;;
       *.v) kind=netlist; note="routed netlist, antenna diodes kept, fill left out" ;;
