@@ -143,4 +143,12 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 370,595, 312,579
-
+   * - outline-2
+     - drd_port, drd_top
+     - GDS, whole sign-off without recording: all passed but the record
+     - +1.342, +0.668
+     - 0, 0
+     - +0.115, +0.093
+     - 0, 0
+     - 0, 0
+     - 371,894, 313,026
