@@ -31,11 +31,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# the top's scan segments drive the partitions' scan inputs, which the
+# partitions read only in shift
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the top's LCLK flops are stitched in front of the partitions' chains, so each partition's scan inputs are driven by a top flop, and with scan_en at 0 the partition does not read them"
 
 # ports beyond the specification's budgets
 [[timing.port]]
