@@ -13,8 +13,10 @@ L7 is the review of a change to the fine-timing unit, L8 and L9 the review
 of the turned ring macros, which replace the partition outline of B4 (810 um
 on an 826.56 um pitch) with 731.28 um on a 747.84 um pitch, and L10 the
 move of the report SRAMs to the strip's ends, which replaces the strip of
-B2. *Ashore-DRD specification* describes
-the design with every fix in place.
+B2. Rows P1 to P7 are a later reading of the implemented and signed-off
+block (run signoff-6) as chip integration would read it, and P1 replaces
+the outlines of L8 and L10. *Ashore-DRD specification* describes the design
+with every fix in place.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +282,106 @@ the design with every fix in place.
        1,000 cells against room for about 3,600.
      - routability check at placement, utilization target script, CI
        floorplan check of the SRAMs' position, run strip-2
+
+Review of the implemented block
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 9 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - P1
+     - Utilization measured two ways. The partition was sized for 56% of
+       its synthesized area and routed to 67.6%, while the top's strip was
+       sized for 58% of its routed area and measured without the top's
+       cells in the south band (59.4% by one rule). The script failed only
+       under 56%, so a level far over it passed.
+     - major
+     - One rule in *Ashore-DRD specification*, section "Utilization", at
+       both levels, with a band of 54% to 58%. Both outlines are sized for
+       56% of the routed area (growth 1.20 in the partition, 1.41 in the
+       top): partition 731.28 x 1,338.24 um, block 3,053.76 x 1,626.88 um
+       (1.88:1).
+       The change was reviewed independently of its design against the
+       documents, scripts and run outline-2, and its six minor faults were
+       fixed (run outline-2).
+     - utilization script at both levels with a sparse and a dense bad
+       case, the die-area goals, runs outline-2 and signoff-7
+   * - P2
+     - Scan chains of 652 and 649 flops in the partitions, 2,820 for the
+       top's LCLK flops and 71 on HCLK, so shift time is set by one chain
+       4.3 times the others.
+     - major
+     - The top's LCLK flops nearest each partition's scan inputs are
+       stitched as segments in front of its four chains, and the rest form
+       chain 16: the 17 LCLK chains are 776 to 779 flops. The step from the
+       top's tree into a partition's gated tree is held by hold repair in
+       shift (*Ashore-DRD specification*, section "Scan").
+     - floorplan and scan check in CI (longest chain within 10% of its
+       clock's mean) with a bad case, scan shift simulation through every
+       chain, flat shift hold at the fast corner, run signoff-7
+   * - P3
+     - The partition's constraints cut hold from ``lrst_n`` because window
+       control holds ``clock_enable`` low across the release, but nothing
+       checked it. A change that opened a gate within the release cycles
+       would pass every test and leave an untimed removal path.
+     - major
+     - The rule is in *Ashore-DRD specification*, section "Resets" (low at
+       the releasing edge and the two after it), and every project bench
+       run checks it at each partition's boundary. The sign-off command's
+       bench refuses signals inside the design, so its runs are built
+       without the check.
+     - every run of ``make bench`` and of the simulator, ``make
+       bench-cases`` on a patched copy (CI), run bench-2
+   * - P4
+     - Mutants left without a better test: the inverted request term of the
+       store gate's enable (top 21), which runs the store's clock through
+       every idle cycle, and partition mutants 8, 12 and 107.
+     - major
+     - Every regional gate's enable must be low within two cycles of idle
+       (*Ashore-DRD specification*, section "Clock structure"), checked in
+       every project bench run, which catches top 21. Fine timing is tested
+       in window cycles 2^1 to 2^17, which catches 12. Mutant 8 (the
+       partition clocked half a cycle early), 107 (equivalent) and top 16
+       have written reasons in run bench-2. The sign-off bench cannot hold
+       the idle check, so its figures still count 21 as a survivor.
+     - mutant runs of both levels in run signoff-7, ``make bench-cases``,
+       run bench-2
+   * - P5
+     - The partition listed its correlator, list, fine queue and fine
+       timing registers as retimed, which synthesis never did. In run
+       signoff-6, 462 of 7,412 compare points rested on random cycles, two
+       of which never moved.
+     - minor
+     - Synthesis names the bits of unpacked arrays as sign-off's reading of
+       the RTL does, and the retimed list is gone: 23 of 8,692 points are
+       left to random runs, each undecided in a sum, product or count.
+       ``+test=peaks`` moves ``u_control.cand_data[67]`` (full-scale
+       ``second_power``) and ``u_picker.last_metric[9]``.
+     - sign-off rtl and equiv checks in run signoff-7, the equivalence
+       proof in CI
+   * - P6
+     - LCLK skew rose from 0.456 to 0.502 ns when the report SRAMs moved to
+       the strip's ends, and the flat hold margin in shift was 38 ps.
+     - minor
+     - The SRAM clock pins arrive within the store tree's own spread, so
+       that tree is balanced to them. The top's gated trees can only be
+       delayed to meet the taps, never pulled earlier, and the skew is set
+       by the partitions' hardened trees against the latest top tree. The
+       trunk plan in *Ashore-DRD specification*, section "Clock structure",
+       says so with the arrivals by tree. With the taller partitions the
+       skew is 0.340 ns (run outline-2).
+     - clock targets and flat timing in runs outline-2 and signoff-7
+   * - P7
+     - Outline and utilization figures in the documents came from the two
+       rules and the old outline.
+     - minor
+     - The specification, the timing budgets, the integration notes and
+       the README give the new outline and both levels' utilization by the
+       one rule, each figure with its run.
+     - run signoff-7

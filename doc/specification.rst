@@ -695,17 +695,17 @@ Each outline is sized for 56% utilization of its routed standard-cell area
      - Die (um)
      - Die area (um2)
    * - drd_port
-     - 308,774
-     - 370,529
-     - 731.28 x 1,344.80
-     - 983,425
+     - 306,176
+     - 367,411
+     - 731.28 x 1,338.24
+     - 978,628
    * - drd_top
-     - 221,398 of its own
-     - 312,171
-     - 3,053.76 x 1,633.44
-     - 4,988,134
+     - 221,341 of its own
+     - 312,090
+     - 3,053.76 x 1,626.88
+     - 4,968,101
 
-The block is 1.87:1. The partition's two 256x32 ring macros are turned, so
+The block is 1.88:1. The partition's two 256x32 ring macros are turned, so
 its width is set by the datapath between them and not by the 702.83 um
 length of a macro. With the macros upright the partition had to be 810 um
 wide, which made the block 2.42:1 (run outline-1).
@@ -857,13 +857,13 @@ corner. The rows assumed, at the heights of the routed block, are:
      - 43.78 um
      - the partitions' south bands
    * - 2
-     - 695.08 um
+     - 691.80 um
      - the partitions' mid-height
    * - 3
-     - 1,343.38 um
+     - 1,336.82 um
      - the partitions' north bands
    * - 4
-     - 1,498.33 um
+     - 1,491.27 um
      - the middle of the north strip
 
 Rows 1 to 3 follow the partition's bands and mid-height whatever its final

@@ -245,10 +245,11 @@ the measured free area is 446 um2 (0.04 points) smaller. The partition's
 area grew by 1.20 from synthesis to routing (308,774 to
 370,595 um2 in run signoff-6). The core height is (1.20 A / 0.56 + 298,714)
 / 720.96, and the die adds at least 7.56 um below and 3.78 um above. With
-A = 308,774 um2 (20,981 cells, 19,787 without buffers and ties, at five
-list entries) the core asks for 1,332.07 um, and the die is rounded up to
-731.28 x 1,344.80 um (983,425 um2). It holds 352 whole rows, 1,330.56 um,
-which leaves 6.68 um above the core and puts the plan at 56.1%.
+A = 306,176 um2 (20,788 cells, 19,748 without buffers and ties, at five
+list entries, run signoff-7) the core asks for 1,324.35 um, and the die is
+rounded up to 731.28 x 1,338.24 um (978,628 um2). It holds 351 whole rows,
+1,326.78 um, which leaves 3.90 um above the core and puts the plan at
+55.9%.
 
 Top. The width is fixed by the row of partitions: a west margin of
 39.36 um, three pitches of 747.84 um and the last partition make
@@ -256,7 +257,7 @@ Top. The width is fixed by the row of partitions: a west margin of
 the site grid. The height is the south band (a core
 margin of 3.78 um and five rows, 18.90 um), the partition, the gap to the
 strip's first row, the north strip and a 3.78 um margin. The strip's rows
-start on the row grid at least 1.92 um above the partitions, 4.66 um above
+start on the row grid at least 1.92 um above the partitions, 3.66 um above
 them for this partition height. The report SRAMs stand at the strip's west
 and east ends, flush with the core's north edge, so with their halos inside
 the core they block 2 x 804.48 x 138.78 = 223,291 um2 of it. Scan flops,
@@ -264,9 +265,9 @@ the trunk, port buffers, antenna and hold cells grew the top's own area by
 1.40 to 1.41 from synthesis to routing (221,753 to 312,035 um2 in run
 signoff-3, 221,682 to 312,579 um2 in run signoff-6). The strip is
 (1.41 A / 0.56 + 223,291) over the core width of 3,049.92 um. With
-A = 221,398 um2 (11,802 cells, 11,092 without buffers and ties, run
-outline-2) the strip asks for 256.0 um, and the die is 3,053.76 x
-1,633.44 um (4,988,134 um2, 1.87:1), with 257.04 um of strip in the core's
+A = 221,341 um2 (11,794 cells, 11,076 without buffers and ties, run
+signoff-7) the strip asks for 255.94 um, and the die is 3,053.76 x
+1,626.88 um (4,968,101 um2, 1.88:1), with 257.04 um of strip in the core's
 rows and 117.18 um of rows (31) under each SRAM's halo.
 
 The outlines of runs signoff-4 to signoff-6 were sized differently for the

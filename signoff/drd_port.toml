@@ -76,13 +76,13 @@ load_ff = 20
 [power]
 sources.VDD = [
   ["TopMetal1", 49.52, 21.10], ["TopMetal1", 111.84, 21.10], ["TopMetal1", 174.16, 21.10], ["TopMetal1", 236.48, 21.10], ["TopMetal1", 298.80, 21.10], ["TopMetal1", 361.12, 21.10], ["TopMetal1", 423.44, 21.10], ["TopMetal1", 485.76, 21.10], ["TopMetal1", 548.08, 21.10], ["TopMetal1", 610.40, 21.10], ["TopMetal1", 672.72, 21.10],
-  ["TopMetal1", 49.52, 672.40], ["TopMetal1", 111.84, 672.40], ["TopMetal1", 174.16, 672.40], ["TopMetal1", 236.48, 672.40], ["TopMetal1", 298.80, 672.40], ["TopMetal1", 361.12, 672.40], ["TopMetal1", 423.44, 672.40], ["TopMetal1", 485.76, 672.40], ["TopMetal1", 548.08, 672.40], ["TopMetal1", 610.40, 672.40], ["TopMetal1", 672.72, 672.40],
-  ["TopMetal1", 49.52, 1320.70], ["TopMetal1", 111.84, 1320.70], ["TopMetal1", 174.16, 1320.70], ["TopMetal1", 236.48, 1320.70], ["TopMetal1", 298.80, 1320.70], ["TopMetal1", 361.12, 1320.70], ["TopMetal1", 423.44, 1320.70], ["TopMetal1", 485.76, 1320.70], ["TopMetal1", 548.08, 1320.70], ["TopMetal1", 610.40, 1320.70], ["TopMetal1", 672.72, 1320.70],
+  ["TopMetal1", 49.52, 669.12], ["TopMetal1", 111.84, 669.12], ["TopMetal1", 174.16, 669.12], ["TopMetal1", 236.48, 669.12], ["TopMetal1", 298.80, 669.12], ["TopMetal1", 361.12, 669.12], ["TopMetal1", 423.44, 669.12], ["TopMetal1", 485.76, 669.12], ["TopMetal1", 548.08, 669.12], ["TopMetal1", 610.40, 669.12], ["TopMetal1", 672.72, 669.12],
+  ["TopMetal1", 49.52, 1314.14], ["TopMetal1", 111.84, 1314.14], ["TopMetal1", 174.16, 1314.14], ["TopMetal1", 236.48, 1314.14], ["TopMetal1", 298.80, 1314.14], ["TopMetal1", 361.12, 1314.14], ["TopMetal1", 423.44, 1314.14], ["TopMetal1", 485.76, 1314.14], ["TopMetal1", 548.08, 1314.14], ["TopMetal1", 610.40, 1314.14], ["TopMetal1", 672.72, 1314.14],
 ]
 sources.VSS = [
   ["TopMetal1", 80.68, 21.10], ["TopMetal1", 143.00, 21.10], ["TopMetal1", 205.32, 21.10], ["TopMetal1", 267.64, 21.10], ["TopMetal1", 329.96, 21.10], ["TopMetal1", 392.28, 21.10], ["TopMetal1", 454.60, 21.10], ["TopMetal1", 516.92, 21.10], ["TopMetal1", 579.24, 21.10], ["TopMetal1", 641.56, 21.10], ["TopMetal1", 703.88, 21.10],
-  ["TopMetal1", 80.68, 672.40], ["TopMetal1", 143.00, 672.40], ["TopMetal1", 205.32, 672.40], ["TopMetal1", 267.64, 672.40], ["TopMetal1", 329.96, 672.40], ["TopMetal1", 392.28, 672.40], ["TopMetal1", 454.60, 672.40], ["TopMetal1", 516.92, 672.40], ["TopMetal1", 579.24, 672.40], ["TopMetal1", 641.56, 672.40], ["TopMetal1", 703.88, 672.40],
-  ["TopMetal1", 80.68, 1320.70], ["TopMetal1", 143.00, 1320.70], ["TopMetal1", 205.32, 1320.70], ["TopMetal1", 267.64, 1320.70], ["TopMetal1", 329.96, 1320.70], ["TopMetal1", 392.28, 1320.70], ["TopMetal1", 454.60, 1320.70], ["TopMetal1", 516.92, 1320.70], ["TopMetal1", 579.24, 1320.70], ["TopMetal1", 641.56, 1320.70], ["TopMetal1", 703.88, 1320.70],
+  ["TopMetal1", 80.68, 669.12], ["TopMetal1", 143.00, 669.12], ["TopMetal1", 205.32, 669.12], ["TopMetal1", 267.64, 669.12], ["TopMetal1", 329.96, 669.12], ["TopMetal1", 392.28, 669.12], ["TopMetal1", 454.60, 669.12], ["TopMetal1", 516.92, 669.12], ["TopMetal1", 579.24, 669.12], ["TopMetal1", 641.56, 669.12], ["TopMetal1", 703.88, 669.12],
+  ["TopMetal1", 80.68, 1314.14], ["TopMetal1", 143.00, 1314.14], ["TopMetal1", 205.32, 1314.14], ["TopMetal1", 267.64, 1314.14], ["TopMetal1", 329.96, 1314.14], ["TopMetal1", 392.28, 1314.14], ["TopMetal1", 454.60, 1314.14], ["TopMetal1", 516.92, 1314.14], ["TopMetal1", 579.24, 1314.14], ["TopMetal1", 641.56, 1314.14], ["TopMetal1", 703.88, 1314.14],
 ]
 
 # test_mode has no use inside the partition: its reset comes from the top's

@@ -96,31 +96,31 @@ load_ff = 20
 [power]
 sources.VDD = [
   ["TopMetal1", 26.56, 43.78], ["TopMetal1", 774.40, 43.78], ["TopMetal1", 1522.24, 43.78], ["TopMetal1", 2270.08, 43.78], ["TopMetal1", 3017.92, 43.78],
-  ["TopMetal1", 26.56, 695.08], ["TopMetal1", 774.40, 695.08], ["TopMetal1", 1522.24, 695.08], ["TopMetal1", 2270.08, 695.08], ["TopMetal1", 3017.92, 695.08],
-  ["TopMetal1", 26.56, 1343.38], ["TopMetal1", 774.40, 1343.38], ["TopMetal1", 1522.24, 1343.38], ["TopMetal1", 2270.08, 1343.38], ["TopMetal1", 3017.92, 1343.38],
-  ["TopMetal1", 26.56, 1498.33], ["TopMetal1", 88.88, 1498.33], ["TopMetal1", 151.20, 1498.33], ["TopMetal1", 213.52, 1498.33], ["TopMetal1", 275.84, 1498.33], ["TopMetal1", 338.16, 1498.33],
-  ["TopMetal1", 400.48, 1498.33], ["TopMetal1", 462.80, 1498.33], ["TopMetal1", 525.12, 1498.33], ["TopMetal1", 587.44, 1498.33], ["TopMetal1", 649.76, 1498.33], ["TopMetal1", 712.08, 1498.33],
-  ["TopMetal1", 774.40, 1498.33], ["TopMetal1", 836.72, 1498.33], ["TopMetal1", 899.04, 1498.33], ["TopMetal1", 961.36, 1498.33], ["TopMetal1", 1023.68, 1498.33], ["TopMetal1", 1086.00, 1498.33],
-  ["TopMetal1", 1148.32, 1498.33], ["TopMetal1", 1210.64, 1498.33], ["TopMetal1", 1272.96, 1498.33], ["TopMetal1", 1335.28, 1498.33], ["TopMetal1", 1397.60, 1498.33], ["TopMetal1", 1459.92, 1498.33],
-  ["TopMetal1", 1522.24, 1498.33], ["TopMetal1", 1584.56, 1498.33], ["TopMetal1", 1646.88, 1498.33], ["TopMetal1", 1709.20, 1498.33], ["TopMetal1", 1771.52, 1498.33], ["TopMetal1", 1833.84, 1498.33],
-  ["TopMetal1", 1896.16, 1498.33], ["TopMetal1", 1958.48, 1498.33], ["TopMetal1", 2020.80, 1498.33], ["TopMetal1", 2083.12, 1498.33], ["TopMetal1", 2145.44, 1498.33], ["TopMetal1", 2207.76, 1498.33],
-  ["TopMetal1", 2270.08, 1498.33], ["TopMetal1", 2332.40, 1498.33], ["TopMetal1", 2394.72, 1498.33], ["TopMetal1", 2457.04, 1498.33], ["TopMetal1", 2519.36, 1498.33], ["TopMetal1", 2581.68, 1498.33],
-  ["TopMetal1", 2644.00, 1498.33], ["TopMetal1", 2706.32, 1498.33], ["TopMetal1", 2768.64, 1498.33], ["TopMetal1", 2830.96, 1498.33], ["TopMetal1", 2893.28, 1498.33], ["TopMetal1", 2955.60, 1498.33],
-  ["TopMetal1", 3017.92, 1498.33],
+  ["TopMetal1", 26.56, 691.80], ["TopMetal1", 774.40, 691.80], ["TopMetal1", 1522.24, 691.80], ["TopMetal1", 2270.08, 691.80], ["TopMetal1", 3017.92, 691.80],
+  ["TopMetal1", 26.56, 1336.82], ["TopMetal1", 774.40, 1336.82], ["TopMetal1", 1522.24, 1336.82], ["TopMetal1", 2270.08, 1336.82], ["TopMetal1", 3017.92, 1336.82],
+  ["TopMetal1", 26.56, 1491.27], ["TopMetal1", 88.88, 1491.27], ["TopMetal1", 151.20, 1491.27], ["TopMetal1", 213.52, 1491.27], ["TopMetal1", 275.84, 1491.27], ["TopMetal1", 338.16, 1491.27],
+  ["TopMetal1", 400.48, 1491.27], ["TopMetal1", 462.80, 1491.27], ["TopMetal1", 525.12, 1491.27], ["TopMetal1", 587.44, 1491.27], ["TopMetal1", 649.76, 1491.27], ["TopMetal1", 712.08, 1491.27],
+  ["TopMetal1", 774.40, 1491.27], ["TopMetal1", 836.72, 1491.27], ["TopMetal1", 899.04, 1491.27], ["TopMetal1", 961.36, 1491.27], ["TopMetal1", 1023.68, 1491.27], ["TopMetal1", 1086.00, 1491.27],
+  ["TopMetal1", 1148.32, 1491.27], ["TopMetal1", 1210.64, 1491.27], ["TopMetal1", 1272.96, 1491.27], ["TopMetal1", 1335.28, 1491.27], ["TopMetal1", 1397.60, 1491.27], ["TopMetal1", 1459.92, 1491.27],
+  ["TopMetal1", 1522.24, 1491.27], ["TopMetal1", 1584.56, 1491.27], ["TopMetal1", 1646.88, 1491.27], ["TopMetal1", 1709.20, 1491.27], ["TopMetal1", 1771.52, 1491.27], ["TopMetal1", 1833.84, 1491.27],
+  ["TopMetal1", 1896.16, 1491.27], ["TopMetal1", 1958.48, 1491.27], ["TopMetal1", 2020.80, 1491.27], ["TopMetal1", 2083.12, 1491.27], ["TopMetal1", 2145.44, 1491.27], ["TopMetal1", 2207.76, 1491.27],
+  ["TopMetal1", 2270.08, 1491.27], ["TopMetal1", 2332.40, 1491.27], ["TopMetal1", 2394.72, 1491.27], ["TopMetal1", 2457.04, 1491.27], ["TopMetal1", 2519.36, 1491.27], ["TopMetal1", 2581.68, 1491.27],
+  ["TopMetal1", 2644.00, 1491.27], ["TopMetal1", 2706.32, 1491.27], ["TopMetal1", 2768.64, 1491.27], ["TopMetal1", 2830.96, 1491.27], ["TopMetal1", 2893.28, 1491.27], ["TopMetal1", 2955.60, 1491.27],
+  ["TopMetal1", 3017.92, 1491.27],
 ]
 sources.VSS = [
   ["TopMetal1", 18.04, 43.78], ["TopMetal1", 782.28, 43.78], ["TopMetal1", 1530.12, 43.78], ["TopMetal1", 2277.96, 43.78], ["TopMetal1", 3049.08, 43.78],
-  ["TopMetal1", 18.04, 695.08], ["TopMetal1", 782.28, 695.08], ["TopMetal1", 1530.12, 695.08], ["TopMetal1", 2277.96, 695.08], ["TopMetal1", 3049.08, 695.08],
-  ["TopMetal1", 18.04, 1343.38], ["TopMetal1", 782.28, 1343.38], ["TopMetal1", 1530.12, 1343.38], ["TopMetal1", 2277.96, 1343.38], ["TopMetal1", 3049.08, 1343.38],
-  ["TopMetal1", 57.72, 1498.33], ["TopMetal1", 120.04, 1498.33], ["TopMetal1", 182.36, 1498.33], ["TopMetal1", 244.68, 1498.33], ["TopMetal1", 307.00, 1498.33], ["TopMetal1", 369.32, 1498.33],
-  ["TopMetal1", 431.64, 1498.33], ["TopMetal1", 493.96, 1498.33], ["TopMetal1", 556.28, 1498.33], ["TopMetal1", 618.60, 1498.33], ["TopMetal1", 680.92, 1498.33], ["TopMetal1", 743.24, 1498.33],
-  ["TopMetal1", 805.56, 1498.33], ["TopMetal1", 867.88, 1498.33], ["TopMetal1", 930.20, 1498.33], ["TopMetal1", 992.52, 1498.33], ["TopMetal1", 1054.84, 1498.33], ["TopMetal1", 1117.16, 1498.33],
-  ["TopMetal1", 1179.48, 1498.33], ["TopMetal1", 1241.80, 1498.33], ["TopMetal1", 1304.12, 1498.33], ["TopMetal1", 1366.44, 1498.33], ["TopMetal1", 1428.76, 1498.33], ["TopMetal1", 1491.08, 1498.33],
-  ["TopMetal1", 1553.40, 1498.33], ["TopMetal1", 1615.72, 1498.33], ["TopMetal1", 1678.04, 1498.33], ["TopMetal1", 1740.36, 1498.33], ["TopMetal1", 1802.68, 1498.33], ["TopMetal1", 1865.00, 1498.33],
-  ["TopMetal1", 1927.32, 1498.33], ["TopMetal1", 1989.64, 1498.33], ["TopMetal1", 2051.96, 1498.33], ["TopMetal1", 2114.28, 1498.33], ["TopMetal1", 2176.60, 1498.33], ["TopMetal1", 2238.92, 1498.33],
-  ["TopMetal1", 2301.24, 1498.33], ["TopMetal1", 2363.56, 1498.33], ["TopMetal1", 2425.88, 1498.33], ["TopMetal1", 2488.20, 1498.33], ["TopMetal1", 2550.52, 1498.33], ["TopMetal1", 2612.84, 1498.33],
-  ["TopMetal1", 2675.16, 1498.33], ["TopMetal1", 2737.48, 1498.33], ["TopMetal1", 2799.80, 1498.33], ["TopMetal1", 2862.12, 1498.33], ["TopMetal1", 2924.44, 1498.33], ["TopMetal1", 2986.76, 1498.33],
-  ["TopMetal1", 3049.08, 1498.33],
+  ["TopMetal1", 18.04, 691.80], ["TopMetal1", 782.28, 691.80], ["TopMetal1", 1530.12, 691.80], ["TopMetal1", 2277.96, 691.80], ["TopMetal1", 3049.08, 691.80],
+  ["TopMetal1", 18.04, 1336.82], ["TopMetal1", 782.28, 1336.82], ["TopMetal1", 1530.12, 1336.82], ["TopMetal1", 2277.96, 1336.82], ["TopMetal1", 3049.08, 1336.82],
+  ["TopMetal1", 57.72, 1491.27], ["TopMetal1", 120.04, 1491.27], ["TopMetal1", 182.36, 1491.27], ["TopMetal1", 244.68, 1491.27], ["TopMetal1", 307.00, 1491.27], ["TopMetal1", 369.32, 1491.27],
+  ["TopMetal1", 431.64, 1491.27], ["TopMetal1", 493.96, 1491.27], ["TopMetal1", 556.28, 1491.27], ["TopMetal1", 618.60, 1491.27], ["TopMetal1", 680.92, 1491.27], ["TopMetal1", 743.24, 1491.27],
+  ["TopMetal1", 805.56, 1491.27], ["TopMetal1", 867.88, 1491.27], ["TopMetal1", 930.20, 1491.27], ["TopMetal1", 992.52, 1491.27], ["TopMetal1", 1054.84, 1491.27], ["TopMetal1", 1117.16, 1491.27],
+  ["TopMetal1", 1179.48, 1491.27], ["TopMetal1", 1241.80, 1491.27], ["TopMetal1", 1304.12, 1491.27], ["TopMetal1", 1366.44, 1491.27], ["TopMetal1", 1428.76, 1491.27], ["TopMetal1", 1491.08, 1491.27],
+  ["TopMetal1", 1553.40, 1491.27], ["TopMetal1", 1615.72, 1491.27], ["TopMetal1", 1678.04, 1491.27], ["TopMetal1", 1740.36, 1491.27], ["TopMetal1", 1802.68, 1491.27], ["TopMetal1", 1865.00, 1491.27],
+  ["TopMetal1", 1927.32, 1491.27], ["TopMetal1", 1989.64, 1491.27], ["TopMetal1", 2051.96, 1491.27], ["TopMetal1", 2114.28, 1491.27], ["TopMetal1", 2176.60, 1491.27], ["TopMetal1", 2238.92, 1491.27],
+  ["TopMetal1", 2301.24, 1491.27], ["TopMetal1", 2363.56, 1491.27], ["TopMetal1", 2425.88, 1491.27], ["TopMetal1", 2488.20, 1491.27], ["TopMetal1", 2550.52, 1491.27], ["TopMetal1", 2612.84, 1491.27],
+  ["TopMetal1", 2675.16, 1491.27], ["TopMetal1", 2737.48, 1491.27], ["TopMetal1", 2799.80, 1491.27], ["TopMetal1", 2862.12, 1491.27], ["TopMetal1", 2924.44, 1491.27], ["TopMetal1", 2986.76, 1491.27],
+  ["TopMetal1", 3049.08, 1491.27],
 ]
 
 # AHB inputs that the register map has no use for: the slave decodes
