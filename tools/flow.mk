@@ -266,9 +266,10 @@ HANDOFF_CORNERS := slow typ fast
 # sign-off's corner names, which name its parasitics
 signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
 level_views = $(if $(filter drd_top,$(1)),$(TOP_ABSTRACT),$(BUILD)/drd_port/abstract)
-# the commit, with a note when the worktree differs from it
+# the commit, with a note when the worktree differs from it other than in
+# the run record that sign-off's --record writes
 HANDOFF_COMMIT = $(shell cd $(PROJECT_ROOT) && git rev-parse HEAD)$(shell cd $(PROJECT_ROOT) && \
-	n=$$(git status --porcelain | wc -l) && [ $$n -gt 0 ] && echo " (worktree dirty: $$n paths)")
+	n=$$(git status --porcelain -- . ':!runs/signoff.csv' | wc -l) && [ $$n -gt 0 ] && echo " (worktree dirty: $$n paths)")
 HANDOFF_ENV = cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 # every view is made again when the commit or the worktree's state changes,
 # so that the manifest names the commit that each view was built from
