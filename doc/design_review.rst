@@ -370,13 +370,17 @@ Review of the implemented block
        the strip's ends, and the flat hold margin in shift was 38 ps.
      - minor
      - The SRAM clock pins arrive within the store tree's own spread, so
-       that tree is balanced to them. The top's gated trees can only be
-       delayed to meet the taps, never pulled earlier, and the skew is set
-       by the partitions' hardened trees against the latest top tree. The
-       trunk plan in *Ashore-DRD specification*, section "Clock structure",
-       says so with the arrivals by tree. With the taller partitions the
-       skew is 0.340 ns (run outline-2).
-     - clock targets and flat timing in runs outline-2 and signoff-7
+       that tree is balanced to them. The whole store tree came out late
+       because its long wires route 0.15 ns later against their estimate
+       than the tap trees, and balancing can only add delay. The store and
+       bank trees are now matched to a target earlier by the measured
+       amount, which the trunk plan in *Ashore-DRD specification*, section
+       "Clock structure", gives with the arrivals by tree. Skew fell from
+       0.459 to 0.325 ns and the flat hold margin at the fast corner from
+       14 to 46 ps in shift and from 18 to 60 ps in function (runs
+       signoff-7 and balance-1).
+     - clock targets and flat timing in runs signoff-7, balance-1 and the
+       release run
    * - P7
      - Outline and utilization figures in the documents came from the two
        rules and the old outline.

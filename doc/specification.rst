@@ -908,39 +908,40 @@ tree builder balances that tree to its farthest sinks, so the SRAM pins
 arrive with the store's flops and not apart from them. After the tree is
 built, each top tree behind a gate gets buffers at its root until its mean
 arrival is nearest that of the trees below the partition taps, in steps of
-one ``sg13g2_buf_4`` (about 0.13 ns at the slow corner). Buffers can only
-add delay, so a gated tree that comes out later than the taps cannot be
-pulled earlier by this step. Whatever skew remains is set by the
-partitions' own trees, which are hardened, against the latest top tree.
+one ``sg13g2_buf_4`` (0.128 ns at the slow corner). Buffers can only add
+delay, so a tree is matched from below. The long wires of the store tree
+route and extract later against their estimate than the tap trees do, by
+0.15 ns at the slow corner, and the bank tree by 0.05 ns (run signoff-7),
+so those trees are matched to a target earlier by that much. What skew
+remains is set by the partitions' own trees, which are hardened, against
+the latest top tree.
 
-.. list-table:: LCLK arrival at the slow corner by tree, run outline-2
+.. list-table:: LCLK arrival at the slow corner by tree, run balance-1
    :header-rows: 1
 
    * - Sinks
      - Earliest (ns)
      - Latest (ns)
    * - partition registers and SRAMs
-     - 2.292
-     - 2.433
+     - 2.161
+     - 2.359
    * - window control and ungated registers on the taps
-     - 2.471
-     - 2.543
+     - 2.395
+     - 2.487
    * - merge and report store, behind the store gate
-     - 2.469
-     - 2.571
-   * - report SRAM clock pins
-     - 2.469
+     - 2.379
      - 2.471
+   * - report SRAM clock pins
+     - 2.403
+     - 2.404
    * - register bank, behind the bank gate
-     - 2.565
-     - 2.632
+     - 2.389
+     - 2.428
 
-In the first floorplan with the report SRAMs at the strip's ends (run
-signoff-6) the store's tree came out 0.15 ns later once routed than the
-tree builder had estimated, and the skew was 0.502 ns. With the taller
-partitions their own trees are later, the top's trees meet them, and the
-skew is 0.340 ns, of which the bank tree's last balance step (0.06 ns over
-its target) is the largest top share.
+Matched to the taps' estimate alone, the store tree came out 0.13 ns later
+than here and the skew was 0.459 ns (run signoff-7). With the report SRAMs
+first moved to the strip's ends and the shorter partitions it was 0.502 ns
+(run signoff-6). It is now 0.325 ns.
 
 The enable of a partition's gate is launched in the top by a flop clocked at
 a leaf of the top's tree and placed at that partition's clock entry, and it is

@@ -64,6 +64,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/balance_top.tcl
 export SETUP_SLACK_MARGIN = 0.3
 export BALANCE_BUFFER = sg13g2_buf_4
 export BALANCE_TOLERANCE = 0.03
+# the store and merge tree, which spans the strip, and the bank tree came
+# out 0.15 and 0.05 ns later against the taps once routed and extracted at
+# the slow corner than their estimates after the tree was built (run
+# signoff-7)
+export BALANCE_ALLOWANCE = u_store_gate.u_cell 0.15 u_bank_gate.u_cell 0.05
 export CROSSING_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.1
 

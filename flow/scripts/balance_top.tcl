@@ -44,7 +44,7 @@ set reference {}
 foreach net [$block getNets] {
   if {[string match lclk_leaf_\[0-9\] [$net getName]]} { lappend reference {*}[clock_sinks $net] }
 }
-set target [mean_arrival $reference]
+set reference_mean [mean_arrival $reference]
 
 set roots {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
@@ -57,10 +57,14 @@ foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
   }
 }
 
+# a gated tree that spans the strip routes later against its estimate than
+# the tap trees do, so its target is earlier by the allowance measured
+set allowances $::env(BALANCE_ALLOWANCE)
 dict for {driver name} $roots {
   set net [$block findNet $name]
   set sinks [clock_sinks $net]
   set added {}
+  set target [expr {$reference_mean - ([dict exists $allowances $driver] ? [dict get $allowances $driver] : 0.0)}]
   set mean [mean_arrival $sinks]
   set step 0.0
   set steps {}
