@@ -311,7 +311,7 @@ Review of the implemented block
        documents, scripts and run outline-2, and its six minor faults were
        fixed (run outline-2).
      - utilization script at both levels with a sparse and a dense bad
-       case, the die-area goals, runs outline-2 and signoff-7
+       case, the die-area goals, runs outline-2 and signoff-8
    * - P2
      - Scan chains of 652 and 649 flops in the partitions, 2,820 for the
        top's LCLK flops and 71 on HCLK, so shift time is set by one chain
@@ -324,7 +324,7 @@ Review of the implemented block
        shift (*Ashore-DRD specification*, section "Scan").
      - floorplan and scan check in CI (longest chain within 10% of its
        clock's mean) with a bad case, scan shift simulation through every
-       chain, flat shift hold at the fast corner, run signoff-7
+       chain, flat shift hold at the fast corner, run signoff-8
    * - P3
      - The partition's constraints cut hold from ``lrst_n`` because window
        control holds ``clock_enable`` low across the release, but nothing
@@ -350,7 +350,7 @@ Review of the implemented block
        partition clocked half a cycle early), 107 (equivalent) and top 16
        have written reasons in run bench-2. The sign-off bench cannot hold
        the idle check, so its figures still count 21 as a survivor.
-     - mutant runs of both levels in run signoff-7, ``make bench-cases``,
+     - mutant runs of both levels in run signoff-8, ``make bench-cases``,
        run bench-2
    * - P5
      - The partition listed its correlator, list, fine queue and fine
@@ -363,7 +363,7 @@ Review of the implemented block
        left to random runs, each undecided in a sum, product or count.
        ``+test=peaks`` moves ``u_control.cand_data[67]`` (full-scale
        ``second_power``) and ``u_picker.last_metric[9]``.
-     - sign-off rtl and equiv checks in run signoff-7, the equivalence
+     - sign-off rtl and equiv checks in run signoff-8, the equivalence
        proof in CI
    * - P6
      - LCLK skew rose from 0.456 to 0.502 ns when the report SRAMs moved to
@@ -379,8 +379,8 @@ Review of the implemented block
        0.459 to 0.325 ns and the flat hold margin at the fast corner from
        14 to 46 ps in shift and from 18 to 60 ps in function (runs
        signoff-7 and balance-1).
-     - clock targets and flat timing in runs signoff-7, balance-1 and the
-       release run
+     - clock targets and flat timing in runs signoff-7, balance-1 and
+       signoff-8
    * - P7
      - Outline and utilization figures in the documents came from the two
        rules and the old outline.
@@ -388,4 +388,4 @@ Review of the implemented block
      - The specification, the timing budgets, the integration notes and
        the README give the new outline and both levels' utilization by the
        one rule, each figure with its run.
-     - run signoff-7
+     - run signoff-8

@@ -21,7 +21,7 @@ Placing the block
 
 The outline is the ``SIZE`` of ``drd_top.lef`` and the ``die`` line of
 ``drd_top.floorplan.txt``: 3,053.76 um wide and 1,626.88 um high (run
-signoff-7). The four partitions stand in a row along the south edge, with the top's
+signoff-8). The four partitions stand in a row along the south edge, with the top's
 south band under them and its north strip above them; their boxes are listed
 in ``drd_top.floorplan.txt``.
 
@@ -95,7 +95,7 @@ grid runs over the whole block from its south edge to its north edge. A few
 more VSS straps stand in the west and east margins and in the channels.
 ``drd_top.floorplan.txt`` lists the straps of each net: positions, pitch,
 width, and how many run the full height (all 49 VDD and 49 of the 53 VSS
-positions in run signoff-7).
+positions in run signoff-8).
 
 The supply pins of ``drd_top.lef`` are these TopMetal1 straps over their full
 length, the stretches over the partitions included. (``write_abstract_lef``
@@ -131,7 +131,7 @@ least one such rail pair across the full width of the block at each row:
 
 The heights above the block's south edge follow the partition height. For
 the routed block they are the ``feed rows`` of ``drd_top.floorplan.txt``,
-43.78, 691.80, 1,336.82 and 1,491.27 um (run signoff-7). That file prints them from the two sign-off
+43.78, 691.80, 1,336.82 and 1,491.27 um (run signoff-8). That file prints them from the two sign-off
 configurations, ``signoff/drd_top.toml`` and ``signoff/drd_port.toml``
 (section ``[power]``; the partition's own analysis fed its straps at rows 1 to
 3, the top's fed its straps in the margins, channels and north strip), and
@@ -140,8 +140,8 @@ partition's rows are the top's. Further rails only lower the drop.
 
 The specification's static drop of 3% of the supply per rail is shared as
 2.0% inside the partition and 1.0% in the top (24 mV and 12 mV at the typical
-corner's 1.20 V). Sign-off measured 0.115% in the partition and 0.232% in
-the top (run signoff-7). These figures are estimates: the analysis is
+corner's 1.20 V). Sign-off measured 0.114% in the partition and 0.205% in
+the top (run signoff-8). These figures are estimates: the analysis is
 static, with the workload's power at the typical corner, the SRAMs' power from
 the kit's typical view, and ideal supplies at the crossings. The drop in the
 chip's grid up to the crossings is outside the block's share.
@@ -190,14 +190,14 @@ The trunk's insertion from the ``lclk`` pin to the partitions' clock pins and
 to the top's two regional gates is given for each corner in the header of
 every hand-off SDC of ``drd_top`` (early and late arrival at each pin), and
 at the six regional gates in the trunk reports ``drd_top.trunk_slow.txt`` and
-``drd_top.trunk_fast.txt``: 0.923 to 0.954 ns late at the slow corner and
-0.407 to 0.427 ns at the fast one, within windows of 0.031 and 0.021 ns
-(run signoff-7).
+``drd_top.trunk_fast.txt``: 0.920 to 0.946 ns late at the slow corner and
+0.408 to 0.425 ns at the fast one, within windows of 0.026 and 0.017 ns
+(run signoff-8).
 The insertion to the block's registers is the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``lclk`` and ``hclk`` in the Liberty views, and
 the mean arrival over all the top's registers is in each SDC header:
-2.419 ns for ``lclk`` and 2.399 ns for ``hclk`` at the slow corner (run
-signoff-7). The port budgets below count from that mean arrival, so the chip
+2.308 ns for ``lclk`` and 2.395 ns for ``hclk`` at the slow corner (run
+signoff-8). The port budgets below count from that mean arrival, so the chip
 registers that exchange data with the block must be balanced to it.
 
 Resets
@@ -571,14 +571,14 @@ kit's cell and SRAM libraries, and prints one line a file. Any error, any
 warning while the SDC is read, any warning about an object that matches
 nothing or any finding of ``check_setup`` fails it. Each line also gives the
 worst setup and hold slack beside sign-off's for the same mode and corner.
-In run signoff-7 all 12 files read back with no error, warning or finding,
+In run signoff-8 all 12 files read back with no error, warning or finding,
 and each slack equalled sign-off's.
 
 ``make handoff`` also checks that every clock-to-output arc of each level's
 Liberty views is faster at the fast corner than at the slow one, and prints
-both: for ``drd_top``'s ``lclk`` outputs 2.948 to 4.923 ns at the slow
-corner and 1.255 to 1.875 ns at the fast one, at the least clock slew and
-load (run signoff-7).
+both: for ``drd_top``'s ``lclk`` outputs 2.808 to 4.862 ns at the slow
+corner and 1.201 to 1.848 ns at the fast one, at the least clock slew and
+load (run signoff-8).
 
 Not checked at this level
 -------------------------
@@ -589,7 +589,7 @@ Not checked at this level
 * Antennas on nets that cross a partition's edge. Sign-off's antenna check
   reads each partition as its abstract, and the kit's deck passes most such
   cases. A stricter copy of the deck (``signoff help closing``) was run by
-  hand on the top's GDS of runs signoff-4 to signoff-7 and found none; it is
+  hand on the top's GDS of runs signoff-4 to signoff-8 and found none; it is
   not part of ``make signoff``. Nets from the chip into the block's pins are the chip's
   to check, with the antenna data of ``drd_top.lef``.
 * Flat timing. Sign-off times the top with each partition by its Liberty

@@ -152,3 +152,32 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 371,894, 313,026
+   * - signoff-7
+     - drd_port, drd_top
+     - clean checkout, candidate: partition SIGNOFF PASS, top failed two
+       comparison items on its rewired scan inputs
+     - +1.363, +0.443
+     - 0, 0
+     - +0.126, +0.087
+     - 0, 0
+     - 0, 0
+     - 368,922, 312,545
+   * - balance-1
+     - drd_top
+     - GDS, extraction and flat targets
+     - +0.583 (flat)
+     - 0
+     - +0.046 (flat, shift)
+     - 0
+     - 0
+     - 311,023
+   * - signoff-8
+     - drd_port, drd_top
+     - release 1.0, clean checkout, SIGNOFF PASS at both levels, every
+       target met, hand-off read back
+     - +1.363, +0.584
+     - 0, 0
+     - +0.126, +0.088
+     - 0, 0
+     - 0, 0
+     - 368,922, 311,023
