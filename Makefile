@@ -1,5 +1,6 @@
 include tools/flow.mk
 include tools/targets.mk
+include tools/eco.mk
 
 .PHONY: all bench bench-port bench-top placed ci early-top-netlist
 
