@@ -432,10 +432,11 @@ handoff-readback: $(filter %.sdc %.v %.spef %.lib,$(HANDOFF_VIEWS))
 # signed off before its views are written, since they take its sign-off
 # parasitics. Every step runs even when one before it fails
 LEVEL_STEPS = final-port signoff-port abstract-port final-top signoff-top
-SIGNOFF_STEPS = $(LEVEL_STEPS) targets handoff handoff-readback
+ECO_STEPS = final-eco signoff-eco
+SIGNOFF_STEPS = $(LEVEL_STEPS) $(ECO_STEPS) targets handoff handoff-readback
 
 signoff:
-	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/drd_top_eco $(BUILD)/eco $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
