@@ -1178,3 +1178,56 @@ extracted parasitics, at the partition and top levels.
    * - slew, capacitance, fanout, antennas, DRC, LVS
      - no violation, no waiver
      - sign-off
+
+ECO for release 1.1
+-------------------
+
+Release 1.1 changes one rule of release 1.0. The 21 event counters
+(WINDOWS.completed, WINDOWS.dropped, STROBE_ERRORS, PEAK_EVENTS.lost and
+PEAK_EVENTS.queue_full of each port, and STORE_DROPPED) hold at 0xFFFF
+instead of wrapping, until ``lrst_n`` clears them. The change is made as a
+functional ECO on release 1.0's routed top. Release 1.0's RTL, constraints
+and flow scripts stay as they are, so ``make`` still rebuilds and signs off
+release 1.0's database, and the partitions are not touched.
+
+The RTL and testbench changes are patches in ``eco/``, which make applies
+to a copy of the sources in ``build/eco``. The patched RTL is synthesized
+with release 1.0's script against the same partition views. The registers
+that the RTL patch changes are named in ``eco/registers.txt``. For each of
+them, ``scripts/eco_cones.py`` takes the fan-in cone of its D input from the
+new netlist, up to registers, macros, partitions and ports, and finds the
+cone's inputs in the routed layout by the name of their register and pin.
+Register names match between the two netlists, and gate and net names do
+not, so every gate of a cone is copied under a new name (``eco_`` and the new
+netlist's name). The old cones' gates that drive nothing once the registers
+take their new cones are listed for removal.
+
+``flow/scripts/eco_top.tcl`` applies the patch to release 1.0's final
+database. Fill is taken out, each new cell is created at the register that it
+was copied for, the dead gates are removed, and the new cells are legalized
+with every release 1.0 cell locked. The wires of every net whose pins
+changed are destroyed and routed again incrementally, antennas are checked
+and repaired for up to three rounds, and fill is put back. The flow's last
+stage then writes the final views of the ECO level. Every cone input of this
+patch is a register output, so no new gate is driven by a partition, which
+would need an antenna diode beside it. The script fails if one is.
+
+The ECO level has its own sign-off configuration, ``drd_top_eco``, with the
+top's locked limits and settings. Its ``[frozen]`` table compares the result
+with release 1.0's routed top: the ports, pins and their order, the outline,
+the clock trees with their buffers and sinks, the placement of every release
+1.0 cell (the partitions' instances and the macros included) and the wiring
+on TopMetal1, which carries the power grid's straps. The removed gates are
+listed in that table, printed by ``make eco-except``, and the ECO stage
+fails if the list differs from what it removed.
+
+The patch's size is bounded as follows. Synthesis maps an n-bit counter that
+holds on a condition as an incrementer, a select on each bit and the
+condition's logic, the all-ones term included, which comes to fewer than
+three cells a bit. The 21 counters have 336 bits, so at most 1,008 cells are
+added. The release 1.0 cones that are removed are the same counters without
+the all-ones term, so the same bound holds for removed cells. Each added cell
+drives one net, and each can leave at most one more net with changed pins
+(a register output that gains loads, or a net that loses a removed gate),
+so at most 2,016 nets are routed again. These bounds are goals of the
+ECO's sign-off configuration.
