@@ -30,7 +30,7 @@ bench-top:
 # so CI need not route either level. The bad cases read the partition's LEF
 # view, so they come after the top's placement
 CI_STEPS = bench-port bench-top bench-cases place-port equivalence-port check-floorplan-port early-port early-top-netlist \
-	place-top check-floorplan-top check-cases eco-bench eco-signoff-bench
+	place-top check-floorplan-top check-cases eco-cases eco-bench eco-signoff-bench
 
 # the bench's checks inside the design, each on a patched copy of the RTL
 # (tests/cases): both copies are built at once, and each run must end in
@@ -45,6 +45,18 @@ bench-cases:
 	wait $$reset; reset=$$?; wait $$gate; gate=$$?; \
 	cat $(BUILD)/cases/bench/reset_enable.txt $(BUILD)/cases/bench/store_gate_idle.txt; \
 	[ $$reset -eq 0 ] && [ $$gate -eq 0 ]
+
+# the ECO's own checks on bad inputs: a cone that reads a register the
+# layout lacks, and a removed-cell list that the configuration does not hold
+.PHONY: eco-cases
+eco-cases:
+	@mkdir -p $(BUILD)/cases/eco
+	@if python3 scripts/eco_cones.py tests/cases/eco_layout.v tests/cases/eco_new_bad.v tests/cases/eco_registers.txt \
+		$(BUILD)/cases/eco/patch.tsv $(BUILD)/cases/eco/report.txt; then echo "eco_cones: passed a bad input"; exit 1; fi
+	@echo "eco_cones: fails as it must"
+	@if python3 scripts/eco_except.py check tests/cases/eco_removed_bad.txt signoff/drd_top_eco.toml; then \
+		echo "eco_except: passed a bad input"; exit 1; fi
+	@echo "eco_except: fails as it must"
 
 ci:
 	@passed=0; failed=0; \
