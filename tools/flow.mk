@@ -263,6 +263,24 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := drd_port drd_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
+
+# the top whose views are handed off and timed: release 1.1's ECO, or
+# release 1.0's with TOP_BUILD=build/drd_top TOP_VARIANT=base
+# TOP_SIGNOFF=drd_top. TOP_BUILD is relative to the project's root because
+# sign-off's report names the layout's files that way
+TOP_BUILD ?= build/drd_top_eco
+TOP_VARIANT ?= eco
+TOP_SIGNOFF ?= drd_top_eco
+$(if $(filter /%,$(TOP_BUILD)),$(error TOP_BUILD must be relative to the project's root))
+TOP_LAYOUT := $(PROJECT_ROOT)/$(TOP_BUILD)
+TOP_RESULTS := $(BUILD)/drd_top/flow/results/ihp-sg13g2/drd_top/$(TOP_VARIANT)
+layout_of = $(if $(filter drd_top,$(1)),$(TOP_BUILD),build/$(1))
+signoff_of = $(if $(filter drd_top,$(1)),$(TOP_SIGNOFF),$(1))
+
+# release of each level's layout, for the manifest
+PORT_RELEASE := 1.0
+TOP_RELEASE := $(if $(filter base,$(TOP_VARIANT)),1.0,1.1 ECO)
+
 # sign-off's corner names, which name its parasitics
 signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
 level_views = $(if $(filter drd_top,$(1)),$(TOP_ABSTRACT),$(BUILD)/drd_port/abstract)
@@ -271,14 +289,16 @@ level_views = $(if $(filter drd_top,$(1)),$(TOP_ABSTRACT),$(BUILD)/drd_port/abst
 HANDOFF_COMMIT = $(shell cd $(PROJECT_ROOT) && git rev-parse HEAD)$(shell cd $(PROJECT_ROOT) && \
 	n=$$(git status --porcelain -- . ':!runs/signoff.csv' | wc -l) && [ $$n -gt 0 ] && echo " (worktree dirty: $$n paths)")
 HANDOFF_ENV = cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
-# every view is made again when the commit or the worktree's state changes,
-# so that the manifest names the commit that each view was built from
+# every view is made again when the commit, the worktree's state or the
+# top's source changes, so that the manifest names what each view was built
+# from
 HANDOFF_STAMP := $(HANDOFF)/.commit
+HANDOFF_SOURCE = $(HANDOFF_COMMIT); top $(TOP_BUILD), variant $(TOP_VARIANT), sign-off $(TOP_SIGNOFF)
 .PHONY: handoff-commit
 handoff-commit:
 $(HANDOFF_STAMP): handoff-commit
 	@mkdir -p $(@D)
-	@echo "$(HANDOFF_COMMIT)" | cmp -s - $@ || echo "$(HANDOFF_COMMIT)" > $@
+	@echo "$(HANDOFF_SOURCE)" | cmp -s - $@ || echo "$(HANDOFF_SOURCE)" > $@
 
 # the top's own views, made as the partition's are: each corner in a run of
 # its own, from the flow's final constraints without driving cells, which
@@ -290,48 +310,55 @@ $(HANDOFF_STAMP): handoff-commit
 # The abstract's supply pins then get the partitions' TopMetal1 straps too,
 # which the top joins on their tracks and which its obstruction would
 # otherwise hide from the chip's grid.
-TOP_ABSTRACT := $(BUILD)/drd_top/abstract
-TOP_RESULTS := $(call results,drd_top)
+# The database must be the one whose final DEF was signed off, or the
+# models and the netlists would describe different layouts.
+TOP_ABSTRACT := $(TOP_LAYOUT)/abstract
 TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ABSTRACT)/drd_top_$(corner).lib) $(TOP_ABSTRACT)/drd_top.lef
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
+# release 1.0's abstract, whose outline and pins a later top must keep
+RELEASED_TOP_LEF := $(BUILD)/drd_top/abstract/drd_top.lef
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/drd_top.$(corner).spef) \
-		$(BUILD)/drd_top/final.def $(BUILD)/drd_port/abstract/drd_port.lef \
-		$(PROJECT_ROOT)/scripts/handoff_top_lef.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl
+		$(TOP_LAYOUT)/final.def $(BUILD)/drd_port/abstract/drd_port.lef \
+		$(PROJECT_ROOT)/scripts/handoff_top_lef.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(PROJECT_ROOT)/scripts/handoff_lef_pins.tcl
+	cmp -s $(TOP_RESULTS)/6_final.def $(TOP_LAYOUT)/final.def \
+		|| { echo "abstract-top: $(TOP_BUILD)/final.def is not the final DEF of flow variant $(TOP_VARIANT)"; exit 1; }
 	mkdir -p $(TOP_ABSTRACT)
 	grep -v "^set_driving_cell" $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/7_abstract.sdc
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/7_abstract.odb
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(HANDOFF)/drd_top.$$corner.spef $(TOP_RESULTS)/7_abstract.spef; \
-		$(call orfs,drd_top) do-generate_abstract ABSTRACT_SOURCE=7_abstract CORNERS=$$corner \
+		$(call orfs,drd_top) FLOW_VARIANT=$(TOP_VARIANT) do-generate_abstract ABSTRACT_SOURCE=7_abstract CORNERS=$$corner \
 			> $(TOP_ABSTRACT)/abstract_$$corner.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
 		cp $(TOP_RESULTS)/drd_top_$$corner.lib $(TOP_ABSTRACT)/; \
 	done
-	$(HANDOFF_ENV) LEF_IN=$(TOP_RESULTS)/drd_top.lef LEF_OUT=$(TOP_ABSTRACT)/drd_top.lef DEF=$(BUILD)/drd_top/final.def \
+	$(HANDOFF_ENV) LEF_IN=$(TOP_RESULTS)/drd_top.lef LEF_OUT=$(TOP_ABSTRACT)/drd_top.lef DEF=$(TOP_LAYOUT)/final.def \
 		PORT_VIEWS=$(BUILD)/drd_port/abstract $(VIEWER) -no_init -no_splash -exit scripts/handoff_top_lef.tcl \
 		> $(TOP_ABSTRACT)/lef.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/lef.log; exit 1; }
 	grep "^handoff_top_lef" $(TOP_ABSTRACT)/lef.log
+	$(if $(filter-out $(RELEASED_TOP_LEF),$(TOP_ABSTRACT)/drd_top.lef), \
+		tclsh $(PROJECT_ROOT)/scripts/handoff_lef_pins.tcl $(RELEASED_TOP_LEF) $(TOP_ABSTRACT)/drd_top.lef)
 
 abstract-top: $(TOP_VIEWS)
 
 # layouts, and sign-off's parasitics of each corner, once sign-off's report
 # names this layout
 define handoff_level
-$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/signoff/$(1)/report.json $(HANDOFF_STAMP)
+$(HANDOFF)/$(1).gds: $(PROJECT_ROOT)/$(2)/final.gds $(PROJECT_ROOT)/$(2)/final.def $(BUILD)/signoff/$(3)/report.json $(HANDOFF_STAMP)
 	mkdir -p $$(@D)
-	cd $(PROJECT_ROOT) && scripts/handoff_signed.sh $(1) build/$(1)/final.gds build/$(1)/final.def
-	cp $(BUILD)/$(1)/final.gds $$@
+	cd $(PROJECT_ROOT) && scripts/handoff_signed.sh $(3) $(2)/final.gds $(2)/final.def
+	cp $(PROJECT_ROOT)/$(2)/final.gds $$@
 
-$(HANDOFF)/$(1).%.spef: $(BUILD)/$(1)/final.def $(BUILD)/signoff/$(1)/report.json $(HANDOFF_STAMP)
+$(HANDOFF)/$(1).%.spef: $(PROJECT_ROOT)/$(2)/final.def $(BUILD)/signoff/$(3)/report.json $(HANDOFF_STAMP)
 	mkdir -p $$(@D)
-	cd $(PROJECT_ROOT) && scripts/handoff_signed.sh $(1) build/$(1)/final.def
-	cp $(BUILD)/signoff/$(1)/parasitics/$$(call signoff_corner,$$*).spef $$@
+	cd $(PROJECT_ROOT) && scripts/handoff_signed.sh $(3) $(2)/final.def
+	cp $(BUILD)/signoff/$(3)/parasitics/$$(call signoff_corner,$$*).spef $$@
 
 # netlists from the routed layout, antenna diodes kept, as the parasitics
 # name them
-$(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(BUILD)/$(1)/final.def $(if $(filter drd_top,$(1)),$(BUILD)/drd_port/abstract/drd_port.lef) \
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(PROJECT_ROOT)/$(2)/final.def $(if $(filter drd_top,$(1)),$(BUILD)/drd_port/abstract/drd_port.lef) \
 		$(PROJECT_ROOT)/scripts/handoff_netlist.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def PORT_VIEWS=$(BUILD)/drd_port/abstract \
+	$(HANDOFF_ENV) LEVEL=$(1) DEF=$(2)/final.def PORT_VIEWS=$(BUILD)/drd_port/abstract \
 		OUT=$(HANDOFF)/$(1).v PG_OUT=$(HANDOFF)/$(1).pg.v \
 		$(VIEWER) -no_init -no_splash -exit scripts/handoff_netlist.tcl > $(HANDOFF)/$(1).netlist.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1).netlist.log; exit 1; }
@@ -341,24 +368,36 @@ $(HANDOFF)/$(1).lef: $(call level_views,$(1))/$(1).lef $(HANDOFF_STAMP)
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)_%.lib: $(call level_views,$(1))/$(1)_%.lib $(HANDOFF_STAMP)
+# each corner's library named after the level and the corner, so that a
+# chip team can read every corner in one session; the views that the flow
+# reads keep the level's name
+$(HANDOFF)/$(1)_%.lib: $(call level_views,$(1))/$(1)_%.lib $(PROJECT_ROOT)/scripts/handoff_liberty.tcl $(HANDOFF_STAMP)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	tclsh $(PROJECT_ROOT)/scripts/handoff_liberty.tcl $$< $$@ $(1) $(1)_$$*
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(call layout_of,$(level)),$(call signoff_of,$(level)))))
 
 $(BUILD)/signoff/%/report.json:
-	@echo "handoff: no sign-off report $@; the hand-off delivers the parasitics that sign-off timed, so run make signoff-port signoff-top on these layouts first"
+	@echo "handoff: no sign-off report $@; the hand-off delivers the parasitics that sign-off timed, so sign-off must run on signoff/$*.toml first"
+	@exit 1
+
+# a missing layout or database stops the hand-off with its name
+$(BUILD)/%/final.gds $(BUILD)/%/final.def $(BUILD)/%/final.v:
+	@echo "handoff: no $@; that level must be routed and finished first"
+	@exit 1
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.sdc $(BUILD)/%/6_final.def:
+	@echo "handoff: no $@; that flow variant must be routed and finished first"
 	@exit 1
 
 # constraints with every figure resolved, one corner and mode a session: the
 # committed SDC read as sign-off reads it, on the layout and the corner's
 # parasitics, then written back as the timer holds it
 define handoff_sdc
-$(HANDOFF)/$(1).$(2).$(3).sdc: $(HANDOFF)/$(1).$(3).spef $(BUILD)/$(1)/final.def $(PROJECT_ROOT)/constraints/$(1)/$(2).sdc \
-		$(if $(filter drd_top,$(1)),$(BUILD)/drd_port/abstract/drd_port_$(3).lib) \
+$(HANDOFF)/$(1).$(2).$(3).sdc: $(HANDOFF)/$(1).$(3).spef $(PROJECT_ROOT)/$(call layout_of,$(1))/final.def \
+		$(PROJECT_ROOT)/constraints/$(1)/$(2).sdc $(if $(filter drd_top,$(1)),$(BUILD)/drd_port/abstract/drd_port_$(3).lib) \
 		$(PROJECT_ROOT)/scripts/handoff_sdc.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(HANDOFF_STAMP)
-	$(HANDOFF_ENV) LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF=$(BUILD)/$(1)/final.def SPEF=$(HANDOFF)/$(1).$(3).spef \
+	$(HANDOFF_ENV) LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF=$(call layout_of,$(1))/final.def SPEF=$(HANDOFF)/$(1).$(3).spef \
 		PORT_VIEWS=$(BUILD)/drd_port/abstract OUT=$$@ COMMIT="commit $$(HANDOFF_COMMIT)" \
 		$(VIEWER) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$@.log 2>&1 \
 		|| { rm -f $$@; tail -20 $$@.log; exit 1; }
@@ -369,12 +408,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # the top's placing facts and trunk plan from its routed layout, with the
 # feed points of both sign-off configurations checked on its straps
-$(HANDOFF)/drd_top.floorplan.txt $(HANDOFF)/drd_top.trunk_plan.txt &: $(BUILD)/drd_top/final.def \
-		$(BUILD)/drd_port/abstract/drd_port.lef $(PROJECT_ROOT)/signoff/drd_top.toml $(PROJECT_ROOT)/signoff/drd_port.toml \
+$(HANDOFF)/drd_top.floorplan.txt $(HANDOFF)/drd_top.trunk_plan.txt &: $(TOP_LAYOUT)/final.def \
+		$(BUILD)/drd_port/abstract/drd_port.lef $(wildcard $(PROJECT_ROOT)/signoff/*.toml) \
 		$(PROJECT_ROOT)/scripts/handoff_layout.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) DEF=$(BUILD)/drd_top/final.def PORT_VIEWS=$(BUILD)/drd_port/abstract \
-		POWER=signoff/drd_top.toml PORT_POWER=signoff/drd_port.toml \
+	$(HANDOFF_ENV) DEF=$(TOP_BUILD)/final.def PORT_VIEWS=$(BUILD)/drd_port/abstract \
+		POWER=signoff/$(TOP_SIGNOFF).toml PORT_POWER=signoff/drd_port.toml \
 		FLOORPLAN=$(HANDOFF)/drd_top.floorplan.txt TRUNK=$(HANDOFF)/drd_top.trunk_plan.txt COMMIT="commit $(HANDOFF_COMMIT)" \
 		$(VIEWER) -no_init -no_splash -exit scripts/handoff_layout.tcl > $(HANDOFF)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/layout.log; exit 1; }
@@ -382,11 +421,12 @@ $(HANDOFF)/drd_top.floorplan.txt $(HANDOFF)/drd_top.trunk_plan.txt &: $(BUILD)/d
 
 # the trunk report of each corner and the scan chains, from the project's
 # target scripts, which run them again only if they are missing or older
-# than the netlists
-$(BUILD)/reports/trunk_slow.txt $(BUILD)/reports/trunk_fast.txt &: $(BUILD)/drd_top/final.v $(BUILD)/drd_port/final.v
+# than the netlists that they read, or when the top's source changes
+$(BUILD)/reports/trunk_slow.txt $(BUILD)/reports/trunk_fast.txt &: $(HANDOFF)/drd_top.v $(HANDOFF)/drd_port.v \
+		$(BUILD)/signoff/$(TOP_SIGNOFF)/report.json
 	$(MAKE) --no-print-directory trunk-report
 
-$(BUILD)/scan/final/chains.txt: $(BUILD)/drd_top/final.v $(BUILD)/drd_port/final.v
+$(BUILD)/scan/final/chains.txt: $(TOP_LAYOUT)/final.v $(BUILD)/drd_port/final.v $(HANDOFF_STAMP)
 	$(MAKE) --no-print-directory scan-shift
 
 $(HANDOFF)/drd_top.trunk_%.txt: $(BUILD)/reports/trunk_%.txt $(HANDOFF_STAMP)
@@ -416,16 +456,41 @@ handoff: $(HANDOFF_VIEWS)
 	for level in $(HANDOFF_LEVELS); do \
 		$(HANDOFF_ENV) LEVEL=$$level VIEWS=$(HANDOFF) $(VIEWER) -no_init -no_splash -exit scripts/handoff_clock_output.tcl || exit 1; \
 	done
-	cd $(PROJECT_ROOT) && scripts/handoff_manifest.sh $(HANDOFF) "$(HANDOFF_COMMIT)"
+	cd $(PROJECT_ROOT) && scripts/handoff_manifest.sh $(HANDOFF) "$(HANDOFF_COMMIT)" \
+		drd_port "$(PORT_RELEASE)" $(TOP_SIGNOFF) "$(TOP_RELEASE)"
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views and MANIFEST.tsv in $(HANDOFF)"
 
 # each hand-off SDC read back in plain OpenSTA on the hand-off's netlist,
 # parasitics and Liberty, one line a file, logs in build/reports; any error,
 # warning in the SDC, warning about an unmatched object or check_setup
-# finding fails it
+# finding fails it. Then each level's Liberty files of every corner are
+# read in one session, in which no two libraries may share a name
 handoff-readback: $(filter %.sdc %.v %.spef %.lib,$(HANDOFF_VIEWS))
 	@cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-		scripts/handoff_readback.sh $(HANDOFF) $(BUILD)/reports "$(HANDOFF_LEVELS)" "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)"
+		scripts/handoff_readback.sh $(HANDOFF) $(BUILD)/reports "$(HANDOFF_LEVELS)" "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" \
+		"$(foreach level,$(HANDOFF_LEVELS),$(call signoff_of,$(level)))"
+
+# the hand-off's own checks on bad inputs: release 1.0's views, whose
+# libraries are all named after the level, a view that names its library a
+# second time, and a top LEF with one pin moved
+HANDOFF_CASES := $(BUILD)/cases/handoff
+.PHONY: handoff-cases
+handoff-cases:
+	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/views
+	cp $(BUILD)/drd_port/abstract/drd_port_*.lib $(BUILD)/drd_top/abstract/drd_top_*.lib $(HANDOFF_CASES)/views/
+	@if cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+		scripts/handoff_readback.sh $(HANDOFF_CASES)/views $(HANDOFF_CASES) "$(HANDOFF_LEVELS)" "" "$(HANDOFF_CORNERS)"; then \
+		echo "handoff_readback: the check passed libraries that share a name"; exit 1; \
+	fi; echo "handoff_readback: fails as it must"
+	sed '2a\  default_operating_conditions : drd_port ;' $(BUILD)/drd_port/abstract/drd_port_slow.lib > $(HANDOFF_CASES)/second_name.lib
+	@if tclsh $(PROJECT_ROOT)/scripts/handoff_liberty.tcl $(HANDOFF_CASES)/second_name.lib $(HANDOFF_CASES)/renamed.lib drd_port drd_port_slow; then \
+		echo "handoff_liberty: the check passed a second mention of the library"; exit 1; \
+	fi; echo "handoff_liberty: fails as it must"
+	awk '/^  PIN rpt_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48 } /^  END rpt_valid$$/ { pin = 0 } { print }' \
+		$(RELEASED_TOP_LEF) > $(HANDOFF_CASES)/moved_pin.lef
+	@if tclsh $(PROJECT_ROOT)/scripts/handoff_lef_pins.tcl $(RELEASED_TOP_LEF) $(HANDOFF_CASES)/moved_pin.lef; then \
+		echo "handoff_lef_pins: the check passed a moved pin"; exit 1; \
+	fi; echo "handoff_lef_pins: fails as it must"
 
 # both levels from nothing to GDS, one whole sign-off run at a time, the
 # project's own target scripts and the hand-off views; the partition is
@@ -433,10 +498,17 @@ handoff-readback: $(filter %.sdc %.v %.spef %.lib,$(HANDOFF_VIEWS))
 # parasitics. Every step runs even when one before it fails
 LEVEL_STEPS = final-port signoff-port abstract-port final-top signoff-top
 ECO_STEPS = final-eco signoff-eco
-SIGNOFF_STEPS = $(LEVEL_STEPS) $(ECO_STEPS) targets handoff handoff-readback
+SIGNOFF_STEPS = $(LEVEL_STEPS) $(ECO_STEPS) targets flat-timing-1.0 handoff handoff-readback handoff-cases
+
+# release 1.0's flat timing beside the ECO's, from its own netlists and
+# reports folder, so that the hand-off keeps the ECO's
+.PHONY: flat-timing-1.0
+flat-timing-1.0:
+	$(MAKE) --no-print-directory flat-timing TOP_BUILD=build/drd_top TOP_VARIANT=base TOP_SIGNOFF=drd_top \
+		HANDOFF=$(BUILD)/release-1.0/handoff REPORTS=$(BUILD)/release-1.0/reports
 
 signoff:
-	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/drd_top_eco $(BUILD)/eco $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/drd_top_eco $(BUILD)/eco $(BUILD)/release-1.0 $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -1,11 +1,12 @@
-# uses the variables of flow.mk, so it is included after it
-FINAL_TOP_NETLIST ?= $(BUILD)/drd_top/final.v
+# uses the variables of flow.mk, so it is included after it. The top is the
+# one that TOP_BUILD, TOP_VARIANT and TOP_SIGNOFF name, as in the hand-off
+FINAL_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
 FINAL_PORT_NETLIST ?= $(BUILD)/drd_port/final.v
 # sign-off's parasitics of the corner in the shell variable corner
 signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef
-FINAL_TOP_SPEF ?= $(call signoff_spef,drd_top)
+FINAL_TOP_SPEF ?= $(call signoff_spef,$(TOP_SIGNOFF))
 FINAL_PORT_SPEF ?= $(call signoff_spef,drd_port)
-FINAL_TOP_DEF ?= $(call results,drd_top)/6_final.def
+FINAL_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 FINAL_PORT_DEF ?= $(call results,drd_port)/6_final.def
 REPORTS := $(BUILD)/reports
 
@@ -75,8 +76,11 @@ utilization:
 scan-shift:
 	@cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh $(FINAL_TOP_NETLIST) $(FINAL_PORT_NETLIST) $(BUILD)/scan/final
 
-four-state:
-	@cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/four_state/rtl
+# the ECO's top is simulated from the patched copy of the RTL, in which
+# each file that a patch changes stands in for its module
+four-state: $(if $(filter base,$(TOP_VARIANT)),,eco-src)
+	@cd $(PROJECT_ROOT) && if [ "$(TOP_VARIANT)" = base ]; then tools/poppy_four_state.sh $(BUILD)/four_state/rtl; \
+	else tools/poppy_four_state.sh $(BUILD)/four_state/eco $$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|$(ECO_SRC)/\1|p' $(ECO_PATCHES)); fi
 
 # every check, each run even when one before it fails
 targets:
