@@ -492,6 +492,35 @@ from the last routed layouts, once sign-off has run on those layouts: it
 checks each layout's sha256 against sign-off's report before it copies the
 GDS and the parasitics. The README gives the status of that run.
 
+The top's views are taken from the layout that three make variables name,
+and the project's target scripts (``make targets``) time and simulate the
+same top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Variable
+     - Default
+     - Names
+   * - ``TOP_BUILD``
+     - ``build/drd_top_eco``
+     - the folder of the top's ``final.def``, ``final.v`` and ``final.gds``,
+       relative to the project's root
+   * - ``TOP_VARIANT``
+     - ``eco``
+     - the flow variant whose ``6_final.odb`` and ``6_final.sdc`` the top's
+       LEF and Liberty views are written from
+   * - ``TOP_SIGNOFF``
+     - ``drd_top_eco``
+     - the sign-off configuration whose report and parasitics belong to
+       that layout
+
+The defaults give release 1.1. ``TOP_BUILD=build/drd_top TOP_VARIANT=base
+TOP_SIGNOFF=drd_top`` gives release 1.0's top again. The top's views are
+written only if ``TOP_BUILD``'s ``final.def`` is the variant's
+``6_final.def``.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 14 56
@@ -514,12 +543,14 @@ GDS and the parasitics. The README gives the status of that run.
        final constraints without driving cells; clock insertion as clock
        tree paths. Function mode: ``test_mode`` and ``tclk`` at 0 and
        ``scan_en`` free, so the scan enable's arcs are in it. Each file's
-       library is named ``drd_top``: read each with its own corner
+       library is named after the level and the corner (``drd_top_slow``,
+       ``drd_top_typ``, ``drd_top_fast``) and its cell ``drd_top``
    * - ``drd_port.lef``, ``drd_port_CORNER.lib``
      - slow, typ, fast
      - the partition's views as the top used them (its LEF without the
-       TopMetal1 obstruction, its models written as the top's are); for
-       analysis only, the chip places ``drd_top``
+       TopMetal1 obstruction, its models written as the top's are, libraries
+       ``drd_port_slow`` to ``drd_port_fast``); for analysis only, the chip
+       places ``drd_top``
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - one
      - routed netlist with the scan chains stitched and the antenna diodes
@@ -552,7 +583,8 @@ GDS and the parasitics. The README gives the status of that run.
      - one
      - one row a view: file, level, kind, corner, mode, the commit it was
        built from (with a note when the worktree differed from it), the
-       verdict of sign-off on the level's layout, sha256 and a note
+       release of the layout it comes from, the sign-off configuration that
+       judged that layout and its verdict, sha256 and a note
 
 The committed SDC files source the sign-off installation's helper and
 resolve the port budgets from the mean clock arrival as they are read. For
@@ -574,11 +606,65 @@ worst setup and hold slack beside sign-off's for the same mode and corner.
 In run signoff-8 all 12 files read back with no error, warning or finding,
 and each slack equalled sign-off's.
 
+The read-back then reads each level's Liberty views of all three corners in
+one session, with the kit's cell and SRAM libraries of the same corners, as
+a chip team would. It fails if two libraries share a name or if a view's
+library is not named after its level and corner. ``make handoff-cases``
+shows it failing on release 1.0's views.
+
 ``make handoff`` also checks that every clock-to-output arc of each level's
 Liberty views is faster at the fast corner than at the slow one, and prints
 both: for ``drd_top``'s ``lclk`` outputs 2.808 to 4.862 ns at the slow
 corner and 1.201 to 1.848 ns at the fast one, at the least clock slew and
 load (run signoff-8).
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the top. Its event counters (``WINDOWS``,
+``STROBE_ERRORS``, ``PEAK_EVENTS`` and ``STORE_DROPPED``) hold at their
+largest value instead of wrapping. The change was made as an ECO on release
+1.0's routed top, so the partitions are release 1.0's and the top keeps its
+outline, floorplan and pins. The ``release`` column of ``MANIFEST.tsv``
+gives 1.0 for every view of ``drd_port`` and 1.1 ECO for every view of
+``drd_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Views
+     - From release 1.1
+   * - ``drd_top.gds``, ``drd_top.v``, ``drd_top.pg.v``,
+       ``drd_top.CORNER.spef``, ``drd_top.MODE.CORNER.sdc``,
+       ``drd_top_CORNER.lib``
+     - take again: written from the ECO's layout and its sign-off
+   * - ``drd_top.trunk_slow.txt``, ``drd_top.trunk_fast.txt``,
+       ``drd_top.trunk_plan.txt``, ``drd_top.floorplan.txt``,
+       ``drd_top.scan_chains.txt``
+     - take again: written from the ECO's layout and netlist
+   * - ``drd_top.lef``
+     - take again for its antenna data; its outline and its pins (names,
+       directions, layers and shapes) are release 1.0's, which
+       ``make handoff`` checks against release 1.0's abstract
+   * - every ``drd_port`` view
+     - unchanged: the same layout, parasitics and constraints as release
+       1.0, with the Liberty libraries renamed as below
+   * - ``integration.rst``, ``interface.rst``, ``specification.rst``
+     - take again
+
+Release 1.1 also corrects the Liberty library names. Release 1.0 named the
+library of each Liberty view after the level alone, ``drd_top`` or
+``drd_port`` at every corner, so a session that read several corners held
+libraries of the same name. Release 1.1 names each library after the level
+and the corner (``drd_top_slow``, ``drd_port_fast`` and so on). The cells
+keep the level's name, so netlists link as before, but a script that names
+a library must use the new names. Only the hand-off copies are renamed,
+because the top's own build reads the partition's views under their old
+name.
+
+Figures quoted from run signoff-8 in these notes are release 1.0's. For the
+top of release 1.1 the hand-off files give the figures.
 
 Not checked at this level
 -------------------------

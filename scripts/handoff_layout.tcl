@@ -1,7 +1,7 @@
 # The placing facts of the routed top for the chip team, and the trunk plan.
 # environment: DEF (the top's routed layout), PORT_VIEWS (the folder of
-# drd_port.lef), POWER and PORT_POWER (signoff/drd_top.toml and
-# signoff/drd_port.toml, whose [power] sources sign-off fed), FLOORPLAN and
+# drd_port.lef), POWER and PORT_POWER (the sign-off configurations of the
+# top and the partition, whose [power] sources sign-off fed), FLOORPLAN and
 # TRUNK (the two files to write), COMMIT
 #
 # FLOORPLAN: outline, partitions and SRAMs, pin groups by side and layer,
@@ -169,16 +169,32 @@ if {$on_tm2} { lappend problems "the block has $on_tm2 shapes on TopMetal2" }
 # partition's rows must be among the top's, so that one set of chip rails
 # feeds both analyses
 proc sources {file net} {
-  set channel [open $file]
-  set toml [read $channel]
-  close $channel
-  if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $toml -> list]} {
-    error "no sources.$net in $file"
+  set list [source_list $file $net]
+  if {$list eq ""} {
+    error "no sources.$net in $file or the files it includes"
   }
   lmap {- layer x y} [regexp -all -inline {\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\]} $list] {
     list $layer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   }
 }
+
+# a configuration may keep its [power] section in a file that it includes
+proc source_list {file net} {
+  set channel [open $file]
+  set toml [read $channel]
+  close $channel
+  if {[regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $toml -> list]} {
+    return $list
+  }
+  if {[regexp -line {^include\s*=\s*(.*)$} $toml -> included]} {
+    foreach {- name} [regexp -all -inline {"([^"]+)"} $included] {
+      set list [source_list $name $net]
+      if {$list ne ""} { return $list }
+    }
+  }
+  return ""
+}
+
 proc on_strap {net layer px py} {
   if {$layer ne "TopMetal1"} { return 0 }
   foreach strap [dict get $::all_straps $net] {

@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
-# usage: handoff_manifest.sh HANDOFF "COMMIT": from the project's root, writes
+# usage: handoff_manifest.sh HANDOFF "COMMIT" PORT_SIGNOFF "PORT_RELEASE"
+# TOP_SIGNOFF "TOP_RELEASE": from the project's root, writes
 # HANDOFF/MANIFEST.tsv, one row a view: file, level, kind, corner, mode, the
 # commit it was built from (with a note when the worktree was dirty), the
-# verdict of the sign-off run on the level's layout (whose sha256 make
-# checked), the file's sha256 and a note
+# release whose layout it comes from, the sign-off configuration that judged
+# that layout (whose sha256 make checked) and its verdict, the file's sha256
+# and a note
 set -u
 handoff=$1
 commit=$2
 manifest=$handoff/MANIFEST.tsv
+declare -A configuration=([drd_port]=$3 [drd_top]=$5)
+declare -A release=([drd_port]=$4 [drd_top]=$6)
 
 verdict() {
   local report=build/signoff/$1/report.json
@@ -27,7 +31,7 @@ rc() {
 }
 
 {
-  printf "file\tlevel\tkind\tcorner\tmode\tcommit\tlayout_signoff\tsha256\tnote\n"
+  printf "file\tlevel\tkind\tcorner\tmode\tcommit\trelease\tlayout_signoff\tsha256\tnote\n"
   for path in $(ls "$handoff" | sort); do
     file=$(basename "$path")
     case $file in MANIFEST.tsv*) continue ;; esac
@@ -43,7 +47,7 @@ rc() {
       *_slow.lib|*_typ.lib|*_fast.lib)
         kind=liberty; corner=${file##*_}; corner=${corner%.lib}; mode=func
         parasitics="sign-off's parasitics of the corner"
-        note="timing model of the routed level written alone at this corner, from the flow's final SDC (scan_en free) without driving cells, with $parasitics" ;;
+        note="library ${file%.lib}: timing model of the routed level written alone at this corner, from the flow's final SDC (scan_en free) without driving cells, with $parasitics" ;;
       *.pg.v) kind=netlist; note="routed netlist with supply pins, antenna diodes kept, fill left out" ;;
       *.v) kind=netlist; note="routed netlist, antenna diodes kept, fill left out" ;;
       *.spef)
@@ -62,9 +66,13 @@ rc() {
       *) echo "handoff_manifest: $file is no known view" >&2; exit 1 ;;
     esac
     signed=-
-    [ "$level" = drd_port ] || [ "$level" = drd_top ] && signed=$(verdict "$level")
+    from=-
+    if [ "$level" = drd_port ] || [ "$level" = drd_top ]; then
+      signed="signoff/${configuration[$level]}.toml $(verdict "${configuration[$level]}")"
+      from=${release[$level]}
+    fi
     sum=$(sha256sum "$handoff/$file" | cut -d ' ' -f 1)
-    printf "%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n" "$file" "$level" "$kind" "$corner" "$mode" "$commit" "$signed" "$sum" "$note"
+    printf "%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n" "$file" "$level" "$kind" "$corner" "$mode" "$commit" "$from" "$signed" "$sum" "$note"
   done
 } > "$manifest.new" || { rm -f "$manifest.new"; exit 1; }
 mv "$manifest.new" "$manifest"

@@ -1,19 +1,25 @@
 #!/usr/bin/env bash
-# usage: handoff_readback.sh HANDOFF LOGS "LEVELS" "MODES" "CORNERS": from the
-# project's root, reads every hand-off SDC back in a fresh session of plain
+# usage: handoff_readback.sh HANDOFF LOGS "LEVELS" "MODES" "CORNERS"
+# ["CONFIGURATIONS"]: from the project's root, with the sign-off
+# configuration of each level in the order of LEVELS (by default the levels'
+# own names), reads every hand-off SDC back in a fresh session of plain
 # OpenSTA (sta) on the hand-off's netlist, parasitics and Liberty, and prints
 # one line a file. A file fails on any error, any warning while the SDC is
 # read, any warning about an object that matches nothing, or any finding of
-# check_setup; the worst slacks are printed beside sign-off's. Each
-# session's log stays in LOGS.
+# check_setup; the worst slacks are printed beside sign-off's. Then each
+# level's Liberty files of all CORNERS are read in one session, which fails
+# if two libraries share a name. Each session's log stays in LOGS.
 set -u
 handoff=$1
 logs=$2
 shift
+configurations=(${5:-$2})
 failed=0
 count=0
+index=0
 for level in $2; do
-  report=build/signoff/$level/report.json
+  report=build/signoff/${configurations[$index]}/report.json
+  index=$((index + 1))
   [ -f "$report" ] || report=none
   for mode in $3; do
     for corner in $4; do
@@ -42,5 +48,29 @@ for level in $2; do
     done
   done
 done
+
+# every corner of a level in one session
+levels=0
+clashes=0
+for level in $2; do
+  log=$logs/readback_$level.libraries.log
+  mkdir -p "$logs"
+  LEVEL=$level CORNERS="$4" HANDOFF=$handoff \
+    sta -no_init -no_splash -exit scripts/handoff_readback_libraries.tcl > "$log" 2>&1
+  status=$?
+  errors=$(grep -c -E "^Error|\[ERROR|^error" "$log")
+  problems=$(grep -c "^FAIL" "$log")
+  result=$(grep "^readback: libraries" "$log" | sed 's/^readback: libraries [a-z_]*: //')
+  verdict=PASS
+  if [ $status -ne 0 ] || [ $errors -gt 0 ] || [ $problems -gt 0 ] || [ -z "$result" ]; then
+    verdict=FAIL
+    clashes=$((clashes + 1))
+  fi
+  levels=$((levels + 1))
+  printf "readback %-24s %s: %s, %d errors\n" "$level libraries" "$verdict" "${result:-not read, see $log}" "$errors"
+  grep "^FAIL" "$log" | head -n 6
+done
+
 echo "readback: $((count - failed)) of $count hand-off SDC files read back clean in plain OpenSTA"
-[ $failed -eq 0 ]
+echo "readback: $((levels - clashes)) of $levels levels' Liberty files read at every corner in one session with distinct library names"
+[ $failed -eq 0 ] && [ $clashes -eq 0 ]
