@@ -1229,5 +1229,7 @@ added. The release 1.0 cones that are removed are the same counters without
 the all-ones term, so the same bound holds for removed cells. Each added cell
 drives one net, and each can leave at most one more net with changed pins
 (a register output that gains loads, or a net that loses a removed gate),
-so at most 2,016 nets are routed again. These bounds are goals of the
-ECO's sign-off configuration.
+so at most 2,016 nets have changed pins. The detailed router also moves the
+wires of neighbouring nets where a new wire needs their tracks, at most one
+neighbour for each net that it routes, so at most 4,032 nets are routed
+again. These bounds are goals of the ECO's sign-off configuration.

@@ -113,4 +113,4 @@ max = 1008
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2016
+max = 4032
