@@ -5,7 +5,7 @@ ECO_BUILD := $(BUILD)/drd_top_eco
 ECO_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
 ECO_COPIED := rtl tb model constraints designs
 
-.PHONY: eco-src eco-bench eco-signoff-bench synth-eco eco-top eco-except final-eco signoff-eco
+.PHONY: eco-src eco-bench eco-bench-sim eco-signoff-bench synth-eco eco-top eco-except final-eco signoff-eco
 
 # the patched copy: sources, bench, model and constraints, each patch
 # applied in name order
@@ -20,6 +20,10 @@ eco-src: $(ECO_SRC)/.patched
 # the project's bench on the patched copy
 eco-bench: eco-src
 	cd $(ECO_SRC) && bash tb/run.sh
+
+# the same runs in the simulator
+eco-bench-sim: eco-src
+	BENCH_ROOT=$(ECO_SRC) bash $(PROJECT_ROOT)/tools/poppy_bench.sh
 
 # the groups that CI runs on the patched sources
 eco-signoff-bench: eco-src

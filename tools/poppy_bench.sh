@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 set -u
-cd "$(dirname "$0")/.."
+# BENCH_ROOT names a patched copy of the sources, such as the ECO's
+cd "${BENCH_ROOT:-$(dirname "$0")/..}"
 
-runs="workload peaks merge strobes queue store registers resets bridge truncation"
+# the runs of the Verilator script, so that both run the same list
+runs=$(sed -n 's/^runs="\(.*\)"$/\1/p' tb/run.sh)
+[ -n "$runs" ] || { echo "no run list in tb/run.sh"; exit 1; }
 out=build/tb/poppy
 period=8.037
 
