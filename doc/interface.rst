@@ -148,8 +148,9 @@ Registers
 ---------
 
 Offsets are from the slave's base. Shadow registers can be written at any
-time and take effect only on a commit. Counters are 16 bits, wrap, are
-cleared by ``lrst_n`` only, and ignore writes.
+time and take effect only on a commit. Counters are 16 bits, hold at 0xFFFF
+once they reach it, are cleared by ``lrst_n`` only, and ignore writes.
+Release 1.0 wraps them to 0 instead.
 
 Per-port registers, port p at ``0x040 * p``:
 

@@ -546,6 +546,8 @@ Window control and phase preset
 Window control is on the ungated trunk, so it sees strobes and writes while
 the partition clock is stopped. It also holds the counters of its port, so
 that an event outside a window, such as a strobe error, needs no gate to open.
+These counters, like the report store's count of dropped reports, hold at
+0xFFFF until ``lrst_n`` clears them, where release 1.0 wraps them to 0.
 It drives the partition's ``clock_enable`` from an enable register placed at
 the partition's clock entry, and registers ``window_start`` and ``window_end``
 on the top side of the boundary.
@@ -1055,6 +1057,12 @@ simulator. Each run is selected by a plusarg.
    * - ``test=truncation``
      - a window of 262,144 cycles ended by its length on each port, with
        responses in window cycles 2^5 to 2^17, then a late close
+   * - ``test=counters``
+     - release 1.1 only (``eco/``): each of the 21 event counters read one
+       event short of 0xFFFF, at it and past it, then cleared by ``lrst_n``
+       and counted once more. WINDOWS.completed and PEAK_EVENTS.queue_full
+       are deposited near 0xFFFF in the project's own builds and stay below
+       it in the sign-off command's bench
 
 The resets run is also repeated from random start states. The responses at
 window cycles that are powers of two make fine timing read its first word,

@@ -1,7 +1,7 @@
 Release 1.0: clean checkout of commit 794de8b
 =============================================
 
-``make signoff`` was run on a fresh clone of commit 794de8b (tag v1.0) with
+``make signoff`` was run on a fresh clone of commit 794de8b (release 1.0) with
 an empty build folder, beside the locked limits. It rebuilt both levels from
 the RTL to GDS, signed off the partition, wrote its views from sign-off's
 corner parasitics, built and signed off the top, ran the project's eight
