@@ -30,7 +30,7 @@ bench-top:
 # so CI need not route either level. The bad cases read the partition's LEF
 # view, so they come after the top's placement
 CI_STEPS = bench-port bench-top bench-cases place-port equivalence-port check-floorplan-port early-port early-top-netlist \
-	place-top check-floorplan-top check-cases eco-cases eco-bench eco-signoff-bench
+	place-top check-floorplan-top check-cases eco-cases eco-bench eco-bench-case eco-signoff-bench
 
 # the bench's checks inside the design, each on a patched copy of the RTL
 # (tests/cases): both copies are built at once, and each run must end in
@@ -57,6 +57,20 @@ eco-cases:
 	@if python3 scripts/eco_except.py check tests/cases/eco_removed_bad.txt signoff/drd_top_eco.toml; then \
 		echo "eco_except: passed a bad input"; exit 1; fi
 	@echo "eco_except: fails as it must"
+
+# the ECO's bench on release 1.0's RTL, where the counters wrap: the
+# counters run must fail on them and every other run pass
+.PHONY: eco-bench-case
+eco-bench-case:
+	@rm -rf $(BUILD)/cases/eco_release_1.0 && mkdir -p $(BUILD)/cases/eco_release_1.0
+	@cp -r rtl tb model $(BUILD)/cases/eco_release_1.0/
+	@patch -s -p1 -d $(BUILD)/cases/eco_release_1.0 < eco/counters_bench.patch
+	@cd $(BUILD)/cases/eco_release_1.0 && bash tb/run.sh > run.log 2>&1; \
+	grep -E "^[a-z_0-9]+ +(pass|FAIL)" run.log; \
+	if ! grep -qE "^counters +FAIL" run.log || grep -E "^[a-z_0-9]+ +FAIL" run.log | grep -vqE "^counters "; then \
+		echo "eco-bench-case: the counters run must fail alone on release 1.0's RTL"; exit 1; fi; \
+	grep -m3 "BENCH FAIL.*expected 65535" build/tb/verilator/counters.log || { echo "eco-bench-case: no wrap reported"; exit 1; }; \
+	echo "eco-bench-case: the counters run fails on release 1.0's RTL as it must"
 
 ci:
 	@passed=0; failed=0; \
