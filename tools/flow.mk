@@ -316,7 +316,19 @@ TOP_ABSTRACT := $(TOP_LAYOUT)/abstract
 TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ABSTRACT)/drd_top_$(corner).lib) $(TOP_ABSTRACT)/drd_top.lef
 # release 1.0's abstract, whose outline and pins a later top must keep
 RELEASED_TOP_LEF := $(BUILD)/drd_top/abstract/drd_top.lef
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def \
+RELEASED_TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/drd_top/abstract/drd_top_$(corner).lib) $(RELEASED_TOP_LEF)
+LATER_TOP := $(filter-out $(RELEASED_TOP_LEF),$(TOP_ABSTRACT)/drd_top.lef)
+
+# release 1.0's top views, which a later top is compared with, written in a
+# make of their own with release 1.0's hand-off parasitics in a folder of
+# their own
+ifneq ($(LATER_TOP),)
+$(RELEASED_TOP_VIEWS) &: $(BUILD)/drd_top/final.def $(BUILD)/signoff/drd_top/report.json
+	$(MAKE) --no-print-directory abstract-top TOP_BUILD=build/drd_top TOP_VARIANT=base TOP_SIGNOFF=drd_top \
+		HANDOFF=$(BUILD)/release-1.0/handoff
+endif
+
+$(TOP_VIEWS) &: $(if $(LATER_TOP),$(RELEASED_TOP_LEF)) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/drd_top.$(corner).spef) \
 		$(TOP_LAYOUT)/final.def $(BUILD)/drd_port/abstract/drd_port.lef \
 		$(PROJECT_ROOT)/scripts/handoff_top_lef.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(PROJECT_ROOT)/scripts/handoff_lef_pins.tcl
@@ -475,7 +487,7 @@ handoff-readback: $(filter %.sdc %.v %.spef %.lib,$(HANDOFF_VIEWS))
 # second time, and a top LEF with one pin moved
 HANDOFF_CASES := $(BUILD)/cases/handoff
 .PHONY: handoff-cases
-handoff-cases:
+handoff-cases: $(RELEASED_TOP_VIEWS)
 	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/views
 	cp $(BUILD)/drd_port/abstract/drd_port_*.lib $(BUILD)/drd_top/abstract/drd_top_*.lib $(HANDOFF_CASES)/views/
 	@if cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
