@@ -1124,7 +1124,10 @@ CI runs the sign-off command's lock, design and bench checks and its early
 checks on each level, the bench's checks inside the design on their patched
 copies of the RTL, the flow through global placement of the partition,
 an equivalence check of that netlist against the RTL, and the floorplan and
-scan check. The full build from a clean checkout to GDS, with sign-off at
+scan check. For release 1.1 it also applies the ECO's patches to a copy,
+runs the project's bench on it and the sign-off command's lock, design and
+bench checks of the ECO level, and runs the counters test on release 1.0's
+RTL, where it must fail. The full build from a clean checkout to GDS, with sign-off at
 each level and the scripts above, runs outside CI.
 
 Targets

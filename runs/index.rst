@@ -181,3 +181,25 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 368,922, 311,023
+   * - eco-1
+     - drd_top_eco
+     - release 1.1 ECO on the routed release 1.0 top, whole sign-off
+       without recording: all passed but the goal on rerouted nets
+       (2,154 of 2,016) and the record
+     - +0.494
+     - 0
+     - +0.088
+     - 59 after the incremental pass, rerouted to 0
+     - 0
+     - 312,310
+   * - signoff-9
+     - drd_port, drd_top, drd_top_eco
+     - release 1.1 candidate, clean checkout: SIGNOFF PASS at all three
+       levels, every target met; the hand-off failed on a missing release
+       1.0 abstract, passed after the fix in the same build
+     - +1.363, +0.584, +0.494
+     - 0, 0, 0
+     - +0.126, +0.088, +0.088
+     - 0, 0, 0
+     - 0, 0, 0
+     - 368,922, 311,023, 312,305
