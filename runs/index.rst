@@ -203,3 +203,13 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0, 0
      - 0, 0, 0
      - 368,922, 311,023, 312,305
+   * - signoff-10
+     - drd_port, drd_top, drd_top_eco
+     - release 1.1, clean checkout: SIGNOFF PASS at all three levels,
+       every target met, hand-off read back
+     - +1.363, +0.584, +0.494
+     - 0, 0, 0
+     - +0.126, +0.088, +0.088
+     - 0, 0, 0
+     - 0, 0, 0
+     - 368,922, 311,023, 312,305
