@@ -1,13 +1,12 @@
 include tools/flow.mk
 include tools/targets.mk
-include tools/eco.mk
 
 .PHONY: all bench bench-port bench-top placed ci early-top-netlist
 
 # every level to GDS, signed off, and the hand-off views, in order and
 # stopping at the first failure
 all:
-	@for step in $(LEVEL_STEPS) $(ECO_STEPS) handoff; do $(MAKE) --no-print-directory $$step || exit 1; done
+	@for step in $(LEVEL_STEPS) handoff; do $(MAKE) --no-print-directory $$step || exit 1; done
 
 placed: place-port place-top picture-port picture-top
 
@@ -24,17 +23,17 @@ bench-top:
 
 # every landing: sources, the bench's checks inside the design on their
 # patched copies, both levels through global placement with the partition's
-# equivalence, both levels' constraints, the floorplan and scan targets, and
-# the ECO's patched sources with their bench;
+# equivalence, both levels' constraints and the floorplan, scan and spare
+# targets;
 # the top is synthesized and placed against the placed partition's views,
 # so CI need not route either level. The bad cases read the partition's LEF
 # view, so they come after the top's placement
 CI_STEPS = bench-port bench-top bench-cases place-port equivalence-port check-floorplan-port early-port early-top-netlist \
-	place-top check-floorplan-top check-cases eco-cases eco-bench eco-bench-case eco-signoff-bench
+	place-top check-floorplan-top check-cases
 
-# the bench's checks inside the design, each on a patched copy of the RTL
-# (tests/cases): both copies are built at once, and each run must end in
-# BENCH FAIL on its own check
+# the bench's checks inside the design and the counters run, each on a
+# patched copy of the RTL (tests/cases): the copies are built at once, and
+# each run must end in BENCH FAIL on its own check
 .PHONY: bench-cases
 bench-cases:
 	@mkdir -p $(BUILD)/cases/bench; \
@@ -42,35 +41,11 @@ bench-cases:
 		'partition [0-3]: clock_enable 1 at an LCLK edge' > $(BUILD)/cases/bench/reset_enable.txt 2>&1 & reset=$$!; \
 	bash tests/cases/bench_case.sh $(BUILD)/cases/bench/store_gate_idle tests/cases/bench_store_gate_idle.patch merge \
 		'merge and store gate: enable 1 after' > $(BUILD)/cases/bench/store_gate_idle.txt 2>&1 & gate=$$!; \
-	wait $$reset; reset=$$?; wait $$gate; gate=$$?; \
-	cat $(BUILD)/cases/bench/reset_enable.txt $(BUILD)/cases/bench/store_gate_idle.txt; \
-	[ $$reset -eq 0 ] && [ $$gate -eq 0 ]
-
-# the ECO's own checks on bad inputs: a cone that reads a register the
-# layout lacks, and a removed-cell list that the configuration does not hold
-.PHONY: eco-cases
-eco-cases:
-	@mkdir -p $(BUILD)/cases/eco
-	@if python3 scripts/eco_cones.py tests/cases/eco_layout.v tests/cases/eco_new_bad.v tests/cases/eco_registers.txt \
-		$(BUILD)/cases/eco/patch.tsv $(BUILD)/cases/eco/report.txt; then echo "eco_cones: passed a bad input"; exit 1; fi
-	@echo "eco_cones: fails as it must"
-	@if python3 scripts/eco_except.py check tests/cases/eco_removed_bad.txt signoff/drd_top_eco.toml; then \
-		echo "eco_except: passed a bad input"; exit 1; fi
-	@echo "eco_except: fails as it must"
-
-# the ECO's bench on release 1.0's RTL, where the counters wrap: the
-# counters run must fail on them and every other run pass
-.PHONY: eco-bench-case
-eco-bench-case:
-	@rm -rf $(BUILD)/cases/eco_release_1.0 && mkdir -p $(BUILD)/cases/eco_release_1.0
-	@cp -r rtl tb model $(BUILD)/cases/eco_release_1.0/
-	@patch -s -p1 -d $(BUILD)/cases/eco_release_1.0 < eco/counters_bench.patch
-	@cd $(BUILD)/cases/eco_release_1.0 && bash tb/run.sh > run.log 2>&1; \
-	grep -E "^[a-z_0-9]+ +(pass|FAIL)" run.log; \
-	if ! grep -qE "^counters +FAIL" run.log || grep -E "^[a-z_0-9]+ +FAIL" run.log | grep -vqE "^counters "; then \
-		echo "eco-bench-case: the counters run must fail alone on release 1.0's RTL"; exit 1; fi; \
-	grep -m3 "BENCH FAIL.*expected 65535" build/tb/verilator/counters.log || { echo "eco-bench-case: no wrap reported"; exit 1; }; \
-	echo "eco-bench-case: the counters run fails on release 1.0's RTL as it must"
+	bash tests/cases/bench_case.sh $(BUILD)/cases/bench/counters_wrap tests/cases/bench_counters_wrap.patch counters \
+		'expected 65535' > $(BUILD)/cases/bench/counters_wrap.txt 2>&1 & wrap=$$!; \
+	wait $$reset; reset=$$?; wait $$gate; gate=$$?; wait $$wrap; wrap=$$?; \
+	cat $(BUILD)/cases/bench/reset_enable.txt $(BUILD)/cases/bench/store_gate_idle.txt $(BUILD)/cases/bench/counters_wrap.txt; \
+	[ $$reset -eq 0 ] && [ $$gate -eq 0 ] && [ $$wrap -eq 0 ]
 
 ci:
 	@passed=0; failed=0; \

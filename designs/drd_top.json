@@ -79,7 +79,8 @@
       "+test=registers",
       "+test=resets",
       "+test=bridge",
-      "+test=truncation"
+      "+test=truncation",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

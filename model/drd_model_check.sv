@@ -212,6 +212,15 @@ module drd_model_check;
     expect_equal("pattern one candidate", w.peak_count_near(60, 2), 1);
   endtask
 
+  // the event counters hold at their maximum
+  task automatic check_counters();
+    expect_equal("counter below its maximum", counter_value(COUNTER_MAX - 1), 'hFFFE);
+    expect_equal("counter at its maximum", counter_value(COUNTER_MAX), 'hFFFF);
+    expect_equal("counter one past", counter_value(COUNTER_MAX + 1), 'hFFFF);
+    expect_equal("counter far past", counter_value(3 * COUNTER_MAX), 'hFFFF);
+    expect_equal("counter at zero", counter_value(0), 0);
+  endtask
+
   initial begin
     check_peaks();
     check_energy();
@@ -219,6 +228,7 @@ module drd_model_check;
     check_fraction();
     check_collision();
     check_pattern();
+    check_counters();
     if (failures == 0)
       $display("MODEL PASS");
     else

@@ -9,6 +9,13 @@ package drd_model_pkg;
   // a fine-timing entry older than this has left the queue
   localparam int FINE_QUEUE_AGE = 256;
 
+  // event counters hold here, release 1.0 wrapped to 0
+  localparam int COUNTER_MAX = 'hFFFF;
+
+  function automatic int counter_value(int events);
+    return (events > COUNTER_MAX) ? COUNTER_MAX : events;
+  endfunction
+
   typedef struct packed {
     logic [15:0] pattern;
     logic [3:0]  length;

@@ -977,8 +977,9 @@ module drd_tb;
       base = 'h40 * p;
       port = $sformatf("port %0d ", p);
       list.push_back('{base + STATUS, 0, {port, "STATUS"}});
-      list.push_back('{base + WINDOWS, {windows_dropped[p][15:0], windows_completed[p][15:0]}, {port, "WINDOWS"}});
-      list.push_back('{base + STROBE_ERRORS, strobe_errors[p] & 'hFFFF, {port, "STROBE_ERRORS"}});
+      list.push_back('{base + WINDOWS, {16'(counter_value(windows_dropped[p])), 16'(counter_value(windows_completed[p]))},
+                       {port, "WINDOWS"}});
+      list.push_back('{base + STROBE_ERRORS, counter_value(strobe_errors[p]), {port, "STROBE_ERRORS"}});
       list.push_back('{base + PRESET_PIN, expected_preset(p), {port, "PRESET_PIN"}});
       list.push_back('{base + PATTERN, reg_pattern[p], {port, "PATTERN"}});
       list.push_back('{base + DETECT, reg_detect[p], {port, "DETECT"}});
@@ -989,16 +990,17 @@ module drd_tb;
     list.push_back('{COLLISION, reg_collision, "COLLISION"});
     list.push_back('{ACTIVE_COLLISION, collision_word(active_collision), "ACTIVE_COLLISION"});
     list.push_back('{STORE, {15'h0, store_overflow, 16'h0}, "STORE"});
-    list.push_back('{STORE_DROPPED, store_dropped & 'hFFFF, "STORE_DROPPED"});
+    list.push_back('{STORE_DROPPED, counter_value(store_dropped), "STORE_DROPPED"});
     list.push_back('{ID, ID_VALUE, "ID"});
     check_registers(list, where);
     for (int p = 0; p < 4; p++) begin
       read_register('h40 * p + PEAK_EVENTS, data);
-      if (data[15:0] !== peak_lost[p][15:0])
-        fail($sformatf("%s: port %0d PEAK_EVENTS lost %0d, expected %0d", where, p, data[15:0], peak_lost[p][15:0]));
-      if (queue_full_max[p] < 'h10000 && (data[31:16] < queue_full_min[p] || data[31:16] > queue_full_max[p]))
+      if (data[15:0] !== counter_value(peak_lost[p]))
+        fail($sformatf("%s: port %0d PEAK_EVENTS lost %0d, expected %0d", where, p, data[15:0],
+                       counter_value(peak_lost[p])));
+      if (data[31:16] < counter_value(queue_full_min[p]) || data[31:16] > counter_value(queue_full_max[p]))
         fail($sformatf("%s: port %0d PEAK_EVENTS queue_full %0d, expected %0d to %0d", where, p, data[31:16],
-                       queue_full_min[p], queue_full_max[p]));
+                       counter_value(queue_full_min[p]), counter_value(queue_full_max[p])));
     end
   endtask
 
@@ -1131,6 +1133,9 @@ module drd_tb;
   task automatic check_idle_gates(string where);
   endtask
 
+  task automatic preload_window_counters(int value);
+  endtask
+
   function automatic void report_inside();
   endfunction
 `endif
@@ -1149,7 +1154,11 @@ module drd_tb;
       forever #(lclk_period / 2.0) lclk = ~lclk;
     join_none
 
-    watchdog_cycles = (test_name == "truncation") ? 300000 : 50000;
+    case (test_name)
+      "truncation": watchdog_cycles = 300000;
+      "counters": watchdog_cycles = 1000000;
+      default: watchdog_cycles = 50000;
+    endcase
     fork
       begin
         #(watchdog_cycles * lclk_period);
@@ -1170,6 +1179,7 @@ module drd_tb;
       "resets": test_resets();
       "bridge": test_bridge();
       "truncation": test_truncation();
+      "counters": test_counters();
       default: fail({"no run named ", test_name});
     endcase
 

@@ -1,7 +1,7 @@
-  // These checks read signals inside the design, so only the project's own
-  // builds define DRD_TB_INSIDE (tb/files.f). The sign-off command's bench
-  // stops at the design's ports, and its mutant and gate-level runs flatten
-  // the design.
+  // These checks and deposits reach signals inside the design, so only the
+  // project's own builds define DRD_TB_INSIDE (tb/files.f). The sign-off
+  // command's bench stops at the design's ports, and its mutant and
+  // gate-level runs flatten the design.
 
   // edges after a partition's reset release with clock_enable still low
   localparam int RELEASE_QUIET_EDGES = 2;
@@ -97,3 +97,25 @@
     note($sformatf("inside checks: %0d partition edges in or after reset, %0d idle edges with all six gates checked, %s",
                    release_checks, idle_checks, latest));
   endfunction
+
+  // WINDOWS.completed counts at most once a window, and the bench sees
+  // PEAK_EVENTS.queue_full only in a window's five reports, so neither can be
+  // driven to its maximum in a run. Both are deposited a few events short of
+  // it while every port is idle, between LCLK edges.
+  task automatic preload_window_counters(int value);
+    @(negedge lclk);
+    dut.gen_window[0].u_window_control.completed_q = 16'(value);
+    dut.gen_window[1].u_window_control.completed_q = 16'(value);
+    dut.gen_window[2].u_window_control.completed_q = 16'(value);
+    dut.gen_window[3].u_window_control.completed_q = 16'(value);
+    dut.gen_window[0].u_window_control.queue_full_count_q = 16'(value);
+    dut.gen_window[1].u_window_control.queue_full_count_q = 16'(value);
+    dut.gen_window[2].u_window_control.queue_full_count_q = 16'(value);
+    dut.gen_window[3].u_window_control.queue_full_count_q = 16'(value);
+    for (int p = 0; p < 4; p++) begin
+      windows_completed[p] = value;
+      queue_full_min[p] = value;
+      queue_full_max[p] = value;
+    end
+    note($sformatf("WINDOWS.completed and PEAK_EVENTS.queue_full of every port deposited at %0d", value));
+  endtask

@@ -165,7 +165,7 @@ module drd_report_store
       dropped_q <= '0;
       overflow_q <= 1'b0;
     end else begin
-      if (drop) begin
+      if (drop && !(&dropped_q)) begin
         dropped_q <= dropped_q + 1'b1;
       end
       overflow_q <= drop | (overflow_q & ~overflow_clear);
