@@ -407,17 +407,24 @@ proc check_chains {chains {inside {}}} {
       puts [format "chain %d %s %d flops, %d in front of %s" $chain $clock $length $own $partition]
     }
   }
+  # spare flops (spare_<cluster>_dfrbpq_<n>) are plain flops on no chain:
+  # their D is tied and their Q open until a metal change uses one
+  # (specification, section "Spare cells"); the spare check holds them
   set scan_flops 0
+  set spare_flops 0
   foreach inst $::cells {
     if {[string match sg13g2_sdf* [master_of $inst]]} {
       incr scan_flops
       if {![dict exists $seen $inst]} {
         lappend problems "[$inst getName] is on no chain"
       }
+    } elseif {[is_flop $inst] && [regexp {^spare_[bc][0-9]+_dfrbpq_1_[0-9]+$} [$inst getName]] && ![dict exists $seen $inst]} {
+      incr spare_flops
     } elseif {[is_flop $inst]} {
       lappend problems "[$inst getName] is no scan flop"
     }
   }
+  puts "chains: $spare_flops spare flops left off the chains"
   dict for {clock counts} $lengths {
     if {[llength $counts] < 2} continue
     set mean [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}]

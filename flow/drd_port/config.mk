@@ -41,6 +41,7 @@ export STRAP_PHASE = 49.52
 # placement
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # slow edges are kept well inside the library's 2.5 ns
 export SLEW_MARGIN = 60
@@ -49,6 +50,17 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_port.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export TNS_END_PERCENT = 100
+
+# spare-cell clusters (specification, section "Spare cells"): control
+# clusters at the peak picker and the candidate list, more where the control
+# bound needs them, and basic clusters on a 240 um grid. Counts, distance
+# bounds (um) and patch delays (ns) are the derivation's, which the spare
+# check holds
+export SPARE_CONTROL = u_picker. 2 u_list. 3
+export SPARE_PITCH = 240 240
+export SPARE_EXPECT = control 5 basic 18
+export SPARE_BOUND = basic 250 control 250 reset 600
+export SPARE_PATCH = basic 1.3 control 1.7
 
 # clock tree; IHP's fanout limit of 8 holds on the tree too
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_port.tcl
