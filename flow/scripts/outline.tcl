@@ -85,6 +85,24 @@ if {$level eq "drd_port"} {
   set die_height [snap_up [expr {$strip_y0 + $strip + $top_margin}] $top_metal_pitch]
 }
 
+# a release keeps the outline of the one before it, so that a chip floorplan
+# takes it without change: the derived outline is printed beside it
+set derived [format "%.2f x %.2f" $die_width $die_height]
+if {[info exists ::env(KEEP_OUTLINE)]} {
+  set channel [open $::env(KEEP_OUTLINE)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^outline 0\.000 0\.000 (\S+) (\S+)$} $text -> die_width die_height]} {
+    error "$::env(KEEP_OUTLINE) has no outline line"
+  }
+  puts [format "%s: derived die %s um, kept %.2f x %.2f um from %s" $level $derived $die_width $die_height $::env(KEEP_OUTLINE)]
+  if {$level eq "drd_port"} {
+    set core_x1 [expr {$core_x0 + floor(($die_width - $core_x0) / $site + 1e-9) * $site}]
+  } else {
+    set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site + 1e-9) * $site}]
+  }
+}
+
 set rows [expr {int(floor(($die_height - $core_y0 - $top_margin) / $row + 1e-9))}]
 set core_y1 [expr {$core_y0 + $rows * $row}]
 
