@@ -9,7 +9,10 @@
 # check_setup; the worst slacks are printed beside sign-off's. Then each
 # level's Liberty files of all CORNERS are read in one session, which fails
 # if two libraries share a name. Each session's log stays in LOGS.
+# With READBACK_CASE set, the run is a bad case: every line says so, and
+# the summary names what failed.
 set -u
+label=${READBACK_CASE:+ (${READBACK_CASE})}
 handoff=$1
 logs=$2
 shift
@@ -43,8 +46,8 @@ for level in $2; do
         failed=$((failed + 1))
       fi
       count=$((count + 1))
-      printf "readback %-24s %s %5.1f s: %d errors, %d warnings (%d in the SDC, %d unmatched), %d check_setup findings; %s\n" \
-        "$sdc" "$verdict" "$seconds" "$errors" "$warnings" "$in_sdc" "$unmatched" "$findings" "${result:-not timed, see $log}"
+      printf "readback%s %-24s %s %5.1f s: %d errors, %d warnings (%d in the SDC, %d unmatched), %d check_setup findings; %s\n" \
+        "$label" "$sdc" "$verdict" "$seconds" "$errors" "$warnings" "$in_sdc" "$unmatched" "$findings" "${result:-not timed, see $log}"
     done
   done
 done
@@ -67,10 +70,16 @@ for level in $2; do
     clashes=$((clashes + 1))
   fi
   levels=$((levels + 1))
-  printf "readback %-24s %s: %s, %d errors\n" "$level libraries" "$verdict" "${result:-not read, see $log}" "$errors"
+  printf "readback%s %-24s %s: %s, %d errors\n" "$label" "$level libraries" "$verdict" "${result:-not read, see $log}" "$errors"
   grep "^FAIL" "$log" | head -n 6
 done
 
-echo "readback: $((count - failed)) of $count hand-off SDC files read back clean in plain OpenSTA"
-echo "readback: $((levels - clashes)) of $levels levels' Liberty files read at every corner in one session with distinct library names"
+if [ $count -gt 0 ]; then
+  echo "readback$label: $((count - failed)) of $count hand-off SDC files read back clean in plain OpenSTA"
+fi
+if [ -n "$label" ]; then
+  echo "readback$label: $clashes of $levels levels' Liberty files failed to read in one session with distinct library names"
+else
+  echo "readback: $((levels - clashes)) of $levels levels' Liberty files read at every corner in one session with distinct library names"
+fi
 [ $failed -eq 0 ] && [ $clashes -eq 0 ]
