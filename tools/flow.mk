@@ -50,18 +50,18 @@ $(BUILD)/drd_top/synth/drd_top.v: $(TOP_RTL) $(PROJECT_ROOT)/constraints/drd_top
 		|| { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|^cells" $(@D)/synth.log
 
-$(BUILD)/drd_port/outline.mk: $(BUILD)/drd_port/synth/drd_port.v $(PROJECT_ROOT)/flow/scripts/outline.tcl
-	tclsh $(PROJECT_ROOT)/flow/scripts/outline.tcl drd_port $(BUILD)/drd_port/synth/cells.txt $@
+$(BUILD)/drd_port/outline.mk: $(BUILD)/drd_port/synth/drd_port.v $(PROJECT_ROOT)/flow/scripts/outline.tcl $(PROJECT_ROOT)/flow/drd_port/pins.txt
+	KEEP_OUTLINE=$(PROJECT_ROOT)/flow/drd_port/pins.txt tclsh $(PROJECT_ROOT)/flow/scripts/outline.tcl drd_port $(BUILD)/drd_port/synth/cells.txt $@
 
-$(BUILD)/drd_top/outline.mk: $(BUILD)/drd_top/synth/drd_top.v $(PROJECT_ROOT)/flow/scripts/outline.tcl $(BUILD)/drd_port/abstract/drd_port.lef
-	tclsh $(PROJECT_ROOT)/flow/scripts/outline.tcl drd_top $(BUILD)/drd_top/synth/cells.txt $@ $(BUILD)/drd_port/placed.def
+$(BUILD)/drd_top/outline.mk: $(BUILD)/drd_top/synth/drd_top.v $(PROJECT_ROOT)/flow/scripts/outline.tcl $(PROJECT_ROOT)/flow/drd_top/pins.txt $(BUILD)/drd_port/abstract/drd_port.lef
+	KEEP_OUTLINE=$(PROJECT_ROOT)/flow/drd_top/pins.txt tclsh $(PROJECT_ROOT)/flow/scripts/outline.tcl drd_top $(BUILD)/drd_top/synth/cells.txt $@ $(BUILD)/drd_port/placed.def
 
 # a new netlist or constraints file restarts the flow at its first stage,
 # a changed hook of a level at that level's stage
 FLOORPLAN_HOOKS_drd_port := scan_swap.tcl tracks.tcl routing.tcl macros_port.tcl rows.tcl pdn.tcl
 FLOORPLAN_HOOKS_drd_top := scan_swap.tcl tracks.tcl routing.tcl macros_top.tcl rows.tcl rows_top.tcl pdn.tcl pdn_join.tcl
-PLACE_HOOKS_drd_port := scan_stitch.tcl pins_port.tcl place_repair.tcl
-PLACE_HOOKS_drd_top := scan_stitch.tcl pins_top.tcl port_buffers.tcl place_repair.tcl
+PLACE_HOOKS_drd_port := scan_stitch.tcl pins_port.tcl spares.tcl spare_kinds.tcl place_repair.tcl
+PLACE_HOOKS_drd_top := scan_stitch.tcl pins_top.tcl port_buffers.tcl spares.tcl spare_kinds.tcl place_repair.tcl
 CTS_HOOKS_drd_port := tree_port.tcl post_cts.tcl
 CTS_HOOKS_drd_top := trunk.tcl ports_top.tcl balance_top.tcl
 
@@ -146,11 +146,32 @@ check-floorplan-port check-floorplan-top: check-floorplan-%:
 	$(eval level := $(if $(filter port,$*),drd_port,drd_top))
 	cd $(PROJECT_ROOT) && LEVEL=$(level) DEF=$(BUILD)/$(level)/placed.def MACROS="$(call macros,$(level))" \
 		$(ROUTER) -exit scripts/check_floorplan.tcl > $(BUILD)/$(level)/check_floorplan.log 2>&1; \
-		status=$$?; grep -E "^(check|FAIL|PASS|region|chain|west|south|north|central)" $(BUILD)/$(level)/check_floorplan.log; exit $$status
+		status=$$?; grep -E "^(check|FAIL|PASS|region|chain|west|south|north|central)" $(BUILD)/$(level)/check_floorplan.log; \
+	cd $(PROJECT_ROOT) && LEVEL=$(level) DEF=$(BUILD)/$(level)/placed.def MACROS="$(call macros,$(level))" \
+		$(if $(filter drd_top,$(level)),PORT_LEF=$(BUILD)/drd_port/abstract/drd_port.lef) \
+		$(ROUTER) -exit scripts/spare_check.tcl > $(BUILD)/$(level)/spare_check.log 2>&1 || status=1; \
+	grep -E "^(check|FAIL|spare)" $(BUILD)/$(level)/spare_check.log; \
+	grep -q "^spare_check $(level): PASS" $(BUILD)/$(level)/spare_check.log || status=1; \
+	python3 scripts/pin_table.py $(BUILD)/$(level)/placed.def flow/$(level)/pins.txt || status=1; \
+	exit $$status
 
 # each own check must fail on its bad cases
 check-cases:
 	mkdir -p $(BUILD)/cases
+	cd $(PROJECT_ROOT) && if LEVEL=drd_port DEF=tests/cases/spare_bad_port.def MACROS="$(PORT_MACROS)" \
+		$(ROUTER) -exit scripts/spare_check.tcl > $(BUILD)/cases/spare_bad_port.log 2>&1; then \
+		echo "tests/cases/spare_bad_port.def: the spare check passed a bad layout"; exit 1; \
+	fi; \
+	for line in "check spare_tied: FAIL" "check spare_tie_loads: FAIL" "check spare_open: FAIL" "check spare_flops: FAIL" \
+		"check spare_distance: FAIL" "check spare_kinds: FAIL"; do \
+		grep -qxF "$$line" $(BUILD)/cases/spare_bad_port.log || { echo "spare_bad_port.def: no '$$line'"; exit 1; }; \
+	done; echo "tests/cases/spare_bad_port.def: the spare check fails on the bad case as it must"; \
+	grep "^FAIL" $(BUILD)/cases/spare_bad_port.log | grep -v "spare_distance" | head -6
+	awk '/^    - rpt_valid / { pin = 1 } pin && $$0 ~ /PLACED/ { sub(/PLACED \( [0-9]+/, "PLACED ( 480" ) } pin && /;$$/ { pin = 0 } { print }' \
+		$(BUILD)/drd_top/placed.def > $(BUILD)/cases/moved_pin_top.def
+	@if python3 scripts/pin_table.py $(BUILD)/cases/moved_pin_top.def flow/drd_top/pins.txt > $(BUILD)/cases/moved_pin_top.log; then \
+		echo "moved_pin_top.def: the pin check passed a moved pin"; exit 1; \
+	fi; grep -m3 "rpt_valid\|FAIL" $(BUILD)/cases/moved_pin_top.log; echo "moved_pin_top.def: the pin check fails on the bad case as it must"
 	cd $(PROJECT_ROOT) && for case in tests/cases/floorplan_*.def; do \
 		level=$$(sed -n 's/^DESIGN \(drd_[a-z]*\) ;/\1/p' $$case); \
 		log=$(BUILD)/cases/$$(basename $$case .def).log; \
@@ -264,13 +285,12 @@ HANDOFF_LEVELS := drd_port drd_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
-# the top whose views are handed off and timed: release 1.1's ECO, or
-# release 1.0's with TOP_BUILD=build/drd_top TOP_VARIANT=base
-# TOP_SIGNOFF=drd_top. TOP_BUILD is relative to the project's root because
-# sign-off's report names the layout's files that way
-TOP_BUILD ?= build/drd_top_eco
-TOP_VARIANT ?= eco
-TOP_SIGNOFF ?= drd_top_eco
+# the top whose views are handed off and timed. TOP_BUILD is relative to
+# the project's root because sign-off's report names the layout's files
+# that way
+TOP_BUILD ?= build/drd_top
+TOP_VARIANT ?= base
+TOP_SIGNOFF ?= drd_top
 $(if $(filter /%,$(TOP_BUILD)),$(error TOP_BUILD must be relative to the project's root))
 TOP_LAYOUT := $(PROJECT_ROOT)/$(TOP_BUILD)
 TOP_RESULTS := $(BUILD)/drd_top/flow/results/ihp-sg13g2/drd_top/$(TOP_VARIANT)
@@ -278,8 +298,8 @@ layout_of = $(if $(filter drd_top,$(1)),$(TOP_BUILD),build/$(1))
 signoff_of = $(if $(filter drd_top,$(1)),$(TOP_SIGNOFF),$(1))
 
 # release of each level's layout, for the manifest
-PORT_RELEASE := 1.0
-TOP_RELEASE := $(if $(filter base,$(TOP_VARIANT)),1.0,1.1 ECO)
+PORT_RELEASE := 2.0
+TOP_RELEASE := 2.0
 
 # sign-off's corner names, which name its parasitics
 signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
@@ -314,24 +334,11 @@ $(HANDOFF_STAMP): handoff-commit
 # models and the netlists would describe different layouts.
 TOP_ABSTRACT := $(TOP_LAYOUT)/abstract
 TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ABSTRACT)/drd_top_$(corner).lib) $(TOP_ABSTRACT)/drd_top.lef
-# release 1.0's abstract, whose outline and pins a later top must keep
-RELEASED_TOP_LEF := $(BUILD)/drd_top/abstract/drd_top.lef
-RELEASED_TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/drd_top/abstract/drd_top_$(corner).lib) $(RELEASED_TOP_LEF)
-LATER_TOP := $(filter-out $(RELEASED_TOP_LEF),$(TOP_ABSTRACT)/drd_top.lef)
 
-# release 1.0's top views, which a later top is compared with, written in a
-# make of their own with release 1.0's hand-off parasitics in a folder of
-# their own
-ifneq ($(LATER_TOP),)
-$(RELEASED_TOP_VIEWS) &: $(BUILD)/drd_top/final.def $(BUILD)/signoff/drd_top/report.json
-	$(MAKE) --no-print-directory abstract-top TOP_BUILD=build/drd_top TOP_VARIANT=base TOP_SIGNOFF=drd_top \
-		HANDOFF=$(BUILD)/release-1.0/handoff
-endif
-
-$(TOP_VIEWS) &: $(if $(LATER_TOP),$(RELEASED_TOP_LEF)) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def \
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/drd_top.$(corner).spef) \
 		$(TOP_LAYOUT)/final.def $(BUILD)/drd_port/abstract/drd_port.lef \
-		$(PROJECT_ROOT)/scripts/handoff_top_lef.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl $(PROJECT_ROOT)/scripts/handoff_lef_pins.tcl
+		$(PROJECT_ROOT)/scripts/handoff_top_lef.tcl $(PROJECT_ROOT)/scripts/handoff_libs.tcl
 	cmp -s $(TOP_RESULTS)/6_final.def $(TOP_LAYOUT)/final.def \
 		|| { echo "abstract-top: $(TOP_BUILD)/final.def is not the final DEF of flow variant $(TOP_VARIANT)"; exit 1; }
 	mkdir -p $(TOP_ABSTRACT)
@@ -347,8 +354,6 @@ $(TOP_VIEWS) &: $(if $(LATER_TOP),$(RELEASED_TOP_LEF)) $(TOP_RESULTS)/6_final.od
 		PORT_VIEWS=$(BUILD)/drd_port/abstract $(VIEWER) -no_init -no_splash -exit scripts/handoff_top_lef.tcl \
 		> $(TOP_ABSTRACT)/lef.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/lef.log; exit 1; }
 	grep "^handoff_top_lef" $(TOP_ABSTRACT)/lef.log
-	$(if $(filter-out $(RELEASED_TOP_LEF),$(TOP_ABSTRACT)/drd_top.lef), \
-		tclsh $(PROJECT_ROOT)/scripts/handoff_lef_pins.tcl $(RELEASED_TOP_LEF) $(TOP_ABSTRACT)/drd_top.lef)
 
 abstract-top: $(TOP_VIEWS)
 
@@ -450,6 +455,12 @@ $(HANDOFF)/drd_top.scan_chains.txt: $(BUILD)/scan/final/chains.txt $(HANDOFF_STA
 	{ echo "# scan chains of drd_top as traced through the routed netlists: chain, flip-flops, inverters on the way"; \
 		cat $<; } > $@
 
+# the spare cells of each level from its routed layout: cluster, kind,
+# place, instance and cell
+$(HANDOFF)/%.spares.txt: $(BUILD)/%/final.def $(PROJECT_ROOT)/scripts/spare_map.py $(HANDOFF_STAMP)
+	mkdir -p $(@D)
+	cd $(PROJECT_ROOT) && python3 scripts/spare_map.py $< $@ "commit $(HANDOFF_COMMIT)"
+
 $(HANDOFF)/%.rst: $(PROJECT_ROOT)/doc/%.rst $(HANDOFF_STAMP)
 	mkdir -p $(@D)
 	cp $< $@
@@ -458,6 +469,7 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib .$(corner).spef) \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))) \
 	$(addprefix $(HANDOFF)/drd_top.,trunk_slow.txt trunk_fast.txt trunk_plan.txt floorplan.txt scan_chains.txt) \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).spares.txt) \
 	$(addprefix $(HANDOFF)/,integration.rst interface.rst specification.rst)
 
 .PHONY: handoff handoff-readback abstract-top signoff signoff-port signoff-top
@@ -482,45 +494,33 @@ handoff-readback: $(filter %.sdc %.v %.spef %.lib,$(HANDOFF_VIEWS))
 		scripts/handoff_readback.sh $(HANDOFF) $(BUILD)/reports "$(HANDOFF_LEVELS)" "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" \
 		"$(foreach level,$(HANDOFF_LEVELS),$(call signoff_of,$(level)))"
 
-# the hand-off's own checks on bad inputs: release 1.0's views, whose
-# libraries are all named after the level, a view that names its library a
-# second time, and a top LEF with one pin moved
+# the hand-off's own checks on bad inputs: the flow's own timing views,
+# whose libraries are all named after the level, and a view that names its
+# library a second time
 HANDOFF_CASES := $(BUILD)/cases/handoff
 .PHONY: handoff-cases
-handoff-cases: $(RELEASED_TOP_VIEWS)
+handoff-cases: $(TOP_VIEWS) $(BUILD)/drd_port/abstract/drd_port_slow.lib
 	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/views
-	cp $(BUILD)/drd_port/abstract/drd_port_*.lib $(BUILD)/drd_top/abstract/drd_top_*.lib $(HANDOFF_CASES)/views/
+	cp $(BUILD)/drd_port/abstract/drd_port_*.lib $(TOP_ABSTRACT)/drd_top_*.lib $(HANDOFF_CASES)/views/
 	@if cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+		READBACK_CASE="bad case, the flow's views whose libraries share the level's name" \
 		scripts/handoff_readback.sh $(HANDOFF_CASES)/views $(HANDOFF_CASES) "$(HANDOFF_LEVELS)" "" "$(HANDOFF_CORNERS)"; then \
 		echo "handoff_readback: the check passed libraries that share a name"; exit 1; \
-	fi; echo "handoff_readback: fails as it must"
+	fi; echo "handoff_readback: fails on the bad case as it must"
 	sed '2a\  default_operating_conditions : drd_port ;' $(BUILD)/drd_port/abstract/drd_port_slow.lib > $(HANDOFF_CASES)/second_name.lib
 	@if tclsh $(PROJECT_ROOT)/scripts/handoff_liberty.tcl $(HANDOFF_CASES)/second_name.lib $(HANDOFF_CASES)/renamed.lib drd_port drd_port_slow; then \
 		echo "handoff_liberty: the check passed a second mention of the library"; exit 1; \
-	fi; echo "handoff_liberty: fails as it must"
-	awk '/^  PIN rpt_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48 } /^  END rpt_valid$$/ { pin = 0 } { print }' \
-		$(RELEASED_TOP_LEF) > $(HANDOFF_CASES)/moved_pin.lef
-	@if tclsh $(PROJECT_ROOT)/scripts/handoff_lef_pins.tcl $(RELEASED_TOP_LEF) $(HANDOFF_CASES)/moved_pin.lef; then \
-		echo "handoff_lef_pins: the check passed a moved pin"; exit 1; \
-	fi; echo "handoff_lef_pins: fails as it must"
+	fi; echo "handoff_liberty: fails on the bad case as it must"
 
 # both levels from nothing to GDS, one whole sign-off run at a time, the
 # project's own target scripts and the hand-off views; the partition is
 # signed off before its views are written, since they take its sign-off
 # parasitics. Every step runs even when one before it fails
 LEVEL_STEPS = final-port signoff-port abstract-port final-top signoff-top
-ECO_STEPS = final-eco signoff-eco
-SIGNOFF_STEPS = $(LEVEL_STEPS) $(ECO_STEPS) targets flat-timing-1.0 handoff handoff-readback handoff-cases
-
-# release 1.0's flat timing beside the ECO's, from its own netlists and
-# reports folder, so that the hand-off keeps the ECO's
-.PHONY: flat-timing-1.0
-flat-timing-1.0:
-	$(MAKE) --no-print-directory flat-timing TOP_BUILD=build/drd_top TOP_VARIANT=base TOP_SIGNOFF=drd_top \
-		HANDOFF=$(BUILD)/release-1.0/handoff REPORTS=$(BUILD)/release-1.0/reports
+SIGNOFF_STEPS = $(LEVEL_STEPS) targets handoff handoff-readback handoff-cases
 
 signoff:
-	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/drd_top_eco $(BUILD)/eco $(BUILD)/release-1.0 $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/cases
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

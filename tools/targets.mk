@@ -21,7 +21,7 @@ BAD_FLAT = TOP_NETLIST=tests/cases/flat_bad_top.v PORT_NETLIST=tests/cases/flat_
 
 activity = WORKLOAD_SAIF=$(1)/workload.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=power_tb/bench/dut
 
-TARGET_CHECKS = flat-timing clock-targets trunk-report gated-share idle-power utilization scan-shift four-state
+TARGET_CHECKS = flat-timing clock-targets trunk-report gated-share idle-power utilization scan-shift four-state spares pins
 
 .PHONY: targets targets-cases $(TARGET_CHECKS)
 
@@ -76,11 +76,37 @@ utilization:
 scan-shift:
 	@cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh $(FINAL_TOP_NETLIST) $(FINAL_PORT_NETLIST) $(BUILD)/scan/final
 
-# the ECO's top is simulated from the patched copy of the RTL, in which
-# each file that a patch changes stands in for its module
-four-state: $(if $(filter base,$(TOP_VARIANT)),,eco-src)
-	@cd $(PROJECT_ROOT) && if [ "$(TOP_VARIANT)" = base ]; then tools/poppy_four_state.sh $(BUILD)/four_state/rtl; \
-	else tools/poppy_four_state.sh $(BUILD)/four_state/eco $$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|$(ECO_SRC)/\1|p' $(ECO_PATCHES)); fi
+four-state:
+	@cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/four_state/rtl
+
+# the spare cells of each routed level against the specification's section
+# "Spare cells"
+SPARE_TOP_DEF ?= $(FINAL_TOP_DEF)
+SPARE_PORT_DEF ?= $(FINAL_PORT_DEF)
+spare_check = mkdir -p $(REPORTS) && cd $(PROJECT_ROOT) && LEVEL=$(1) DEF=$(2) MACROS="$(call macros,$(1))" \
+	$(if $(filter drd_top,$(1)),PORT_LEF=$(BUILD)/drd_port/abstract/drd_port.lef) \
+	$(ROUTER) -exit scripts/spare_check.tcl > $(3) 2>&1; code=$$?; \
+	grep -E "^(check|FAIL|spare)" $(3); grep -q "^spare_check $(1): PASS" $(3) && [ $$code -eq 0 ]
+# outline and every pin of each routed level as releases 1.0 and 1.1 had
+# them (flow/LEVEL/pins.txt), so that a chip floorplan takes this release
+# without change
+pins:
+	@cd $(PROJECT_ROOT) && status=0; \
+	python3 scripts/pin_table.py $(FINAL_PORT_DEF) flow/drd_port/pins.txt || status=1; \
+	python3 scripts/pin_table.py $(FINAL_TOP_DEF) flow/drd_top/pins.txt || status=1; \
+	exit $$status
+
+# and the slack of the paths that a patch joins, for the derivation
+spare_slack = cd $(PROJECT_ROOT) && LEVEL=$(1) DEF=$(2) SPEF=$(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef \
+	PORT_VIEWS=$(BUILD)/drd_port/abstract $(ROUTER) -exit scripts/spare_slack.tcl > $(4) 2>&1; code=$$?; \
+	grep -E "^(FAIL|spare_slack)|^Error|\[ERROR" $(4); grep -q "^spare_slack $(1) every register" $(4) && [ $$code -eq 0 ]
+spares:
+	@status=0; \
+	$(call spare_check,drd_port,$(SPARE_PORT_DEF),$(REPORTS)/spares_port.log) || status=1; \
+	$(call spare_check,drd_top,$(SPARE_TOP_DEF),$(REPORTS)/spares_top.log) || status=1; \
+	$(call spare_slack,drd_port,$(SPARE_PORT_DEF),drd_port,$(REPORTS)/spare_slack_port.log) || status=1; \
+	$(call spare_slack,drd_top,$(SPARE_TOP_DEF),$(TOP_SIGNOFF),$(REPORTS)/spare_slack_top.log) || status=1; \
+	exit $$status
 
 # every check, each run even when one before it fails
 targets:
