@@ -47,6 +47,8 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SLEW_MARGIN = 60
 export SCAN_CHAINS = lclk 0 4
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_port.tcl
+# the pins of releases 1.0 and 1.1, which a chip floorplan holds
+export KEEP_PINS = $(PROJECT_ROOT)/flow/drd_port/pins.txt
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export TNS_END_PERCENT = 100

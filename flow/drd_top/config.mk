@@ -43,6 +43,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = lclk 16 1 hclk 17 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
+# the pins of releases 1.0 and 1.1, which a chip floorplan holds
+export KEEP_PINS = $(PROJECT_ROOT)/flow/drd_top/pins.txt
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl

@@ -1,3 +1,5 @@
+if {[source [file join [file dirname [info script]] pins_keep.tcl]]} { return }
+
 proc names {patterns} {
   lmap port [get_ports $patterns] { get_name $port }
 }

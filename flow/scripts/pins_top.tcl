@@ -1,3 +1,5 @@
+if {[source [file join [file dirname [info script]] pins_keep.tcl]]} { return }
+
 set block [ord::get_db_block]
 set die_x1 [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set middle [expr {$die_x1 / 2}]
