@@ -58,13 +58,13 @@ export TNS_END_PERCENT = 100
 # spare-cell clusters (specification, section "Spare cells"), in the north
 # strip alone: control clusters at each window control, the register bank,
 # the report store, its dropped-report counter and the HCLK slave, more
-# where the control bound needs them, and basic clusters on a 300 um pitch
+# where the control bound needs them, and basic clusters on a 600 um pitch
 # along the strip. Counts, distance bounds (um) and patch delays (ns) are
 # the derivation's, which the spare check holds
-export SPARE_CONTROL = gen_window[0].u_window_control. 3 gen_window[1].u_window_control. 3 gen_window[2].u_window_control. 3 gen_window[3].u_window_control. 3 u_register_bank. 3 u_report_store. 3 u_report_store.dropped_q 1 u_ahb_slave. 1
-export SPARE_PITCH = 300 254
+export SPARE_CONTROL = gen_window[0].u_window_control. 3 gen_window[1].u_window_control. 3 gen_window[2].u_window_control. 3 gen_window[3].u_window_control. 3 u_register_bank. 3 u_report_store. 1 u_report_store.dropped_q 1 u_ahb_slave. 1
+export SPARE_PITCH = 600 254
 export SPARE_ABOVE_BLOCKS = 1
-export SPARE_EXPECT = control 20 basic 10
+export SPARE_EXPECT = control 18 basic 5
 export SPARE_BOUND = basic 300 control 300 reset 600
 export SPARE_PATCH = basic 1.4 control 1.8
 

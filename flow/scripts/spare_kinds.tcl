@@ -5,8 +5,8 @@
 # A basic cluster serves a small change anywhere: a new term, a changed
 # compare or select, a signal delayed by one cycle. A control cluster adds
 # the wide gates that an all-ones or decode term of a register field needs:
-# two 16-bit all-ones terms (four NAND4 and an OR4 each) with the AND2 that
-# gates an increment enable, and a second flop for a new register bit.
+# two 16-bit all-ones terms (four NAND4 and an OR4 each), each with the AND2
+# that gates an increment enable.
 set ::spare_kinds {
   basic {
     sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
@@ -14,7 +14,7 @@ set ::spare_kinds {
   }
   control {
     sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 1
-    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_dfrbpq_1 2
+    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_dfrbpq_1 1
     sg13g2_nand4_1 8 sg13g2_or4_1 2
   }
 }
