@@ -15,8 +15,13 @@ on an 826.56 um pitch) with 731.28 um on a 747.84 um pitch, and L10 the
 move of the report SRAMs to the strip's ends, which replaces the strip of
 B2. Rows P1 to P7 are a later reading of the implemented and signed-off
 block (run signoff-6) as chip integration would read it, and P1 replaces
-the outlines of L8 and L10. *Ashore-DRD specification* describes the design
-with every fix in place.
+the outlines of L8 and L10. Rows S1 to S8 are the review of release 2.0's
+base revision and its spare cells, for which the reviewer was given the
+requirements and the specification and worked through the counter rule and
+a new register bit mapped onto the nearest spares, a spare flop put to use
+behind a regional gate, and utilization with the spares at both levels, on a
+development placement of the partition and release 1.0's placed top.
+*Ashore-DRD specification* describes the design with every fix in place.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +394,87 @@ Review of the implemented block
        the README give the new outline and both levels' utilization by the
        one rule, each figure with its run.
      - run signoff-8
+   * - S1
+     - Control clusters placed by k-means alone leave outlying registers
+       beyond the control bound: report store registers 363 to 369 um from
+       any control cluster at the top (bound 300 um), STORE_DROPPED 506 um
+       from the store's clusters, and ``u_picker.group_second_alignment[14]``
+       282 um away in the partition (bound 250 um). More k-means centres do
+       not help, since k-means minimizes the mean distance.
+     - serious
+     - After k-means, clusters are added at the farthest control-unit
+       register until every one lies within 85% of the bound, the
+       dropped-report counter has a cluster of its own, and the derived
+       counts are minimums. The check counts registers only, not the tie
+       cells named after them.
+     - spare check on the placed levels in CI and on the routed levels in
+       run signoff-11
+   * - S2
+     - The wire delay used 4.3 ps a fF, the rise arc alone. The worst edges
+       of the kit's X1 gates reach 6.8 (NAND2) to 13.0 ps a fF (NAND4), so
+       a one-gate OAI21 patch at the bound took 0.83 ns against a budget of
+       0.8 ns, and the wire term was given as 0.09 ps instead of 1.79 ps per
+       (L/100) squared. BUF and flop delays named the wrong cell or arc.
+     - major
+     - The budget takes the way out at NAND2's worst edge and the way back
+       from a non-inverting spare or the BUF2, with the wire term corrected:
+       1.7 and 1.3 ns for control and basic patches in the partition, 1.8
+       and 1.4 ns at the top. A weaker start gate's extra cost is stated.
+     - spare slack figures in run signoff-11
+   * - S3
+     - A new configuration bit was counted as 3 or 4 gates, but no global
+       register without a commit exists: a per-port bit needs eight flops
+       and up to 11 MUX2 behind the bank gate, a COLLISION bit six flops
+       with its window-control copies, a bit acting in a partition a new
+       pin, and a new address a patch of the AHB slave's address map.
+     - major
+     - The specification works the status bit and the COLLISION bit through,
+       sizes the bank's clusters for the latter, gives the AHB slave a
+       control cluster, and lists per-port committed bits, bits acting in a
+       partition and pin changes as out of reach of the set.
+     - spare check counts in run signoff-11
+   * - S4
+     - Every top cluster took an LCLK branch, so a fix in the AHB slave or
+       the bridge's HCLK side had no spare flop on its clock.
+     - major
+     - A control cluster at the AHB slave's registers takes their HCLK
+       branch.
+     - spare check (flops by branch) in run signoff-11
+   * - S5
+     - The insertion chose a spare flop's branch from the cluster's centre
+       and the check from the placed flop, so a cluster at a branch boundary
+       could fail the check after legalization.
+     - minor
+     - A control cluster's flops take the branch of its unit's nearest
+       register. The check accepts the branches of the functional flops
+       within 60 um of the cluster's centre, of the nearest one, and of the
+       nearest control-unit register.
+     - spare check in run signoff-11
+   * - S6
+     - The counter patch assumed one enable net per counter. In release
+       1.0's netlist 18 of 21 are, WINDOWS.dropped of port 0 takes two
+       factors, and WINDOWS.completed of port 3 and STORE_DROPPED take both
+       polarities, and ``drain_end`` also drives the window state.
+     - minor
+     - The specification states the three cases, the one extra gate each
+       needs, which the clusters hold, and that the patch takes over only
+       the counter's pins.
+     - none (a property of synthesis, read from the netlist)
+   * - S7
+     - The requirements ask that every cell serve the function, and the
+       spares serve none of release 2.0's.
+     - minor
+     - The spares are a tape-out provision for metal-only changes, made in
+       the layout after synthesis and outside the RTL. The specification
+       gives that reason and their area share, and the synthesized cell
+       counts leave them out.
+     - none
+   * - S8
+     - The scan section called every flop a scan flop, the utilization
+       section left spares out of the counted cells, the tie rule ignored
+       the flop's clock pin, and the reset reach did not allow for both
+       flops of a control cluster needing a free load.
+     - minor
+     - The texts name the spares. The check also requires, for each cluster,
+       spare reset loads within the reset bound for all of its flops.
+     - spare check in run signoff-11

@@ -504,22 +504,20 @@ same top:
      - Default
      - Names
    * - ``TOP_BUILD``
-     - ``build/drd_top_eco``
+     - ``build/drd_top``
      - the folder of the top's ``final.def``, ``final.v`` and ``final.gds``,
        relative to the project's root
    * - ``TOP_VARIANT``
-     - ``eco``
+     - ``base``
      - the flow variant whose ``6_final.odb`` and ``6_final.sdc`` the top's
        LEF and Liberty views are written from
    * - ``TOP_SIGNOFF``
-     - ``drd_top_eco``
+     - ``drd_top``
      - the sign-off configuration whose report and parasitics belong to
        that layout
 
-The defaults give release 1.1. ``TOP_BUILD=build/drd_top TOP_VARIANT=base
-TOP_SIGNOFF=drd_top`` gives release 1.0's top again. The top's views are
-written only if ``TOP_BUILD``'s ``final.def`` is the variant's
-``6_final.def``.
+The defaults name the top's own build. The top's views are written only if
+``TOP_BUILD``'s ``final.def`` is the variant's ``6_final.def``.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +574,11 @@ written only if ``TOP_BUILD``'s ``final.def`` is the variant's
    * - ``drd_top.scan_chains.txt``
      - one
      - length of each scan chain
+   * - ``LEVEL.spares.txt``
+     - one
+     - spare map written from the routed layout: one line a spare cell with
+       its cluster, the cluster's kind and centre, its place, orientation,
+       instance name and cell, ties included (section "Metal-only changes")
    * - ``integration.rst``, ``interface.rst``, ``specification.rst``
      - one
      - these notes and the documents they refer to
@@ -610,7 +613,8 @@ The read-back then reads each level's Liberty views of all three corners in
 one session, with the kit's cell and SRAM libraries of the same corners, as
 a chip team would. It fails if two libraries share a name or if a view's
 library is not named after its level and corner. ``make handoff-cases``
-shows it failing on release 1.0's views.
+shows it failing on the flow's own views, whose libraries all carry the
+level's name.
 
 ``make handoff`` also checks that every clock-to-output arc of each level's
 Liberty views is faster at the fast corner than at the slow one, and prints
@@ -618,16 +622,14 @@ both: for ``drd_top``'s ``lclk`` outputs 2.808 to 4.862 ns at the slow
 corner and 1.201 to 1.848 ns at the fast one, at the least clock slew and
 load (run signoff-8).
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes only the top. Its event counters (``WINDOWS``,
-``STROBE_ERRORS``, ``PEAK_EVENTS`` and ``STORE_DROPPED``) hold at their
-largest value instead of wrapping. The change was made as an ECO on release
-1.0's routed top, so the partitions are release 1.0's and the top keeps its
-outline, floorplan and pins. The ``release`` column of ``MANIFEST.tsv``
-gives 1.0 for every view of ``drd_port`` and 1.1 ECO for every view of
-``drd_top``.
+Release 2.0 is the base revision for tape-out. Its RTL holds the event
+counters at their largest value, as release 1.1's ECO did, and both levels
+are implemented again from it on the same floorplan, clock structure, power
+grid and pin plan, with spare cells at both levels. The ``release`` column
+of ``MANIFEST.tsv`` gives 2.0 for every view.
 
 .. list-table::
    :header-rows: 1
@@ -635,36 +637,50 @@ gives 1.0 for every view of ``drd_port`` and 1.1 ECO for every view of
 
    * - Views
      - From release 1.1
-   * - ``drd_top.gds``, ``drd_top.v``, ``drd_top.pg.v``,
-       ``drd_top.CORNER.spef``, ``drd_top.MODE.CORNER.sdc``,
-       ``drd_top_CORNER.lib``
-     - take again: written from the ECO's layout and its sign-off
-   * - ``drd_top.trunk_slow.txt``, ``drd_top.trunk_fast.txt``,
-       ``drd_top.trunk_plan.txt``, ``drd_top.floorplan.txt``,
-       ``drd_top.scan_chains.txt``
-     - take again: written from the ECO's layout and netlist
-   * - ``drd_top.lef``
-     - take again for its antenna data; its outline and its pins (names,
-       directions, layers and shapes) are release 1.0's, which
-       ``make handoff`` checks against release 1.0's abstract
-   * - every ``drd_port`` view
-     - unchanged: the same layout, parasitics and constraints as release
-       1.0, with the Liberty libraries renamed as below
-   * - ``integration.rst``, ``interface.rst``, ``specification.rst``
-     - take again
+   * - every view of both levels
+     - take again: every layout, netlist, parasitic file, constraint file,
+       timing model, trunk report, floorplan and chain list is written from
+       release 2.0's build and sign-off
+   * - ``LEVEL.spares.txt``
+     - new
+   * - outline, pins (names, directions, layers and shapes), pin order,
+       and the partitions' places in the top
+     - unchanged: ``make signoff`` compares both levels' routed outlines
+       and pins with ``flow/LEVEL/pins.txt``, which holds release 1.1's, so
+       a chip floorplan takes release 2.0 without change
 
-Release 1.1 also corrects the Liberty library names. Release 1.0 named the
-library of each Liberty view after the level alone, ``drd_top`` or
-``drd_port`` at every corner, so a session that read several corners held
-libraries of the same name. Release 1.1 names each library after the level
-and the corner (``drd_top_slow``, ``drd_port_fast`` and so on). The cells
-keep the level's name, so netlists link as before, but a script that names
-a library must use the new names. Only the hand-off copies are renamed,
-because the top's own build reads the partition's views under their old
-name.
+Releases 1.0 and 1.1 are built by ``make signoff`` at their own commits,
+794de8b and 8a7fa01. Figures quoted from run signoff-8 in these notes are
+release 1.0's; for release 2.0 the hand-off files and the README give the
+figures.
 
-Figures quoted from run signoff-8 in these notes are release 1.0's. For the
-top of release 1.1 the hand-off files give the figures.
+Metal-only changes
+------------------
+
+A change after tape-out can be made in the metal layers and vias alone with
+the spare cells of each level (*Ashore-DRD specification*, "Spare cells").
+``LEVEL.spares.txt`` lists every spare by cluster. A chip-level change takes
+these steps on the routed block:
+
+1. Find the patch at its rectification point and pick the cells from the
+   nearest clusters that hold each kind, within the specification's
+   distance bound (250 um in a partition, 300 um at the top).
+2. Cut the chosen inputs from their tie nets and the old driver from the
+   net that the patch takes over, and join the spares' inputs and outputs
+   to the design's nets in metal. Outputs are open, so no spare needs
+   cutting on that side.
+3. A spare flop is already clocked from its region's branch, behind the
+   region's gate where it has one. Where it must be reset, cut ``RESET_B``
+   from its tie-high and join it to a net of its branch's reset tree that
+   drives fewer than eight loads; the spare check holds such a net within
+   600 um of every spare flop. It is on no scan chain.
+4. Route the changed nets incrementally, keep every base layer and every
+   cell in place, and time, extract and check the block again.
+
+A change inside a partition is made on the partition, once, and reaches all
+four copies. Paths that cross the top's south band and channels are changed
+inside a partition, since the band and the channels hold only the
+partitions' port buffers and repeaters.
 
 Not checked at this level
 -------------------------
@@ -676,7 +692,8 @@ Not checked at this level
   reads each partition as its abstract, and the kit's deck passes most such
   cases. A stricter copy of the deck (``signoff help closing``) was run by
   hand on the top's GDS of runs signoff-4 to signoff-8 and on release 1.1's
-  ECO GDS and found none. It is not part of ``make signoff``. Nets from the chip into the block's pins are the chip's
+  ECO GDS and found none. It is not part of ``make signoff``, and it has not
+  been run on release 2.0's GDS. Nets from the chip into the block's pins are the chip's
   to check, with the antenna data of ``drd_top.lef``.
 * Flat timing. Sign-off times the top with each partition by its Liberty
   view. The project's flat timing of both netlists (``make targets``) covers

@@ -547,7 +547,8 @@ Window control is on the ungated trunk, so it sees strobes and writes while
 the partition clock is stopped. It also holds the counters of its port, so
 that an event outside a window, such as a strobe error, needs no gate to open.
 These counters, like the report store's count of dropped reports, hold at
-0xFFFF until ``lrst_n`` clears them, where release 1.0 wraps them to 0.
+0xFFFF until ``lrst_n`` clears them, where release 1.0 wraps them to 0
+(section "RTL freeze").
 It drives the partition's ``clock_enable`` from an enable register placed at
 the partition's clock entry, and registers ``window_start`` and ``window_end``
 on the top side of the boundary.
@@ -672,6 +673,24 @@ RTL freeze
 The RTL is frozen from commit c73d91e, the commit that set
 ``CANDIDATE_ENTRIES`` to five. A later change to it needs a reason from a
 report, a review or a failing test, and is recorded in the run records.
+
+.. list-table:: Changes to the frozen RTL
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Release
+     - Change
+     - Reason
+   * - 2.0
+     - the 21 event counters (WINDOWS.completed, WINDOWS.dropped,
+       STROBE_ERRORS, PEAK_EVENTS.lost and PEAK_EVENTS.queue_full of each
+       port, and STORE_DROPPED) hold at 0xFFFF until ``lrst_n`` clears them:
+       each counter's increment is gated by its all-ones term, in window
+       control and in the report store. Nothing else in the RTL changes.
+     - release 1.1 made this rule as a functional ECO on release 1.0's
+       routed top (section "ECO for release 1.1"); the base revision for
+       tape-out takes it into the RTL, so that the layout, the testbench and
+       the RTL agree again and a later fix starts from one source
 
 Floorplan
 ---------
@@ -811,9 +830,9 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area of the routed level over the free
-area of its core. The cell area counts logic, scan, clock tree, repair, hold
-and antenna cells, and leaves out fill and decap cells (the kit has no tap
-cells). The free area is the core less the macros and their halos. An SRAM's
+area of its core. The cell area counts logic, scan, clock tree, repair, hold,
+antenna and spare cells with their ties, and leaves out fill and decap cells
+(the kit has no tap cells). The free area is the core less the macros and their halos. An SRAM's
 halo is 20 um on its pin side and 10 um elsewhere. At the top a partition's
 halo is the south band, the channels and the margins around it up to the
 first row of the north strip, because these hold only the port buffers and
@@ -961,8 +980,9 @@ middle of the north strip.
 Scan
 ----
 
-Every flop is a scan flop. Each partition has four chains, hardened with it,
-and the top has two of its own, one on LCLK and one on HCLK, which makes 18
+Every functional flop is a scan flop. The spare flops are plain flops on no
+chain (section "Spare cells"). Each partition has four chains, hardened with
+it, and the top has two of its own, one on LCLK and one on HCLK, which makes 18
 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. The scan ports are
 declared in the RTL. Each chain stays on one clock tree, so none crosses
 between the LCLK and HCLK trees, whose insertion delays differ.
@@ -999,6 +1019,238 @@ handle.
 The chain numbering is given in *Ashore-DRD interface*, section "Test
 ports", and the chain lengths and the use of ``test_mode`` and ``scan_en``
 in *Ashore-DRD integration notes*.
+
+Spare cells
+-----------
+
+Release 2.0 is the base revision for tape-out. A fix after tape-out should
+change only the metal layers and vias, so both levels carry spare cells:
+gates and flops that are placed, powered and tied off, and that a later
+change wires in with metal alone. Releases 1.0 and 1.1 have none. The spares
+serve no function of release 2.0. They are a provision for that later
+change, made in the layout after synthesis, so the RTL and the synthesized
+cell counts do not include them. Their share of each level's cell area is
+given under "Measured".
+
+Changes worked through
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kinds and numbers below come from the changes that this design is
+likely to need, each made at its rectification point with the fewest gates.
+Delays are the worst arc of the kit's slow-corner Liberty at an input slew of
+0.1 ns and a load of 23 fF: INV 0.17, BUF2 0.18, NAND2 0.25, NOR2 0.30, AND2
+0.26, OR2 0.28, AOI21 0.32, OAI21 0.37, MUX2 0.36, XOR2 0.36, NAND4 0.46 and
+OR4 0.46 ns, and 0.39 ns from a flop's clock to its output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Change
+     - Smallest patch
+     - Gates on the joined path
+   * - release 1.1's counter rule, per counter
+     - the counter's all-ones term as four NAND4 on its 16 bits and an OR4
+       of them, which is low only at 0xFFFF, and an AND2 of that with the
+       counter's increment enable: 6 gates. Without NAND4 and OR4 the term
+       takes 15 two-input gates in four levels. The 21 counters take 84
+       NAND4, 21 OR4 and 21 AND2, 126 gates: 30 beside each window control
+       and 6 at the report store's dropped-report counter
+     - NAND4, OR4, AND2: 1.18 ns on the increment enable
+   * - a new status bit, read from existing logic
+     - an AND2 of the signal with the status register's read select into
+       the read data bit through an OR2: 2 gates
+     - AND2, OR2: 0.54 ns on the read path
+   * - a new bit of the global COLLISION register
+     - a shadow and an active flop, a MUX2 for the write and one for the
+       commit, an AND2 and an OR2 for the read, and in each window control a
+       flop and a MUX2 for the copy taken at the open strobe: 6 flops, 6
+       MUX2, 2 gates
+     - MUX2 on the write and commit paths, AND2 and OR2 on the read path
+   * - a changed compare or select in the peak picker or the correlator
+     - a MUX2 on a select, or an XOR2 that turns a compare's sense, or an
+       AND2 or OR2 that qualifies it: 1 or 2 gates
+     - up to two gates: 0.73 ns
+   * - a control signal delayed by one cycle
+     - a spare flop, with a BUF2 where the delayed signal drives far: 1 flop
+       and 1 gate
+     - a new path from the flop: 0.39 ns and a BUF2
+
+Release 1.1 made the first change by copying whole counters, 811 cells
+added and 677 removed (section "ECO for release 1.1"), which metal alone
+cannot do. The patch takes each counter's increment enable where it enters
+the counter. In release 1.0's netlist, which is the RTL without the rule, 18
+of the 21 enables are one net into two gates of the counter's low-order
+stage. WINDOWS.dropped of port 0 takes its two factors directly, and
+WINDOWS.completed of port 3 and STORE_DROPPED take the enable in both
+polarities. Each of those three needs one more gate (an AND2 on one factor,
+or a NAND2 for the inverted polarity), which the clusters hold. The AND2 takes
+over only the counter's pins, because ``drain_end`` also drives the window
+state and the sequence number.
+
+Some changes are out of reach of the set. A new bit of a per-port register
+with a commit (PATTERN, DETECT, PRESET) needs four shadow and four active
+flops and up to 11 MUX2 behind the bank gate, more than the bank's clusters
+hold. A bit that acts inside a partition needs a new partition pin, which
+metal alone cannot add, so configuration bits can act only at the top. A new
+register address also needs the AHB slave's address map patched on the HCLK
+side, with two NAND4 and a NOR2 there, for which the slave has a control
+cluster of its own.
+
+Kinds and clusters
+~~~~~~~~~~~~~~~~~~
+
+The spares stand in clusters of two kinds (``flow/scripts/spare_kinds.tcl``),
+each with the tie cells that hold its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Cluster
+     - Cells
+     - Area with ties
+   * - basic
+     - 2 INV, 1 BUF2, 2 NAND2, 2 NOR2, 1 AND2, 1 OR2, 1 AOI21, 1 OAI21,
+       1 MUX2, 1 XOR2, 1 reset flop (``sg13g2_dfrbpq_1``): 14 cells, with
+       4 tie-low and 1 tie-high
+     - 203 um2
+   * - control
+     - the basic cluster with a second AND2, 8 NAND4 and 2 OR4: 25 cells,
+       with 9 tie-low and 1 tie-high
+     - 365 um2
+
+A control cluster holds two counters' patches (8 NAND4, 2 OR4, 2 AND2), or
+an address decode with a register bit. A basic cluster holds one of the
+smaller changes. One flop a cluster serves every change above: a COLLISION
+bit takes the flops of two bank clusters and one in each window control.
+
+Control clusters stand at the centres of each control unit's registers,
+found by k-means after global placement, and more are added at the
+farthest register of any control unit until every such register lies within
+85% of the control bound, which leaves room for legalization. Basic clusters
+stand on a grid over the level's standard-cell area. A cluster in a macro or
+its 20 um halo moves to the nearest free point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Level
+     - Control clusters, derived minimum
+     - Basic clusters
+   * - ``drd_port``
+     - 2 at the peak picker and 3 at the candidate list, whose registers
+       spread over the datapath: 5
+     - 18, on a 240 um grid over the core
+   * - ``drd_top``
+     - 3 at each window control (five counters, two to a cluster), 3 at the
+       register bank (the shadow and active flops, their MUX2 and the
+       decode of a COLLISION bit), 1 at the report store, 1 at its
+       dropped-report counter and 1 at the AHB slave, which gives HCLK its
+       spare flop: 18
+     - 5, on a 600 um pitch along the middle of the north strip, since the
+       control clusters along the strip also hold every basic kind
+
+At the top the clusters stand in the north strip alone: the south band and
+the channels hold only the partitions' port buffers and repeaters, and a
+change on those paths is made inside a partition.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+A patch's wire runs from the logic to the cluster and back. The flow's wire
+estimate is 0.173 fF and 2.07 ohm a micron, so a leg of L um adds
+1.79 ps times (L/100) squared of wire delay beside its driver's share. The
+way out is driven by the design's own gate, taken as an X1 gate of 6.8 ps a
+fF (NAND2's worst edge), 1.18 ps a micron. The way back is driven by the
+patch's last gate, which is a non-inverting one (AND2, OR2, MUX2 or OR4, up
+to 4.4 ps a fF, 0.76 ps a micron) or the cluster's BUF2 (2.2 ps a fF). Both
+legs together cost 0.51 ns at 250 um and 0.61 ns at 300 um. A patch that
+starts at a weaker gate of the design (NAND4 or OAI21, up to 13 ps a fF)
+pays up to 0.32 ns more on a 300 um leg.
+
+The bound on the distance from any logic cell to the nearest cluster that
+holds each kind, in Manhattan distance to the cluster's centre, is 250 um in
+the partition, whose grid can be finer at little area, and 300 um at the
+top, whose strip is long and narrow. The control kinds (NAND4, OR4) are
+bounded over the control units' registers, the others over every logic cell
+(at the top, over the north strip's).
+
+.. list-table:: Patch delay at the bound, slow corner
+   :header-rows: 1
+
+   * - Patch
+     - Gates
+     - Partition (250 um)
+     - Top (300 um)
+   * - control: counter rule
+     - 1.18 ns
+     - 1.69, taken as 1.7 ns
+     - 1.79, taken as 1.8 ns
+   * - basic: up to two gates, the last non-inverting
+     - 0.73 ns
+     - 1.24, taken as 1.3 ns
+     - 1.34, taken as 1.4 ns
+
+A patch is made where the joined path has that slack (``SPARE_PATCH`` of
+each level). ``make spares`` prints, for each control unit and for every
+register of the level, the worst setup slack at the slow corner and the
+share of register inputs whose slack covers each patch (section
+"Measured"). A change on a path with less slack needs a restructured path,
+which metal alone may not give.
+
+Rules
+~~~~~
+
+- Spares are made by ``flow/scripts/spares.tcl`` after global placement,
+  which finds the control units' registers and the macros by query, and are
+  legalized with every other cell by the detailed placer. They count in
+  utilization.
+- Every input of a spare but a flop's clock is tied, ``RESET_B`` to a
+  tie-high and every other input to a tie-low of its own cluster. No tie net
+  drives more than 8 loads, the kit's fanout limit, which sign-off applies
+  to every net. Outputs are left open.
+- Spare gates, their ties and their tie nets carry a dont_touch, so that no
+  repair removes or resizes them.
+- Each spare flop is a sink of the clock tree from the start. Before the
+  tree is built its clock pin joins the clock net of its control unit's
+  register nearest to the cluster, or for a basic cluster of the nearest
+  functional flop, so it hangs on the branch that serves its region, behind
+  the region's gate where the region has one (the partition's gate, the
+  top's store or bank gate, the ungated trunk of window control, or HCLK at
+  the AHB slave). It has no dont_touch, which would stop the tree builder.
+  A later change then needs no clock wiring: joining a full leaf of the tree
+  would break the fanout limit, and metal alone cannot add a clock buffer.
+  The insertion, skew and gated-share scripts count the spare flops as the
+  sinks that they are.
+- A spare flop has its ``D`` tied low, ``Q`` open and ``RESET_B`` tied
+  high. A change that needs the flop reset cuts ``RESET_B`` from its tie and
+  joins it to the reset tree of its branch at a net of that tree with a
+  load to spare. The spare check holds such a net within 600 um of every
+  spare flop, and enough spare loads within that distance of each cluster
+  for all of its flops. A 600 um leg from a tree buffer costs about 0.5 ns
+  of a reset path whose recovery slack the check also prints. A flop whose
+  value is loaded before it is read keeps its tie.
+- No spare is on a scan chain: the chains are stitched before the spares
+  are made, and the spare flops are plain flops. A flop that a change puts
+  into use is therefore not scanned, and its few faults go untested.
+- The spare check (``make spares``) measures on each routed level the
+  spares by kind against the clusters above, the distance bounds, the ties
+  and their loads, the open outputs, the spare flops' branches, chains and
+  reset reach, and the spares' share of the cell area. The floorplan check
+  in CI holds the placed levels to the same rules. The floorplan check's
+  chain rule leaves the spare flops out by name, since they are plain flops
+  on no chain by design.
+- The hand-off holds a spare map of each level (``LEVEL.spares.txt``),
+  written from the routed layout.
+
+Measured
+~~~~~~~~
+
+The spare check and the slack report of each release run give the clusters,
+cells, distances, reset reach and area of each level, and the slack of the
+paths that a patch joins. The README and the run's record quote them.
 
 Verification and sign-off
 -------------------------
@@ -1058,11 +1310,11 @@ simulator. Each run is selected by a plusarg.
      - a window of 262,144 cycles ended by its length on each port, with
        responses in window cycles 2^5 to 2^17, then a late close
    * - ``test=counters``
-     - release 1.1 only (``eco/``): each of the 21 event counters read one
-       event short of 0xFFFF, at it and past it, then cleared by ``lrst_n``
-       and counted once more. WINDOWS.completed and PEAK_EVENTS.queue_full
-       are deposited near 0xFFFF in the project's own builds and stay below
-       it in the sign-off command's bench
+     - each of the 21 event counters read one event short of 0xFFFF, at it
+       and past it, then cleared by ``lrst_n`` and counted once more.
+       WINDOWS.completed and PEAK_EVENTS.queue_full are deposited near
+       0xFFFF in the project's own builds and stay below it in the sign-off
+       command's bench, whose time budget they would exceed
 
 The resets run is also repeated from random start states. The responses at
 window cycles that are powers of two make fine timing read its first word,
@@ -1119,16 +1371,23 @@ the partition and for the top. The project's own scripts cover the rest.
      - utilization, keep-outs, pin sides, macro orientation, partition
        pitch, site grid and channel width, no top flops in the south band or
        channels, chains, routing layers
+   * - spare check
+     - the spare cells of each level against section "Spare cells": kinds
+       and counts, distance bounds, ties and their loads, open outputs,
+       spare flops on their region's clock branch and in no chain, area
+       share; on the routed levels and, in CI, on the placed ones
+   * - pin check
+     - the outline and every pin's name, direction, layer and shape of each
+       level equal to releases 1.0 and 1.1 (``flow/LEVEL/pins.txt``)
 
 CI runs the sign-off command's lock, design and bench checks and its early
-checks on each level, the bench's checks inside the design on their patched
-copies of the RTL, the flow through global placement of the partition,
-an equivalence check of that netlist against the RTL, and the floorplan and
-scan check. For release 1.1 it also applies the ECO's patches to a copy,
-runs the project's bench on it and the sign-off command's lock, design and
-bench checks of the ECO level, and runs the counters test on release 1.0's
-RTL, where it must fail. The full build from a clean checkout to GDS, with sign-off at
-each level and the scripts above, runs outside CI.
+checks on each level, the bench's checks inside the design and the counters
+run on their patched copies of the RTL (the counters run must fail on a
+copy whose counters wrap), the flow through global placement of both levels,
+an equivalence check of the partition's netlist against the RTL, and the
+floorplan, scan, spare and pin checks on both placed levels with their bad
+cases. The full build from a clean checkout to GDS, with sign-off at each
+level and the scripts above, runs outside CI.
 
 Targets
 -------
@@ -1189,58 +1448,37 @@ extracted parasitics, at the partition and top levels.
    * - slew, capacitance, fanout, antennas, DRC, LVS
      - no violation, no waiver
      - sign-off
+   * - spare cells
+     - kinds, counts, distance bounds and rules of section "Spare cells"
+     - spare check, floorplan check
+   * - outline, pins and pin order
+     - as in releases 1.0 and 1.1
+     - pin check
 
 ECO for release 1.1
 -------------------
 
-Release 1.1 changes one rule of release 1.0. The 21 event counters
-(WINDOWS.completed, WINDOWS.dropped, STROBE_ERRORS, PEAK_EVENTS.lost and
-PEAK_EVENTS.queue_full of each port, and STORE_DROPPED) hold at 0xFFFF
-instead of wrapping, until ``lrst_n`` clears them. The change is made as a
-functional ECO on release 1.0's routed top. Release 1.0's RTL, constraints
-and flow scripts stay as they are, so ``make`` still rebuilds and signs off
-release 1.0's database, and the partitions are not touched.
+Release 1.1 (commit 8a7fa01, run signoff-10) made the counters' rule of
+section "RTL freeze" as a functional ECO on release 1.0's routed top; release
+2.0 has it in the RTL, and ``make signoff`` at commit 8a7fa01 builds release
+1.1 again. The patched RTL was synthesized with release 1.0's script, the
+fan-in cones of the 336 changed registers were copied from the new netlist
+into the routed layout by register name, the old cones' gates that then drove
+nothing were removed, and the new cells were legalized with every release
+1.0 cell locked and routed incrementally. A sign-off configuration of its
+own held the result to release 1.0's ports, pins, outline, clock trees,
+placement and TopMetal1 wiring.
 
-The RTL and testbench changes are patches in ``eco/``, which make applies
-to a copy of the sources in ``build/eco``. The patched RTL is synthesized
-with release 1.0's script against the same partition views. The registers
-that the RTL patch changes are named in ``eco/registers.txt``. For each of
-them, ``scripts/eco_cones.py`` takes the fan-in cone of its D input from the
-new netlist, up to registers, macros, partitions and ports, and finds the
-cone's inputs in the routed layout by the name of their register and pin.
-Register names match between the two netlists, and gate and net names do
-not, so every gate of a cone is copied under a new name (``eco_`` and the new
-netlist's name). The old cones' gates that drive nothing once the registers
-take their new cones are listed for removal.
+The patch added 811 cells and removed 677, and 2,154 nets were routed again.
+A metal-only change cannot be made that way: it cannot add cells, and the
+rule needed about six gates a counter at its rectification point (section
+"Spare cells"), where release 1.1 copied whole counters.
 
-``flow/scripts/eco_top.tcl`` applies the patch to release 1.0's final
-database. Fill is taken out, each new cell is created at the register that it
-was copied for, the dead gates are removed, and the new cells are legalized
-with every release 1.0 cell locked. The wires of every net whose pins
-changed are destroyed and routed again incrementally, antennas are checked
-and repaired for up to three rounds, and fill is put back. The flow's last
-stage then writes the final views of the ECO level. Every cone input of this
-patch is a register output, so no new gate is driven by a partition, which
-would need an antenna diode beside it. The script fails if one is.
-
-The ECO level has its own sign-off configuration, ``drd_top_eco``, with the
-top's locked limits and settings. Its ``[frozen]`` table compares the result
-with release 1.0's routed top: the ports, pins and their order, the outline,
-the clock trees with their buffers and sinks, the placement of every release
-1.0 cell (the partitions' instances and the macros included) and the wiring
-on TopMetal1, which carries the power grid's straps. The removed gates are
-listed in that table, printed by ``make eco-except``, and the ECO stage
-fails if the list differs from what it removed.
-
-The patch's size is bounded as follows. Synthesis maps an n-bit counter that
-holds on a condition as an incrementer, a select on each bit and the
-condition's logic, the all-ones term included, which comes to fewer than
-three cells a bit. The 21 counters have 336 bits, so at most 1,008 cells are
-added. The release 1.0 cones that are removed are the same counters without
-the all-ones term, so the same bound holds for removed cells. Each added cell
-drives one net, and each can leave at most one more net with changed pins
-(a register output that gains loads, or a net that loses a removed gate),
-so at most 2,016 nets have changed pins. The detailed router also moves the
-wires of neighbouring nets where a new wire needs their tracks, at most one
-neighbour for each net that it routes, so at most 4,032 nets are routed
-again. These bounds are goals of the ECO's sign-off configuration.
+The bound on rerouted nets was first derived as 2,016 (each added cell's net
+and at most one more net with changed pins per cell) and was raised to
+4,032 after the first ECO run had rerouted 2,154, on the assumption that the
+router moves at most one neighbouring net for each net that it routes. No
+run or argument showed that assumption, and the first run's miss stands in
+its record (run eco-1). A later ECO derives its bounds before its first run,
+from a stated model of what the router moves, and a run that exceeds one is
+a listed miss.
