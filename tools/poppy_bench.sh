@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 set -u
-# BENCH_ROOT names a patched copy of the sources, such as the ECO's
+# BENCH_ROOT names a patched copy of the sources to run instead
 cd "${BENCH_ROOT:-$(dirname "$0")/..}"
 
 # the runs of the Verilator script, so that both run the same list
