@@ -167,7 +167,7 @@ check-cases:
 		grep -qxF "$$line" $(BUILD)/cases/spare_bad_port.log || { echo "spare_bad_port.def: no '$$line'"; exit 1; }; \
 	done; echo "tests/cases/spare_bad_port.def: the spare check fails on the bad case as it must"; \
 	grep "^FAIL" $(BUILD)/cases/spare_bad_port.log | grep -v "spare_distance" | head -6
-	awk '/^    - rpt_valid / { pin = 1 } pin && $$0 ~ /PLACED/ { sub(/PLACED \( [0-9]+/, "PLACED ( 480" ) } pin && /;$$/ { pin = 0 } { print }' \
+	awk '/^    - rpt_valid / { pin = 1 } pin && $$0 ~ /PLACED|FIXED/ { sub(/(PLACED|FIXED) \( [0-9]+/, "FIXED ( 480" ) } pin && /;$$/ { pin = 0 } { print }' \
 		$(BUILD)/drd_top/placed.def > $(BUILD)/cases/moved_pin_top.def
 	@if python3 scripts/pin_table.py $(BUILD)/cases/moved_pin_top.def flow/drd_top/pins.txt > $(BUILD)/cases/moved_pin_top.log; then \
 		echo "moved_pin_top.def: the pin check passed a moved pin"; exit 1; \
