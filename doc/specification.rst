@@ -1248,9 +1248,40 @@ Rules
 Measured
 ~~~~~~~~
 
-The spare check and the slack report of each release run give the clusters,
-cells, distances, reset reach and area of each level, and the slack of the
-paths that a patch joins. The README and the run's record quote them.
+``make spares`` on the routed levels of release 2.0 (run signoff-11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``drd_port``
+     - ``drd_top``
+   * - control clusters (derived, added for the bound), basic clusters
+     - 7 (5, 2), 18
+     - 23 (18, 5), 5
+   * - spare cells, ties
+     - 427, 160
+     - 645, 255
+   * - spare area, share of the cell area
+     - 6,211 um2, 1.66%
+     - 9,404 um2, 2.91%
+   * - utilization with the spares
+     - 56.9%
+     - 57.7%
+   * - worst distance to a basic kind, to NAND4 and OR4
+     - 208.0 um, 195.6 um
+     - 282.7 um, 205.0 um
+   * - worst distance to a reset net with a load to spare
+     - 476.2 um
+     - 360.2 um
+   * - register inputs covering a control patch: every register, worst
+       control unit
+     - 97.1%, peak picker 72.6%
+     - 93.8%, report store 86.9%
+
+Every window control's and the dropped-report counter's register inputs
+have the slack of a control patch, so release 1.1's rule could be made on
+this layout in metal alone. The run's record gives every unit.
 
 Verification and sign-off
 -------------------------

@@ -213,3 +213,23 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0, 0
      - 0, 0, 0
      - 368,922, 311,023, 312,305
+   * - bench-4
+     - drd_port, drd_top
+     - release 2.0's sources: the counters run in the sign-off bench, its
+       wrap case in CI, coverage and mutants as before
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-11
+     - drd_port, drd_top
+     - release 2.0, clean checkout: SIGNOFF PASS at both levels, every
+       target met with the spare and pin checks, hand-off read back
+     - +1.394, +0.433
+     - 0, 0
+     - +0.117, +0.104
+     - 0, 0
+     - 0, 0
+     - 374,360, 323,509
