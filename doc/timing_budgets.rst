@@ -270,6 +270,14 @@ signoff-7) the strip asks for 255.94 um, and the die is 3,053.76 x
 1,626.88 um (4,968,101 um2, 1.88:1), with 257.04 um of strip in the core's
 rows and 117.18 um of rows (31) under each SRAM's halo.
 
+From release 2.0 the outlines are those of release 1.1, so that a chip
+floorplan takes a new release without change: the outline script still
+derives each outline from the synthesized area and prints it, and keeps the
+outline of ``flow/LEVEL/pins.txt``. Release 2.0's top synthesizes to 11,932
+cells and both derived outlines equal the kept ones. The spare cells are
+added in the layout and take the rest of the band: 56.9% and 57.7% with them
+(run signoff-11).
+
 The outlines of runs signoff-4 to signoff-6 were sized differently for the
 two levels. The partition was sized for 56% of its synthesized area, so it
 measured 67.6% once routed, and the strip was sized for 58% of its routed
