@@ -21,6 +21,12 @@ requirements and the specification and worked through the counter rule and
 a new register bit mapped onto the nearest spares, a spare flop put to use
 behind a regional gate, and utilization with the spares at both levels, on a
 development placement of the partition and release 1.0's placed top.
+Rows H1 to H10 are the review of release 2.1's high-water flag, made with
+spare cells on release 2.0's routed top, for which the reviewer was given
+the requirements, the specification and the interface and worked a set, a
+read and a clear through cycle by cycle with the store's gate closed,
+``lrst_n`` alone with the flag set, and the patch's wires against the held
+masks. H7 to H10 are cases that the change's own derivation answers.
 *Ashore-DRD specification* describes the design with every fix in place.
 
 .. list-table::
@@ -478,3 +484,85 @@ Review of the implemented block
      - The texts name the spares. The check also requires, for each cluster,
        spare reset loads within the reset bound for all of its flops.
      - spare check in run signoff-11
+   * - H1
+     - The read mux's select and its 1 input came from the STORE select,
+       which decodes the held address alone. The bank's gate also passes
+       the copy edge after an access, at which the RTL holds
+       ``read_data_q[17]``, so a read of STORE at level 191 whose copy
+       cycle sees 192 loads 1 at the copy edge where the RTL keeps 0, and
+       equivalence fails on that register.
+     - serious
+     - A spare AND2 forms the access to STORE from ``access_q`` and the
+       STORE select, and drives the o21ai and the mux's 1 input. The bound
+       on rerouted nets became 37 with it, before any sign-off run of the
+       ECO.
+     - equivalence of the ECO's layout with the patched RTL
+   * - H2
+     - The reset leg's net was said to have five loads, ``level_q[0]`` to
+       ``level_q[6]`` among them, which are seven.
+     - minor
+     - The text gives the net's loads from release 2.0's netlist: three
+       reset-tree buffers and two registers.
+     - spare slack (recovery and removal at the flag's ``RESET_B``)
+   * - H3
+     - The joined-paths table left out the paths from ``access_q``, from the
+       held address through the STORE decode, and from the HCLK side into
+       the enable, and counted only the added gates on the address path to
+       the flag.
+     - major
+     - Every path into each joined input is listed with all of its gates,
+       the existing decode included, and the spare slack script times
+       every joined input at both corners.
+     - spare slack on the ECO's layout
+   * - H4
+     - Nothing showed that release 2.0 has a path from the bank's
+       ``read_data_q[17]`` to ``ahb_hrdata[17]``; bit 17 of STORE read 0,
+       and a tie cannot be undone in metal.
+     - major
+     - The specification names the path's cells in release 2.0's netlist
+       (an a22oi and an inverter into the HCLK side's ``read_data_q[17]``,
+       then the output buffer); other registers' bit 17 keeps it.
+     - equivalence of the ECO's layout with the patched RTL
+   * - H5
+     - The interface gave no outcome for a clear of the flag while the
+       level crosses 192 during the write's bridge crossing.
+     - minor
+     - "Requests that meet" states that either outcome may occur.
+     - none (an ordering that the ports cannot see)
+   * - H6
+     - The test ports table put every other LCLK flop of the top on chain
+       16, and the flag is on no chain.
+     - minor
+     - The table names the flag as not scanned.
+     - scan shift of the ECO's netlists
+   * - H7
+     - The existing STORE checks (runs ``store`` and ``counters`` and the
+       quiet-state checks) fill the store past 192 or clear bit 16 alone,
+       so they must expect bit 17.
+     - major
+     - The bench patch takes bit 17 into the model's STORE word and every
+       STORE check, and on release 2.0's RTL exactly the runs that read
+       STORE past 192 fail.
+     - ``make eco-bench-release`` in CI
+   * - H8
+     - A read in the first cycle at 192 finds the flag register still
+       clear, since it is set by that cycle's edge.
+     - major
+     - The read returns the flag or the level compare.
+     - ``+test=high_water``, equivalence
+   * - H9
+     - Only figures of the sign-off run can be its goals, so bounds on
+       masks, slack and the reset leg cannot stand as goals.
+     - minor
+     - Cells added, removed, resized and moved and nets rerouted are goals
+       of ``drd_top_eco``, the masks are held by ``[frozen]`` layers, and
+       the joined inputs and the reset leg are the spare slack script's.
+     - run of ``drd_top_eco`` and ``make targets``
+   * - H10
+     - A metal-only change is only worth its masks if it starts from the
+       layout that was taped out.
+     - serious
+     - ``make`` compares the rebuilt top's netlist and spare map with run
+       signoff-11's manifest and its stream without time stamps with that
+       run's, and stops the ECO on a difference.
+     - ``make eco-start`` in the release run

@@ -654,6 +654,49 @@ Releases 1.0 and 1.1 are built by ``make signoff`` at their own commits,
 release 1.0's; for release 2.0 the hand-off files and the README give the
 figures.
 
+Release 2.1
+-----------
+
+Release 2.1 adds STORE[17], the high-water flag (*Ashore-DRD interface*,
+"Registers"), to release 2.0's taped-out top as a metal-only change made
+with ten of its spare cells (*Ashore-DRD specification*, "ECO for release
+2.1"). Every cell of release 2.0 stays in place with its size, fill
+included, and the partition does not change. The ``release`` column of
+``MANIFEST.tsv`` gives 2.1 for the top's views and 2.0 for the partition's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Masks
+     - Release 2.1 against 2.0
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - changed
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged, checked by sign-off's ``[frozen]`` table
+   * - every base layer (Activ, GatPoly, implants, Cont and the rest)
+     - unchanged, checked as ``base_layers``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Views
+     - From release 2.0
+   * - ``drd_top.gds``, ``drd_top.v``, ``drd_top.pg.v``, the top's SPEF,
+       Liberty and resolved SDC files, trunk reports and plan, floorplan,
+       scan chains and ``drd_top.spares.txt``
+     - take again: written from the ECO's layout and its sign-off. The
+       spare map marks each used spare with the net it drives
+   * - ``drd_top.lef``
+     - take again, though its outline, pins and pin order are release
+       2.0's (the pin check compares them)
+   * - every view of ``drd_port``
+     - unchanged in content, written again from the same commit's build of
+       release 2.0
+   * - documents
+     - take again: the interface gains STORE[17]
+
 Metal-only changes
 ------------------
 
@@ -674,8 +717,10 @@ these steps on the routed block:
    from its tie-high and join it to a net of its branch's reset tree that
    drives fewer than eight loads; the spare check holds such a net within
    600 um of every spare flop. It is on no scan chain.
-4. Route the changed nets incrementally, keep every base layer and every
-   cell in place, and time, extract and check the block again.
+4. Route each changed net whole again, since a router joins pins and not
+   existing wires, with every other wire held fixed, keep every base layer
+   and every cell in place, and time, extract and check the block again.
+   Release 2.1 was made that way (``make final-eco``).
 
 A change inside a partition is made on the partition, once, and reaches all
 four copies. Paths that cross the top's south band and channels are changed

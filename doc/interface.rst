@@ -140,7 +140,8 @@ Chain      Clock  Flip-flops from scan input to scan output
 =========  =====  ===================================================
 4p + j     LCLK   a segment of the top's LCLK flops, then chain j of
                   port p (j from 0 to 3)
-16         LCLK   the rest of the top's LCLK flops
+16         LCLK   the rest of the top's LCLK flops, except the
+                  STORE high-water flag, which is not scanned
 17         HCLK   the top's HCLK flops
 =========  =====  ===================================================
 
@@ -181,10 +182,16 @@ Offset   Name                  Access  Fields
 0x104    COLLISION_COMMIT      W       [0] write 1: copy COLLISION to the active set
 0x108    ACTIVE_COLLISION      R       active settings, as COLLISION
 0x10C    STORE                 R/W1C   [8:0] reports in the store (0 to 256), [16] overflow
-                                       (sticky, write 1 to clear)
+                                       (sticky, write 1 to clear), [17] high water (sticky,
+                                       write 1 to clear)
 0x110    STORE_DROPPED         R       [15:0] reports dropped with the store full
 0x114    ID                    R       0x44524401
 =======  ====================  ======  =====================================================
+
+STORE.high_water is set in every cycle in which STORE[8:0] is 192 or more,
+so that the ranging engine can raise the drain's priority before reports are
+dropped. A read that returns STORE[8:0] of 192 or more also returns [17] set,
+in the first cycle at 192 too. Releases up to 2.0 read [17] as 0.
 
 Unlisted bits read 0 and ignore writes. Writes to read-only registers are
 ignored with OKAY. Reads of COMMIT and COLLISION_COMMIT return 0. Reset
@@ -209,6 +216,12 @@ PRESET write during a window                               takes effect at once,
 a report arrives with the store full                       report dropped, STORE_DROPPED counts it,
                                                            STORE.overflow set
 STORE overflow clear in the cycle of a new drop            the flag stays set
+STORE high-water clear with STORE[8:0] at 192 or more      the flag stays set
+STORE write of 1 to [16] alone, or to [17] alone           the other flag is unchanged
+STORE high-water clear with the store empty                the flag clears, as at any level below 192
+STORE high-water clear while STORE[8:0] crosses 192        either outcome: the level in the LCLK cycle
+                                                           of the access decides
+``lrst_n`` with the high-water flag set                    the flag reads 0 after the reset
 open strobe while the port drains                          counted in WINDOWS.dropped, not processed
 two ports request the merge unit in one cycle              round robin, starting after the port last
                                                            served
