@@ -106,6 +106,36 @@ foreach partition $partitions {
   set strip_y0 [expr {max($strip_y0, [[$partition getBBox] yMax])}]
 }
 
+# spares in use: a gate with an input off its tie and its output on a net,
+# or a flop with D or RESET_B off its tie. A gate that drives a net from
+# tied inputs counts as unused, so the open rule reports it.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set used {}
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    set name [master_of $inst]
+    if {[string match sg13g2_tie* $name]} continue
+    set drives ""
+    set joined 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set drives [$net getName] }
+      } elseif {[$iterm isInputSignal]} {
+        set source [driver $net]
+        if {$source eq "" ? [llength [$net getBTerms]] > 0 : ![string match sg13g2_tie* [master_of $source]]} { set joined 1 }
+      }
+    }
+    if {$joined && ($drives ne "" || $name eq $::spare_flop)} { dict set used $inst [list $cluster $drives] }
+  }
+}
+
 # 1. kinds and counts against the derived clusters
 set problems {}
 set found {basic 0 control 0}
@@ -115,6 +145,7 @@ dict for {cluster insts} $clusters {
   set kind [expr {[string index $cluster 0] eq "c" ? "control" : "basic"}]
   dict incr found $kind
   set have {}
+  set unused {}
   set sx 0
   set sy 0
   set n 0
@@ -122,6 +153,7 @@ dict for {cluster insts} $clusters {
     set name [master_of $inst]
     if {[string match sg13g2_tie* $name]} continue
     dict incr have $name
+    if {![dict exists $used $inst]} { dict incr unused $name }
     dict incr by_kind $name
     lassign [centre $inst] x y
     incr sx $x
@@ -138,7 +170,7 @@ dict for {cluster insts} $clusters {
     set h [expr {[dict exists $have $master] ? [dict get $have $master] : 0}]
     if {$w != $h} { lappend problems "cluster $cluster ($kind) holds $h $master, the kind holds $w" }
   }
-  dict set centres $cluster [list [expr {$sx / $n}] [expr {$sy / $n}] [dict keys $have]]
+  dict set centres $cluster [list [expr {$sx / $n}] [expr {$sy / $n}] [dict keys $have] [dict keys $unused]]
 }
 # the basic grid is fixed by the floorplan; control clusters are the
 # derived minimum and up to 8 more that the distance bound adds
@@ -156,11 +188,22 @@ foreach master [lsort [dict keys $by_kind]] {
   lappend summary "[regsub {^sg13g2_} $master {}] [dict get $by_kind $master]"
 }
 puts "spares $level: [dict get $found control] control clusters ([dict get $expected control] derived, [expr {[dict get $found control] - [dict get $expected control]}] added for the bound) and [dict get $found basic] basic clusters; [join $summary {, }]"
+if {[dict size $used]} {
+  set lines {}
+  dict for {inst info} $used {
+    lassign $info cluster drives
+    lappend lines "spare used: [$inst getName] [master_of $inst] cluster $cluster drives [expr {$drives eq "" ? "nothing" : $drives}]"
+  }
+  puts [join [lsort $lines] \n]
+  puts "spare_used $level: [dict size $used] of [tcl::mathop::+ {*}[dict values $by_kind]] spares in use, left out of the distance, tie, open and flop checks"
+}
 
 # 2. distance from each logic cell to the nearest cluster of each kind
 set kinds {}
+set unused_kinds {}
 dict for {cluster info} $centres {
   foreach master [lindex $info 2] { dict lappend kinds $master $cluster }
+  foreach master [lindex $info 3] { dict lappend unused_kinds $master $cluster }
 }
 proc unit_of {inst} {
   if {![string match sg13g2_*df* [master_of $inst]]} { return "" }
@@ -185,6 +228,13 @@ foreach master [lsort [dict keys $kinds]] {
   set holders [dict get $kinds $master]
   set control_only [expr {[llength $holders] == [llength [lsearch -all -glob $holders c*]]}]
   set bound [dict get $bounds [expr {$control_only ? "control" : "basic"}]]
+  set holders {}
+  if {[dict exists $unused_kinds $master]} { set holders [dict get $unused_kinds $master] }
+  if {[llength $holders] == 0} {
+    puts "spare_distance $level [regsub {^sg13g2_} $master {}]: every one in use, bound $bound um"
+    lappend problems "$master: every one in use"
+    continue
+  }
   set worst 0
   set worst_cell ""
   foreach item $measured {
@@ -211,12 +261,6 @@ if {$strip_y0 >= 0} {
 
 # 3. inputs tied to the cluster's own ties, 4. tie loads, 5. outputs open,
 # 6. flops on their region's branch and in no chain
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
 # the clock branch of a net: the first regional gate above it, else its
 # clock multiplexer or port
 proc branch {net} {
@@ -368,7 +412,7 @@ set flops {}
 dict for {cluster insts} $clusters {
   foreach inst $insts {
     set name [master_of $inst]
-    if {[string match sg13g2_tie* $name]} continue
+    if {[string match sg13g2_tie* $name] || [dict exists $used $inst]} continue
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
