@@ -62,7 +62,7 @@ rc() {
         note="scripts/trunk_report.tcl: trunk arrival at the regional gates, gating-check slack" ;;
       drd_top.floorplan.txt) kind=floorplan; note="outline, pins by side and layer, TopMetal1 straps, feed rows" ;;
       drd_top.scan_chains.txt) kind=scan-chains; mode=shift; note="chain lengths traced through the routed netlists" ;;
-      *.spares.txt) kind=spare-map; note="spare cells by cluster, kind, place and instance, from the routed layout" ;;
+      *.spares.txt) kind=spare-map; note="spare cells by cluster, kind, place and instance, from the routed layout, a used spare with the net that it drives" ;;
       *.rst) kind=document; note="doc/$file" ;;
       *) echo "handoff_manifest: $file is no known view" >&2; exit 1 ;;
     esac
