@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Metal-only patch of a routed layout with its spare cells.
-
-usage:
+"""usage:
   eco_patch.py plan START.def SPARES.txt LIBERTY PATCH.tsv OUT_DIR
   eco_patch.py splice OUT_DIR ROUTED_SCRATCH.def FINAL.def
 """

@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
-"""Compares a rebuilt top with the release that an ECO must start from.
+"""usage: scripts/eco_start.py MANIFEST RELEASE_TSV NETLIST SPARES GDS
 
-usage: scripts/eco_start.py MANIFEST RELEASE_TSV NETLIST SPARES GDS
-
-MANIFEST is the release run's hand-off manifest, RELEASE_TSV the digest of
-its stream (scripts/gds_digest.py), and NETLIST, SPARES and GDS the views
-written again from the rebuilt layout as the hand-off writes them. Exits 1
-on any difference, so that no ECO runs on another layout.
+MANIFEST is the release run's hand-off manifest and RELEASE_TSV the digest
+of its stream; NETLIST, SPARES and GDS are written from the rebuilt layout
+as the hand-off writes them.
 """
 import csv
 import hashlib

@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
-"""Digest of a GDS stream with its time stamps left out.
+"""usage: scripts/gds_digest.py FILE.gds
 
-usage: scripts/gds_digest.py FILE.gds
-
-Prints the file's sha256 and the sha256 of the same records with the dates
-of BGNLIB and BGNSTR set to zero, since the stream writer stamps the time
-of each run there and nothing else differs between two streams of one
-layout.
+Prints the file's sha256, and that of its records with the dates of BGNLIB
+and BGNSTR set to zero, since the stream writer stamps each run's time
+there.
 """
 import hashlib
 import sys

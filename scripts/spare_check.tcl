@@ -1,20 +1,5 @@
-# Spare cells of a placed or routed level against the specification's
-# section "Spare cells" and the level's spare settings in its flow
-# configuration. Environment: LEVEL, DEF, MACROS (whose LEFs are read), and
-# for the top PORT_LEF, the partition's abstract.
-#
-# Checks: the spares by kind against the derived clusters; the largest
-# Manhattan distance from a logic cell to the nearest cluster that holds each
-# kind, against its bound (the control units' registers for the kinds that
-# only control clusters hold); every spare input tied, RESET_B high and the
-# rest low, to a tie of its own cluster; the loads of every tie net of the
-# level; every spare output open; every spare flop on the clock branch of
-# its nearest functional flop and in no scan chain, with a net of its
-# branch's reset tree that has a load to spare within the reset bound; and
-# the spares' share of the cell area. At the top the distances are taken over the north strip:
-# the cells of the south band and the channels are port buffers and
-# repeaters of the partitions' signals, whose changes are made inside a
-# partition, and the log names each of them.
+# environment: LEVEL, DEF, MACROS (whose LEFs are read), and for the top
+# PORT_LEF, the partition's abstract
 source [file join [file dirname [info script]] .. flow scripts spare_kinds.tcl]
 
 set level $::env(LEVEL)
@@ -101,6 +86,9 @@ foreach inst [$block getInsts] {
     lappend logic $inst
   }
 }
+# at the top, distances are taken over the north strip: the south band and
+# the channels hold the partitions' port buffers and repeaters, whose
+# changes are made inside a partition
 set strip_y0 -1
 foreach partition $partitions {
   set strip_y0 [expr {max($strip_y0, [[$partition getBBox] yMax])}]

@@ -1,8 +1,6 @@
-# routing of a metal-only patch on the top's routed layout, in a scratch
-# session of its own.
 # environment: PATCHED_DEF, NETS (the patch's nets by category), PORT_VIEWS,
-# LAYERS (the routing layers, such as Metal2-Metal3), THREADS, OUT (DEF),
-# DRC (the router's violations)
+# LAYERS (such as Metal2-Metal4), THREADS, OUT (DEF), DRC (the router's
+# violations)
 source scripts/handoff_libs.tcl
 
 foreach lef [handoff_lefs drd_top $::env(PORT_VIEWS)] {

@@ -1,27 +1,3 @@
-# Spare-cell clusters, made after global placement and legalized with the
-# rest (specification, section "Spare cells").
-#
-# Control clusters stand at the centres of each control unit's registers:
-# SPARE_CONTROL lists a register-name prefix (without escapes) and a count
-# for each unit, and the centres are found by k-means over the unit's placed
-# registers. Clusters are then added at the unit's farthest register until
-# every register lies within 85% of the control bound of SPARE_BOUND, which
-# leaves room for legalization. A control cluster's flops take the clock of
-# its unit's register nearest to it. Basic
-# clusters stand on a grid of pitch SPARE_PITCH (x and y, um) over the
-# standard-cell area; with SPARE_ABOVE_BLOCKS = 1 (the top) that area is the
-# rows above the hardened partitions, so the south band and the channels get
-# none. A point in a macro or within SPARE_HALO um of one moves to the
-# nearest free point, or is dropped if none lies within 500 um.
-#
-# Every spare input is tied: RESET_B to a tie-high, every other input to a
-# tie-low of its cluster, with no tie net driving more than the kit's fanout
-# limit. Outputs are left open. Gates, ties and tie nets are kept from
-# removal and sizing. A spare flop clocks from the branch of the nearest
-# functional flop, so that the tree builder makes it a sink of the tree of
-# its region, behind the region's gate where it has one; it has no
-# dont_touch, which would stop the tree builder. Scan chains are stitched
-# before this step, so no spare is on a chain.
 source [file join [file dirname [info script]] spare_kinds.tcl]
 
 set block [ord::get_db_block]
@@ -34,8 +10,10 @@ lassign $::env(SPARE_PITCH) pitch_x pitch_y
 set pitch_x [ord::microns_to_dbu $pitch_x]
 set pitch_y [ord::microns_to_dbu $pitch_y]
 
-# the region: the core, above the partitions where asked, less the macros
-# and their halos
+# the region: the core less the macros and their halos. At the top it
+# starts above the partitions, because the south band and the channels hold
+# only the partitions' port buffers and repeaters, whose changes are made
+# inside a partition
 set region_y0 [$core yMin]
 set ::spare_blocked {}
 foreach inst [$block getInsts] {
@@ -125,7 +103,8 @@ foreach inst [$block getInsts] {
 }
 
 # control clusters: k-means centres of each unit, then the farthest register
-# of any unit beyond the bound, until none is
+# of any unit beyond the bound, until none is. Registers must lie within 85%
+# of the bound, to leave room for legalization
 set clusters {}
 set reach [expr {0.85 * [ord::microns_to_dbu [dict get $::env(SPARE_BOUND) control]]}]
 set units {}
@@ -236,7 +215,10 @@ foreach cluster $clusters {
       lappend insts [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${cell}_$i]
     }
   }
-  # inputs: RESET_B high, clock from the region's branch, the rest low
+  # inputs: RESET_B high, the rest low. A flop clocks from the unit's
+  # register nearest to the cluster, so that the tree builder makes it a sink
+  # of its region's tree, behind the region's gate; it gets no dont_touch,
+  # which would stop the tree builder
   set low {}
   set high {}
   set unit [lindex [split $source] 0]
