@@ -736,9 +736,9 @@ Not checked at this level
 * Antennas on nets that cross a partition's edge. Sign-off's antenna check
   reads each partition as its abstract, and the kit's deck passes most such
   cases. A stricter copy of the deck (``signoff help closing``) was run by
-  hand on the top's GDS of runs signoff-4 to signoff-8 and on release 1.1's
-  ECO GDS and found none. It is not part of ``make signoff``, and it has not
-  been run on release 2.0's GDS. Nets from the chip into the block's pins are the chip's
+  hand on the top's GDS of runs signoff-4 to signoff-8, on release 1.1's
+  ECO GDS, on release 2.0's GDS (run signoff-11) and on release 2.1's ECO
+  GDS (run signoff-12) and found none. It is not part of ``make signoff``. Nets from the chip into the block's pins are the chip's
   to check, with the antenna data of ``drd_top.lef``.
 * Flat timing. Sign-off times the top with each partition by its Liberty
   view. The project's flat timing of both netlists (``make targets``) covers

@@ -1346,6 +1346,14 @@ simulator. Each run is selected by a plusarg.
        WINDOWS.completed and PEAK_EVENTS.queue_full are deposited near
        0xFFFF in the project's own builds and stay below it in the sign-off
        command's bench, whose time budget they would exceed
+   * - ``test=high_water``
+     - release 2.1 (``eco/high_water_bench.patch``): STORE at 191 and 192
+       reports, with the 192nd report meeting the polling reads at every
+       phase, a drain below 192, clears of bit 16, bit 17 and both, a clear
+       while the level is 192 or more, a clear with the store empty and its
+       gate closed, and ``lrst_n`` alone in traffic with the flag set, then
+       the first read after it. The patch also takes bit 17 into the
+       model's STORE word and every STORE check of the other runs
 
 The resets run is also repeated from random start states. The responses at
 window cycles that are powers of two make fine timing read its first word,
@@ -1799,6 +1807,38 @@ table keeps ports, pins, pin order, outline, clock tree, placement and base
 layers, and the six held masks. The joined paths' slack and the reset leg
 are the spare slack script's on the ECO's layout. A run that exceeds a bound
 is a miss that stays listed with its figure.
+
+Measured
+~~~~~~~~
+
+Run signoff-12 (``make spares`` with sign-off's parasitics of the ECO's
+layout) gives, at each joined input's worst path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Joined input
+     - Slow corner
+     - Fast corner
+   * - ``read_data_q[17]`` D
+     - setup 3.003 ns
+     - hold 0.332 ns
+   * - ``store_gate_enable_q`` D
+     - setup 3.324 ns
+     - hold 0.391 ns
+   * - flag D
+     - setup 3.627 ns
+     - hold 0.289 ns
+   * - flag ``RESET_B``
+     - recovery 5.719 ns
+     - removal 0.488 ns
+
+The estimates above hold within 0.4 ns except at the store gate's enable,
+whose worst path was estimated at about 4 ns and measured at 3.32 ns.
+Sign-off's frozen check gives 0 cells added, removed, resized and moved and
+37 nets rerouted, each at its bound, and the six held masks and the base
+layers unchanged.
 
 Start
 ~~~~~

@@ -233,3 +233,56 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 374,360, 323,509
+   * - start-1
+     - drd_port, drd_top
+     - release 2.0 rebuilt from a fresh clone of 42d43bb: both final DEFs,
+       the top's netlist and spare map equal to run signoff-11's, its
+       stream too but for the time stamps (``runs/eco21.rst``)
+     - +1.394, +0.433
+     - 0, 0
+     - +0.117, +0.104
+     - 0, 0
+     - 0, 0
+     - 374,360, 323,509
+   * - eco21-1
+     - drd_top_eco
+     - release 2.1 routing trial with the touched nets' wires kept: the
+       router found no access point at five kept pins
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco21-2
+     - drd_top_eco
+     - release 2.1 routing trial, touched nets whole on Metal2 to Metal4
+       with every other net held: 32 nets routed, no violation
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - eco21-3
+     - drd_top_eco
+     - release 2.1 ECO as reviewed, development build: every group passed
+       after two fixes of the ECO script (the flop's output named after the
+       RTL register, the emptied tie net kept); 37 nets rerouted
+     - +0.433
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 323,509
+   * - signoff-12
+     - drd_port, drd_top, drd_top_eco
+     - release 2.1, clean checkout: release 2.0 rebuilt and found equal to
+       the taped-out top, SIGNOFF PASS at all three levels, every target
+       met on the ECO's layout, hand-off read back
+     - +1.394, +0.433, +0.433
+     - 0, 0, 0
+     - +0.117, +0.104, +0.101
+     - 0, 0, 0
+     - 0, 0, 0
+     - 374,360, 323,509, 323,509

@@ -31,3 +31,19 @@ drd_top,setup_slack_ns,0.433004
 drd_top,synth_cells,11932
 drd_top,timed_endpoints,14286
 drd_top,wire_length_um,1.93368e+06
+drd_top_eco,bench_drain_beats_per_cycle,1
+drd_top_eco,bench_lowest_resolving_entries,5
+drd_top_eco,bench_sustained_bits_per_cycle,10
+drd_top_eco,cell_area_um2,323509
+drd_top_eco,core_area_um2,4.93428e+06
+drd_top_eco,die_area_um2,4.9681e+06
+drd_top_eco,excepted_endpoints,784
+drd_top_eco,exceptions,15
+drd_top_eco,hold_slack_ns,0.101071
+drd_top_eco,max_delays_ns,12
+drd_top_eco,period_ns,8.037
+drd_top_eco,power_mw,89.6706
+drd_top_eco,setup_slack_ns,0.433198
+drd_top_eco,synth_cells,11961
+drd_top_eco,timed_endpoints,14289
+drd_top_eco,wire_length_um,1.93554e+06
