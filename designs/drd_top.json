@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=bridge",
       "+test=truncation",
-      "+test=counters"
+      "+test=counters",
+      "+test=high_water"
     ]
   },
   "spec": "doc/specification.rst",

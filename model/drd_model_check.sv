@@ -221,6 +221,15 @@ module drd_model_check;
     expect_equal("counter at zero", counter_value(0), 0);
   endtask
 
+  // STORE word, high water from 192 reports and held below
+  task automatic check_store();
+    expect_equal("store 191 reports", store_word(191, 0, 0), 'h0000_00BF);
+    expect_equal("store 192 reports", store_word(192, 0, 0), 'h0002_00C0);
+    expect_equal("store full with overflow", store_word(256, 1, 0), 'h0003_0100);
+    expect_equal("store high water held", store_word(150, 0, 1), 'h0002_0096);
+    expect_equal("store empty with overflow", store_word(0, 1, 0), 'h0001_0000);
+  endtask
+
   initial begin
     check_peaks();
     check_energy();
@@ -229,6 +238,7 @@ module drd_model_check;
     check_collision();
     check_pattern();
     check_counters();
+    check_store();
     if (failures == 0)
       $display("MODEL PASS");
     else

@@ -16,6 +16,18 @@ package drd_model_pkg;
     return (events > COUNTER_MAX) ? COUNTER_MAX : events;
   endfunction
 
+  // STORE.high_water is set while the store holds this many reports or more
+  localparam int STORE_HIGH_WATER = 192;
+
+  function automatic logic [31:0] store_word(int level, bit overflow, bit high_water);
+    logic [31:0] word;
+    word = '0;
+    word[8:0] = level;
+    word[16] = overflow;
+    word[17] = high_water || level >= STORE_HIGH_WATER;
+    return word;
+  endfunction
+
   typedef struct packed {
     logic [15:0] pattern;
     logic [3:0]  length;

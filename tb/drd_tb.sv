@@ -174,6 +174,7 @@ module drd_tb;
   int preset_checks = 0;
   int store_dropped = 0;
   bit store_overflow = 1'b0;
+  bit store_high_water = 1'b0;
   drd_window_record all_windows [$];
 
   // register model
@@ -280,6 +281,7 @@ module drd_tb;
     end
     store_dropped = 0;
     store_overflow = 0;
+    store_high_water = 0;
     reset_register_model();
   endfunction
 
@@ -684,6 +686,9 @@ module drd_tb;
     bit effect;
     a = address & 'h1FF;
     p = port_of(a);
+    if (!write && a == STORE && !result.error && !result.aborted && result.data[8:0] >= STORE_HIGH_WATER
+        && result.data[17] !== 1'b1)
+      fail($sformatf("STORE read %h: %0d reports held without high water", result.data, result.data[8:0]));
     // an LCLK reset during the access clears whatever the write did
     effect = write && !result.error && !result.aborted && size == 2
              && !(lrst_fall_time >= result.start_time) && !result.reset_at_start;
@@ -716,7 +721,12 @@ module drd_tb;
     end else begin
       case (a)
         COLLISION: reg_collision = data & 32'h0000_FFFF;
-        STORE: if (data[16]) store_overflow = 0;
+        STORE: begin
+          if (data[16])
+            store_overflow = 0;
+          if (data[17])
+            store_high_water = 0;
+        end
         default: ;
       endcase
     end
@@ -866,6 +876,13 @@ module drd_tb;
       fail($sformatf("%s (%h): read %h, expected %h", what, address, data, expected));
   endtask
 
+  // STORE with a known number of reports held, which at 192 or more sets high water
+  task automatic check_store(int level, string what);
+    if (level >= STORE_HIGH_WATER)
+      store_high_water = 1;
+    check_register(STORE, store_word(level, store_overflow, store_high_water), what);
+  endtask
+
   task automatic set_detect(int p, detect_set_t d);
     write_register('h40 * p + PATTERN, pattern_word(d));
     write_register('h40 * p + DETECT, detect_word(d));
@@ -989,7 +1006,7 @@ module drd_tb;
     end
     list.push_back('{COLLISION, reg_collision, "COLLISION"});
     list.push_back('{ACTIVE_COLLISION, collision_word(active_collision), "ACTIVE_COLLISION"});
-    list.push_back('{STORE, {15'h0, store_overflow, 16'h0}, "STORE"});
+    list.push_back('{STORE, store_word(0, store_overflow, store_high_water), "STORE"});
     list.push_back('{STORE_DROPPED, counter_value(store_dropped), "STORE_DROPPED"});
     list.push_back('{ID, ID_VALUE, "ID"});
     check_registers(list, where);
@@ -1175,6 +1192,7 @@ module drd_tb;
       "strobes": test_strobes();
       "queue": test_queue();
       "store": test_store();
+      "high_water": test_high_water();
       "registers": test_registers();
       "resets": test_resets();
       "bridge": test_bridge();

@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/tb/verilator
-runs="workload peaks merge strobes queue store registers resets bridge truncation counters"
+runs="workload peaks merge strobes queue store high_water registers resets bridge truncation counters"
 period=8.037
 
 command -v verilator > /dev/null || { echo "verilator not found"; exit 1; }

@@ -7,7 +7,7 @@ module drd_bridge_lclk (
 
   input  logic       write,
   input  logic [8:2] address,
-  input  logic       overflow_clear_bit,
+  input  logic       store_clear_bit,
 
   output logic       bank_access,
   output logic       bank_gate_enable,
@@ -51,7 +51,9 @@ module drd_bridge_lclk (
     end
   end
 
-  assign store_clear_start = start & write & (address == STORE_WORD) & overflow_clear_bit;
+  // a clear of STORE's overflow or high-water flag opens the store's gate
+  // for the edge that clears it
+  assign store_clear_start = start & write & (address == STORE_WORD) & store_clear_bit;
 
   assign acknowledge = acknowledge_q;
   assign bank_access = access_q;

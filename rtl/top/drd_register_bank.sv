@@ -18,6 +18,7 @@ module drd_register_bank (
   output logic [3:0][7:0]  preset_value,
   output logic [3:0]       preset_override,
   output logic             store_overflow_clear,
+  output logic             store_high_water_clear,
 
   input  logic [3:0]       status_open,
   input  logic [3:0]       status_draining,
@@ -29,6 +30,7 @@ module drd_register_bank (
   input  logic [3:0][15:0] queue_full_count,
   input  logic [8:0]       store_level,
   input  logic             store_overflow,
+  input  logic             store_high_water,
   input  logic [15:0]      store_dropped
 );
 
@@ -171,6 +173,7 @@ module drd_register_bank (
   end
 
   assign store_overflow_clear = global_write & (global_offset == STORE) & write_data[16];
+  assign store_high_water_clear = global_write & (global_offset == STORE) & write_data[17];
 
   // read data
   always_comb begin
@@ -182,6 +185,7 @@ module drd_register_bank (
         STORE: begin
           read_value[8:0] = store_level;
           read_value[16] = store_overflow;
+          read_value[17] = store_high_water;
         end
         STORE_DROPPED: read_value[15:0] = store_dropped;
         ID: read_value = ID_VALUE;

@@ -14,8 +14,10 @@ module drd_report_store
   input  logic                   rpt_ready,
 
   input  logic                   overflow_clear,
+  input  logic                   high_water_clear,
   output logic [8:0]             level,
   output logic                   overflow,
+  output logic                   high_water,
   output logic [15:0]            dropped,
   output logic                   occupied
 );
@@ -36,6 +38,8 @@ module drd_report_store
   logic [CREDIT_BITS-1:0] credit_q;
   logic [15:0]            dropped_q;
   logic                   overflow_q;
+  logic                   high_water_q;
+  logic                   level_high;
 
   logic                   low_enable_q;
   logic                   low_write_q;
@@ -172,6 +176,19 @@ module drd_report_store
     end
   end
 
+  // high water: set in every cycle at 192 reports or more, so a clear in
+  // such a cycle has no effect. The store is occupied then, so its gate
+  // passes every edge; a clear opens the gate for its own edge
+  assign level_high = level_q >= 9'd192;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_water_q <= 1'b0;
+    end else begin
+      high_water_q <= level_high | (high_water_q & ~high_water_clear);
+    end
+  end
+
   // macro input registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -301,6 +318,8 @@ module drd_report_store
   assign rpt_last = rpt_last_q;
   assign level = level_q;
   assign overflow = overflow_q;
+  // a read in the first cycle at 192 sees the flag that the next edge sets
+  assign high_water = high_water_q | level_high;
   assign dropped = dropped_q;
   assign occupied = level_q != '0;
 

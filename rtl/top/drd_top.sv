@@ -109,6 +109,8 @@ module drd_top
   logic                          store_overflow_clear;
   logic [8:0]                    store_level;
   logic                          store_overflow;
+  logic                          store_high_water_clear;
+  logic                          store_high_water;
   logic [15:0]                   store_dropped;
   logic                          store_occupied;
 
@@ -345,8 +347,10 @@ module drd_top
     .rpt_last(rpt_last),
     .rpt_ready(rpt_ready),
     .overflow_clear(store_overflow_clear),
+    .high_water_clear(store_high_water_clear),
     .level(store_level),
     .overflow(store_overflow),
+    .high_water(store_high_water),
     .dropped(store_dropped),
     .occupied(store_occupied)
   );
@@ -381,7 +385,7 @@ module drd_top
     .acknowledge(bridge_acknowledge),
     .write(bridge_write),
     .address(bridge_address),
-    .overflow_clear_bit(bridge_write_data[16]),
+    .store_clear_bit(bridge_write_data[16] | bridge_write_data[17]),
     .bank_access(bank_access),
     .bank_gate_enable(bank_gate_enable),
     .store_clear_start(store_clear_start)
@@ -403,6 +407,7 @@ module drd_top
     .preset_value(preset_value),
     .preset_override(preset_override),
     .store_overflow_clear(store_overflow_clear),
+    .store_high_water_clear(store_high_water_clear),
     .status_open(status_open),
     .status_draining(status_draining),
     .preset_pin(phase_preset),
@@ -413,6 +418,7 @@ module drd_top
     .queue_full_count(queue_full_count),
     .store_level(store_level),
     .store_overflow(store_overflow),
+    .store_high_water(store_high_water),
     .store_dropped(store_dropped)
   );
 
