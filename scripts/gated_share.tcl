@@ -2,16 +2,24 @@
 source scripts/read_flat.tcl
 
 set share_limit 90.0
+file mkdir $::env(REPORTS)
 set block [ord::get_db_block]
+set regional {
+  u_bank_gate.u_cell u_port0/u_clock_gate.u_cell u_port1/u_clock_gate.u_cell
+  u_port2/u_clock_gate.u_cell u_port3/u_clock_gate.u_cell u_store_gate.u_cell
+}
 
 # the lclk tree from its pin through buffers, inverters, delay cells, the
-# test multiplexer and the regional gates, each sink with the gate above it
-set queue [list [[$block findBTerm lclk] getNet] ""]
+# test multiplexer and every clock gate. Each net carries the regional gate
+# above it and the nearest leaf gate. A leaf gate passes on the regional gate
+# above it, so a leaf gate on the ungated trunk gates nothing in the share.
+set queue [list [[$block findBTerm lclk] getNet] "" ""]
 set seen {}
 set sinks {}
+set leaves {}
 set others {}
 while {[llength $queue] > 0} {
-  set queue [lassign $queue net gate]
+  set queue [lassign $queue net gate leaf]
   if {[dict exists $seen [$net getName]]} continue
   dict set seen [$net getName] 1
   foreach iterm [$net getITerms] {
@@ -23,13 +31,18 @@ while {[llength $queue] > 0} {
     if {[[$inst getMaster] isBlock]} {
       continue
     } elseif {[regexp {^sg13g2_s?df} $cell] && $pin eq "CLK"} {
-      dict set sinks $name $gate
+      dict set sinks $name [list $gate $leaf]
     } elseif {[regexp {^sg13g2_s?lgcp} $cell] && $pin eq "CLK"} {
-      lappend queue [[$inst findITerm GCLK] getNet] $name
+      if {$name in $regional} {
+        lappend queue [[$inst findITerm GCLK] getNet] $name ""
+      } else {
+        dict set leaves $name [list $gate 0]
+        lappend queue [[$inst findITerm GCLK] getNet] $gate $name
+      }
     } elseif {[regexp {^sg13g2_(buf|inv|dlygate|mux2)} $cell] && $pin ne "S"} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet] $gate
+          lappend queue [$output getNet] $gate $leaf
         }
       }
     } else {
@@ -43,15 +56,22 @@ if {[dict size $sinks] == 0} {
   exit 1
 }
 
-# flops by level, and those on the ungated trunk by unit
+# flops by level, by regional gate, by leaf gate, and those on the ungated
+# trunk by unit
 set gated 0
 set levels {}
+set behind_gates {}
 set trunk_units {}
-dict for {sink gate} $sinks {
+dict for {sink above} $sinks {
+  lassign $above gate leaf
   set level [expr {[regexp {^(u_port\d)/} $sink -> partition] ? $partition : "top"}]
   dict incr levels "$level total"
+  if {$leaf ne ""} {
+    dict set leaves $leaf [list $gate [expr {[lindex [dict get $leaves $leaf] 1] + 1}]]
+  }
   if {$gate ne ""} {
     dict incr levels "$level gated"
+    dict incr behind_gates $gate
     incr gated
   } else {
     regexp {^(?:u_port\d/)?([^.$]+)} $sink -> unit
@@ -69,6 +89,21 @@ foreach level [lsort -unique [lmap key [dict keys $levels] { lindex $key 0 }]] {
   puts $report [format "%-8s %8d %8d %7.1f%%" $level $count $behind [expr {100.0 * $behind / $count}]]
 }
 puts $report [format "%-8s %8d %8d %7.1f%%" block $total $gated $share]
+
+puts $report "\nflops behind each regional gate, leaf gates below it included"
+foreach gate $regional {
+  puts $report [format "%-52s %6d" $gate [expr {[dict exists $behind_gates $gate] ? [dict get $behind_gates $gate] : 0}]]
+}
+
+puts $report "\nflops behind each leaf gate: [dict size $leaves] leaf gates"
+if {[dict size $leaves] > 0} {
+  puts $report [format "%-52s %6s  %s" "leaf gate" flops "regional gate above"]
+}
+foreach leaf [lsort [dict keys $leaves]] {
+  lassign [dict get $leaves $leaf] gate count
+  puts $report [format "%-52s %6d  %s" $leaf $count [expr {$gate eq "" ? "none, ungated trunk" : $gate}]]
+}
+
 puts $report "\nflops on the ungated trunk by unit"
 dict for {unit count} [lsort -stride 2 -index 1 -integer -decreasing $trunk_units] {
   puts $report [format "%-40s %6d" $unit $count]
@@ -79,7 +114,9 @@ foreach pin [lrange $others 0 19] {
 }
 close $report
 
-puts [format "gated_share lclk flops %d gated %d share %.1f%%" $total $gated $share]
+set trunk_leaves [llength [lmap {leaf info} $leaves { if {[lindex $info 0] ne ""} continue; set leaf }]]
+puts [format "gated_share lclk flops %d gated %d share %.1f%% leaf gates %d, %d on the ungated trunk" \
+  $total $gated $share [dict size $leaves] $trunk_leaves]
 if {$share >= $share_limit} {
   puts "check gated_share: PASS"
   exit 0

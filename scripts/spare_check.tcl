@@ -250,21 +250,31 @@ if {$strip_y0 >= 0} {
 # 3. inputs tied to the cluster's own ties, 4. tie loads, 5. outputs open,
 # 6. flops on their region's branch and in no chain
 # the clock branch of a net: the first regional gate above it, else its
-# clock multiplexer or port
-proc branch {net} {
+# clock multiplexer or port, and the nearest leaf gate on the way
+proc clock_source {net} {
+  set leaf ""
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+      if {[$bterm getIoType] eq "INPUT"} { return [list "port [$bterm getName]" $leaf] }
     }
     set inst [driver $net]
-    if {$inst eq ""} { return "undriven [$net getName]" }
+    if {$inst eq ""} { return [list "undriven [$net getName]" $leaf] }
     set master [master_of $inst]
-    if {[string match sg13g2_*lgcp* $master]} { return "gate [$inst getName]" }
-    if {[string match sg13g2_mux2* $master]} { return "multiplexer [$inst getName]" }
-    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return "driver [$inst getName]" }
+    set kind [gate_kind $::level $inst]
+    if {$kind eq "regional"} { return [list "gate [$inst getName]" $leaf] }
+    if {$kind eq "leaf"} {
+      if {$leaf eq ""} { set leaf [$inst getName] }
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {[string match sg13g2_mux2* $master]} { return [list "multiplexer [$inst getName]" $leaf] }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return [list "driver [$inst getName]" $leaf] }
     set net [[$inst findITerm A] getNet]
   }
-  return "none"
+  list none $leaf
+}
+proc branch {net} {
+  lindex [clock_source $net] 0
 }
 set functional_flops {}
 foreach inst $logic {
@@ -497,6 +507,29 @@ if {[info exists ::flop_branches]} {
     puts "spare_flops $level: [llength $names] on $branch"
   }
 }
+
+# 7. every spare flop, in use or not, on its region's branch above any leaf
+# gate, so that a patch sees every clock edge of the region
+set problems {}
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    if {[master_of $inst] ne $::spare_flop} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      lappend problems "[$inst getName] has no clock"
+      continue
+    }
+    lassign [clock_source $clock] source leaf
+    set above [expr {[string match "gate *" $source] ? "regional $source" : "no regional gate, $source"}]
+    if {$leaf eq ""} {
+      puts "spare_clock $level: [$inst getName] $above"
+    } else {
+      puts "spare_clock $level: [$inst getName] $above, leaf gate $leaf"
+      lappend problems "[$inst getName] clocks behind leaf gate $leaf, below $above"
+    }
+  }
+}
+verdict clock $problems
 
 puts [format "spare_area %s: %.0f um2 of %.0f um2 of cells, %.2f%%" $level $spare_area $cell_area \
   [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]]

@@ -31,3 +31,14 @@ proc spare_cluster_of {name} {
   if {[regexp {^spare_([bc][0-9]+)_} $name -> cluster]} { return $cluster }
   return ""
 }
+
+# the regional gates of each level by instance name; every other clock gate
+# is a leaf gate, below a regional gate or on the ungated trunk
+set ::regional_gates {
+  drd_port {u_clock_gate.u_cell}
+  drd_top {u_store_gate.u_cell u_bank_gate.u_cell}
+}
+proc gate_kind {level inst} {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { return "" }
+  expr {[string map {\\ {}} [$inst getName]] in [dict get $::regional_gates $level] ? "regional" : "leaf"}
+}

@@ -97,9 +97,9 @@ proc centres {points count} {
   return $centres
 }
 
-set ::spare_flops {}
+set ::functional_flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop $inst]} { lappend ::spare_flops $inst }
+  if {[is_flop $inst]} { lappend ::functional_flops $inst }
 }
 
 # control clusters: k-means centres of each unit, then the farthest register
@@ -110,7 +110,7 @@ set reach [expr {0.85 * [ord::microns_to_dbu [dict get $::env(SPARE_BOUND) contr
 set units {}
 foreach {prefix count} $::env(SPARE_CONTROL) {
   set registers {}
-  foreach inst $::spare_flops {
+  foreach inst $::functional_flops {
     if {[string equal -length [string length $prefix] $prefix [string map {\\ {}} [$inst getName]]]} {
       lappend registers $inst
     }
@@ -187,7 +187,7 @@ proc place_cells {insts cx cy} {
 }
 
 proc nearest_clock {x y {candidates ""}} {
-  if {$candidates eq ""} { set candidates $::spare_flops }
+  if {$candidates eq ""} { set candidates $::functional_flops }
   set best ""
   set best_distance Inf
   foreach inst $candidates {
@@ -197,6 +197,18 @@ proc nearest_clock {x y {candidates ""}} {
   }
   set net [[$best findITerm CLK] getNet]
   if {$net eq "NULL"} { utl::error FLW 992 "spare clusters: [$best getName] has no clock net" }
+
+  # the nearest register still picks the region, as the spare check expects; the flop joins it above any leaf gate
+  set level [[ord::get_db_block] getName]
+  while {1} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || [gate_kind $level $gate] ne "leaf"} break
+    set net [[$gate findITerm CLK] getNet]
+    if {$net eq "NULL"} { utl::error FLW 996 "spare clusters: leaf gate [$gate getName] has no clock net" }
+  }
   return $net
 }
 
@@ -215,10 +227,11 @@ foreach cluster $clusters {
       lappend insts [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${cell}_$i]
     }
   }
-  # inputs: RESET_B high, the rest low. A flop clocks from the unit's
-  # register nearest to the cluster, so that the tree builder makes it a sink
-  # of its region's tree, behind the region's gate; it gets no dont_touch,
-  # which would stop the tree builder
+  # inputs: RESET_B high, the rest low. A flop clocks from the branch of the
+  # unit's register nearest to the cluster, above any leaf gate, so that the
+  # tree builder makes it a sink of its region's tree behind the region's
+  # gate alone and a patch sees every edge of the region. It gets no
+  # dont_touch, which would stop the tree builder.
   set low {}
   set high {}
   set unit [lindex [split $source] 0]
