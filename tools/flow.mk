@@ -158,15 +158,17 @@ check-floorplan-port check-floorplan-top: check-floorplan-%:
 # each own check must fail on its bad cases
 check-cases:
 	mkdir -p $(BUILD)/cases
-	cd $(PROJECT_ROOT) && if LEVEL=drd_port DEF=tests/cases/spare_bad_port.def MACROS="$(PORT_MACROS)" \
-		$(ROUTER) -exit scripts/spare_check.tcl > $(BUILD)/cases/spare_bad_port.log 2>&1; then \
-		echo "tests/cases/spare_bad_port.def: the spare check passed a bad layout"; exit 1; \
-	fi; \
-	for line in "check spare_tied: FAIL" "check spare_tie_loads: FAIL" "check spare_open: FAIL" "check spare_flops: FAIL" \
-		"check spare_distance: FAIL" "check spare_kinds: FAIL"; do \
-		grep -qxF "$$line" $(BUILD)/cases/spare_bad_port.log || { echo "spare_bad_port.def: no '$$line'"; exit 1; }; \
-	done; echo "tests/cases/spare_bad_port.def: the spare check fails on the bad case as it must"; \
-	grep "^FAIL" $(BUILD)/cases/spare_bad_port.log | grep -v "spare_distance" | head -6
+	cd $(PROJECT_ROOT) && for case in tests/cases/spare_*_port.def; do \
+		log=$(BUILD)/cases/$$(basename $$case .def).log; \
+		if LEVEL=drd_port DEF=$$case MACROS="$(PORT_MACROS)" $(ROUTER) -exit scripts/spare_check.tcl > $$log 2>&1; then \
+			echo "$$case: the spare check passed a bad layout"; exit 1; \
+		fi; \
+		while read -r line; do \
+			grep -qxF -- "$$line" $$log || { echo "$$case: no '$$line'"; exit 1; }; \
+		done < $${case%.def}.fail || exit 1; \
+		echo "$$case: the spare check fails on the bad case as it must"; \
+		grep "^FAIL" $$log | grep -v "spare_distance" | head -6; \
+	done
 	awk '/^    - rpt_valid / { pin = 1 } pin && $$0 ~ /PLACED|FIXED/ { sub(/(PLACED|FIXED) \( [0-9]+/, "FIXED ( 480" ) } pin && /;$$/ { pin = 0 } { print }' \
 		$(BUILD)/drd_top/placed.def > $(BUILD)/cases/moved_pin_top.def
 	@if python3 scripts/pin_table.py $(BUILD)/cases/moved_pin_top.def flow/drd_top/pins.txt > $(BUILD)/cases/moved_pin_top.log; then \

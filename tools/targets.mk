@@ -18,6 +18,8 @@ FINAL_FLAT = TOP_NETLIST=$(TIMED_TOP_NETLIST) PORT_NETLIST=$(TIMED_PORT_NETLIST)
 	TOP_SPEF=$(FINAL_TOP_SPEF) PORT_SPEF=$(FINAL_PORT_SPEF) REPORTS=$(REPORTS)
 BAD_FLAT = TOP_NETLIST=tests/cases/flat_bad_top.v PORT_NETLIST=tests/cases/flat_bad_port.v \
 	TOP_SPEF=none PORT_SPEF=none REPORTS=$(BUILD)/cases/reports
+LEAF_FLAT = TOP_NETLIST=tests/cases/leaf_gate_top.v PORT_NETLIST=tests/cases/leaf_gate_port.v \
+	TOP_SPEF=none PORT_SPEF=none REPORTS=$(BUILD)/cases/leaf_reports
 
 activity = WORKLOAD_SAIF=$(1)/workload.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=power_tb/bench/dut
 
@@ -131,6 +133,12 @@ targets-cases:
 	@$(call must_fail,$(call target_check,clock_targets,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/clock_targets.log),clock_targets)
 	@$(call must_fail,$(call target_check,trunk_report,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/trunk_report.log),trunk_report)
 	@$(call must_fail,$(call target_check,gated_share,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/gated_share.log),gated_share)
+	@$(call must_fail,$(call target_check,trunk_report,$(LEAF_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/trunk_report_leaf.log),trunk_report_leaf); \
+		grep -qF "FAIL trunk slow: no regional gate u_bank_gate.u_cell" $(BUILD)/cases/trunk_report_leaf.log \
+		&& grep -qE "^FAIL trunk slow: gating setup slack -.* on gen_window\[0\]\.u_window_control\.u_clock_gate\.u_cell$$" $(BUILD)/cases/trunk_report_leaf.log \
+		|| { echo "trunk_report_leaf: failed without the case's FAIL lines"; exit 1; }
+	@$(call must_fail,$(call target_check,gated_share,$(LEAF_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/gated_share_leaf.log),gated_share_leaf); \
+		grep -q "^FAIL gated_share: " $(BUILD)/cases/gated_share_leaf.log || { echo "gated_share_leaf: failed without a FAIL line"; exit 1; }
 	@cd $(PROJECT_ROOT) && scripts/power_activity.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/power
 	@$(call must_fail,$(call target_check,idle_power,$(BAD_FLAT) $(call activity,$(BUILD)/cases/power) CORNER=slow MODE=func,$(BUILD)/cases/idle_power.log),idle_power)
 	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_sparse_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization.log),utilization)
