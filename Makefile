@@ -1,13 +1,12 @@
 include tools/flow.mk
 include tools/targets.mk
-include tools/eco.mk
 
 .PHONY: all bench bench-port bench-top placed ci early-top-netlist
 
 # every level to GDS, signed off, and the hand-off views, in order and
 # stopping at the first failure
 all:
-	@for step in $(LEVEL_STEPS) $(ECO_STEPS) handoff; do $(MAKE) --no-print-directory $$step || exit 1; done
+	@for step in $(LEVEL_STEPS) handoff; do $(MAKE) --no-print-directory $$step || exit 1; done
 
 placed: place-port place-top picture-port picture-top
 
@@ -25,12 +24,11 @@ bench-top:
 # every landing: sources, the bench's checks inside the design on their
 # patched copies, both levels through global placement with the partition's
 # equivalence, both levels' constraints and the floorplan, scan and spare
-# targets, and the ECO's bench on its patched copy and on release 2.0's RTL.
-# The top is synthesized and placed against the placed partition's views,
-# so CI need not route either level. The bad cases read the partition's LEF
-# view, so they come after the top's placement
+# targets. The top is synthesized and placed against the placed partition's
+# views, so CI need not route either level. The bad cases read the
+# partition's LEF view, so they come after the top's placement
 CI_STEPS = bench-port bench-top bench-cases place-port equivalence-port check-floorplan-port early-port early-top-netlist \
-	place-top check-floorplan-top check-cases eco-bench-release eco-signoff-bench
+	place-top check-floorplan-top check-cases
 
 # the bench's checks inside the design and the counters run, each on a
 # patched copy of the RTL (tests/cases): the copies are built at once, and
