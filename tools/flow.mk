@@ -287,13 +287,12 @@ HANDOFF_LEVELS := drd_port drd_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 
-# the top whose views are handed off and timed: release 2.1's ECO, or
-# release 2.0's with TOP_BUILD=build/drd_top TOP_VARIANT=base TOP_SIGNOFF=drd_top. TOP_BUILD is relative to
+# the top whose views are handed off and timed. TOP_BUILD is relative to
 # the project's root because sign-off's report names the layout's files
 # that way
-TOP_BUILD ?= build/drd_top_eco
-TOP_VARIANT ?= eco
-TOP_SIGNOFF ?= drd_top_eco
+TOP_BUILD ?= build/drd_top
+TOP_VARIANT ?= base
+TOP_SIGNOFF ?= drd_top
 $(if $(filter /%,$(TOP_BUILD)),$(error TOP_BUILD must be relative to the project's root))
 TOP_LAYOUT := $(PROJECT_ROOT)/$(TOP_BUILD)
 TOP_RESULTS := $(BUILD)/drd_top/flow/results/ihp-sg13g2/drd_top/$(TOP_VARIANT)
@@ -301,8 +300,8 @@ layout_of = $(if $(filter drd_top,$(1)),$(TOP_BUILD),build/$(1))
 signoff_of = $(if $(filter drd_top,$(1)),$(TOP_SIGNOFF),$(1))
 
 # release of each level's layout, for the manifest
-PORT_RELEASE := 2.0
-TOP_RELEASE := $(if $(filter base,$(TOP_VARIANT)),2.0,2.1)
+PORT_RELEASE := 3.0
+TOP_RELEASE := 3.0
 
 # sign-off's corner names, which name its parasitics
 signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
@@ -524,12 +523,10 @@ handoff-cases: $(TOP_VIEWS) $(BUILD)/drd_port/abstract/drd_port_slow.lib
 # signed off before its views are written, since they take its sign-off
 # parasitics. Every step runs even when one before it fails
 LEVEL_STEPS = final-port signoff-port abstract-port final-top signoff-top
-ECO_STEPS = eco-start synth-eco final-eco signoff-eco
-SIGNOFF_STEPS = $(LEVEL_STEPS) $(ECO_STEPS) targets handoff handoff-readback handoff-cases
+SIGNOFF_STEPS = $(LEVEL_STEPS) targets handoff handoff-readback handoff-cases
 
 signoff:
-	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/drd_top_eco $(BUILD)/eco $(BUILD)/reports $(BUILD)/handoff \
-		$(BUILD)/signoff $(BUILD)/cases
+	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/cases
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -78,10 +78,8 @@ utilization:
 scan-shift:
 	@cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh $(FINAL_TOP_NETLIST) $(FINAL_PORT_NETLIST) $(BUILD)/scan/final
 
-# the ECO's RTL modules stand in for release 2.0's
-FOUR_STATE_FILES ?= $(if $(filter eco,$(TOP_VARIANT)),$(addprefix $(BUILD)/eco/rtl/top/,drd_top.sv drd_bridge_lclk.sv drd_register_bank.sv drd_report_store.sv))
 four-state:
-	@cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/four_state/rtl $(FOUR_STATE_FILES)
+	@cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/four_state/rtl
 
 # the spare cells of each routed level against the specification's section
 # "Spare cells"
@@ -100,19 +98,16 @@ pins:
 	python3 scripts/pin_table.py $(FINAL_TOP_DEF) flow/drd_top/pins.txt || status=1; \
 	exit $$status
 
-# and the slack of the paths that a patch joins, for the derivation, with
-# the ECO's joined pins at both corners
-ECO_JOINED ?= $(if $(filter eco,$(TOP_VARIANT)),$(BUILD)/drd_top_eco/work/patch.json)
-spare_slack = cd $(PROJECT_ROOT) && LEVEL=$(1) DEF=$(2) SPEF=$(BUILD)/signoff/$(3)/parasitics/$(5).spef $(6) \
+# and the slack of the paths that a patch joins, for the derivation
+spare_slack = cd $(PROJECT_ROOT) && LEVEL=$(1) DEF=$(2) SPEF=$(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef \
 	PORT_VIEWS=$(BUILD)/drd_port/abstract $(ROUTER) -exit scripts/spare_slack.tcl > $(4) 2>&1; code=$$?; \
 	grep -E "^(FAIL|spare_slack)|^Error|\[ERROR" $(4); grep -q "^spare_slack $(1) every register" $(4) && [ $$code -eq 0 ]
 spares:
 	@status=0; \
 	$(call spare_check,drd_port,$(SPARE_PORT_DEF),$(REPORTS)/spares_port.log) || status=1; \
 	$(call spare_check,drd_top,$(SPARE_TOP_DEF),$(REPORTS)/spares_top.log) || status=1; \
-	$(call spare_slack,drd_port,$(SPARE_PORT_DEF),drd_port,$(REPORTS)/spare_slack_port.log,slow_1p08V_125C) || status=1; \
-	$(call spare_slack,drd_top,$(SPARE_TOP_DEF),$(TOP_SIGNOFF),$(REPORTS)/spare_slack_top.log,slow_1p08V_125C,$(if $(ECO_JOINED),ECO_PATCH=$(ECO_JOINED))) || status=1; \
-	$(if $(ECO_JOINED),$(call spare_slack,drd_top,$(SPARE_TOP_DEF),$(TOP_SIGNOFF),$(REPORTS)/spare_slack_top_fast.log,fast_1p32V_m40C,ECO_PATCH=$(ECO_JOINED) CORNER=fast) || status=1;) \
+	$(call spare_slack,drd_port,$(SPARE_PORT_DEF),drd_port,$(REPORTS)/spare_slack_port.log) || status=1; \
+	$(call spare_slack,drd_top,$(SPARE_TOP_DEF),$(TOP_SIGNOFF),$(REPORTS)/spare_slack_top.log) || status=1; \
 	exit $$status
 
 # every check, each run even when one before it fails
