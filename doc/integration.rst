@@ -657,12 +657,14 @@ figures.
 Release 2.1
 -----------
 
-Release 2.1 adds STORE[17], the high-water flag (*Ashore-DRD interface*,
+Release 2.1 added STORE[17], the high-water flag (*Ashore-DRD interface*,
 "Registers"), to release 2.0's taped-out top as a metal-only change made
-with ten of its spare cells (*Ashore-DRD specification*, "ECO for release
-2.1"). Every cell of release 2.0 stays in place with its size, fill
-included, and the partition does not change. The ``release`` column of
-``MANIFEST.tsv`` gives 2.1 for the top's views and 2.0 for the partition's.
+with eleven of its spare cells (*Ashore-DRD specification*, "ECO for
+release 2.1"). Every cell of release 2.0 stayed in place with its size,
+fill included, and the partition did not change. Its ``MANIFEST.tsv`` gave
+2.1 for the top's views and 2.0 for the partition's. Release 3.0 has the
+flag in its RTL as an ordinary register, so both levels are built from the
+RTL again and the ``release`` column gives 3.0 for every view.
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +722,7 @@ these steps on the routed block:
 4. Route each changed net whole again, since a router joins pins and not
    existing wires, with every other wire held fixed, keep every base layer
    and every cell in place, and time, extract and check the block again.
-   Release 2.1 was made that way (``make final-eco``).
+   Release 2.1 was made that way (commit fb842ae).
 
 A change inside a partition is made on the partition, once, and reaches all
 four copies. Paths that cross the top's south band and channels are changed

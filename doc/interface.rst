@@ -140,8 +140,7 @@ Chain      Clock  Flip-flops from scan input to scan output
 =========  =====  ===================================================
 4p + j     LCLK   a segment of the top's LCLK flops, then chain j of
                   port p (j from 0 to 3)
-16         LCLK   the rest of the top's LCLK flops, except the
-                  STORE high-water flag, which is not scanned
+16         LCLK   the rest of the top's LCLK flops
 17         HCLK   the top's HCLK flops
 =========  =====  ===================================================
 
@@ -191,7 +190,8 @@ Offset   Name                  Access  Fields
 STORE.high_water is set in every cycle in which STORE[8:0] is 192 or more,
 so that the ranging engine can raise the drain's priority before reports are
 dropped. A read that returns STORE[8:0] of 192 or more also returns [17] set,
-in the first cycle at 192 too. Releases up to 2.0 read [17] as 0.
+in the first cycle at 192 too. Release 2.1 added the bit, and earlier
+releases read [17] as 0.
 
 Unlisted bits read 0 and ignore writes. Writes to read-only registers are
 ignored with OKAY. Reads of COMMIT and COLLISION_COMMIT return 0. Reset

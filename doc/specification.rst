@@ -1525,327 +1525,46 @@ a listed miss.
 ECO for release 2.1
 -------------------
 
-Release 2.1 adds STORE[17], the high-water flag of *Ashore-DRD interface*,
-section "Registers", as a metal-only change on release 2.0's routed top
-(commit 205fdba, run signoff-11). The RTL, testbench and model changes are
-the patches ``eco/high_water.patch`` and ``eco/high_water_bench.patch``, which
-``make`` applies to a copy, so that ``make`` still builds release 2.0. The
-partition does not change.
+Release 2.1 (commit fb842ae, run signoff-12) added STORE[17], the high-water
+flag of *Ashore-DRD interface*, section "Registers", as a metal-only change
+on release 2.0's routed top (commit 205fdba, run signoff-11). Release 3.0
+has the flag in its RTL as an ordinary register of the report store, and
+``make signoff`` at commit fb842ae builds release 2.1 again. The partition
+did not change.
 
-The flag and its clock
-~~~~~~~~~~~~~~~~~~~~~~
+The flag stands behind the store gate, beside ``level_q``. The bank's gate
+opens only for the edges of an access and would miss a set between
+accesses, and the nearest ungated spare flops were beyond the top's 300 um
+bound. A clear of bit 16 or bit 17 opens the store gate for the edge that
+clears the flag (``store_clear_start``), and a read returns the flag or the
+level compare, so a read in the first cycle at 192 returns [17] set.
+Release 3.0's RTL keeps this structure.
 
-The flag is set in every cycle in which the store holds 192 reports or more,
-and is cleared by a write of 1 to STORE[17] in a cycle in which it is not
-being set. Its flop must see every cycle at 192 or more and the edge of every
-clear.
+The patch used eleven spares: a flop of cluster c16 on the store gate's
+branch, its reset joined to a net of the store's reset tree, and ten gates
+of clusters b02, c13, c16 and c17, each within 86 um of the centre of the
+nets that it joins. As a spare, the flop was on no scan chain. No cell was
+added, removed, resized or moved, and 37 nets were routed again: 11 new
+nets and 26 existing nets with a changed pin. The router joins pins, not
+points of an existing wire, so each touched net was routed whole on Metal2
+to Metal4, with every other net held as fixed special wiring. A trial that
+kept the touched nets' wires failed pin access (run eco21-1). Metal1 to
+Metal4 and Via1 to Via3 changed, and sign-off held Via4 and every layer
+above it and every base layer to release 2.0's.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+Used spare inputs left their tie nets. The tie-high of cluster c16 lost
+its only load, the flop's ``RESET_B``, and its net was kept with the tie
+alone and no wire (run eco21-3), because sign-off counts a tie cell left
+without a net as a removed cell. A first version of the ECO script deleted
+that net, and sign-off then counted one removed cell against a bound of 0.
 
-   * - Branch
-     - Result
-   * - bank gate
-     - misses a set between register accesses, because the bank's gate opens
-       only for the two edges of an access
-   * - ungated trunk
-     - sees every edge, but the ungated spare flops nearest to the store's
-       level register and to the register bank (clusters c06 and c05) are
-       332 um and 318 um from them, beyond the top's 300 um bound
-   * - store gate
-     - sees every edge at 192 or more, since the store is occupied then and
-       the gate's enable follows ``store_occupied`` with one cycle of lag
-       from the first report on. A clear with the store empty finds the gate
-       closed, so the clear must open it as a clear of [16] does
-       (``store_clear_start``)
-
-The flag therefore stands behind the store gate, in the report store, with
-``level_q``. The bridge's ``store_clear_start`` takes bit 16 or bit 17 of the
-write, so that a clear of either opens the gate for the edge that clears it.
-That edge is the one after the access cycle, as for [16]: the start cycle
-sets the gate enable register, the enable is high in the access cycle, and
-the gate passes the edge at its end, at which the flag samples the clear.
-A read returns the flag or the level compare, so that a read in the first
-cycle at 192, in which the flag is not yet set, returns [17] set.
-
-Patch
-~~~~~
-
-``eco/high_water.tsv`` gives the patch as gates on named nets, and
-``scripts/eco_patch.py`` makes it on the start layout. Three existing terms
-are found by their function over the register outputs that the RTL names,
-by simulating the registers' fan-out cone with every other input random,
-and the one with the fewest loads is taken: the bridge's start, the bank's
-global write (access, write and address bit 8) and the STORE select
-(address 0x10C). Each gate takes the nearest free spare of its cell to the
-centre of the registers and terms that it joins. The flop takes the spare
-flop on the store gate's branch nearest to the gates that it feeds.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 22 8 38
-
-   * - Gate
-     - Function
-     - Spare (cluster)
-     - Distance
-     - Nets joined
-   * - flag
-     - flop
-     - ``spare_c16_dfrbpq_1_0`` (c16)
-     - 69 um
-     - store gate leaf (kept), reset net ``net5967``
-   * - level_high_n
-     - a21oi
-     - ``spare_b02_a21oi_1_0`` (b02)
-     - 68 um
-     - ``level_q[6]``, ``level_q[7]``, ``level_q[8]``
-   * - level_high
-     - inv
-     - ``spare_b02_inv_1_0`` (b02)
-     - 77 um
-     -
-   * - clear_n
-     - nand4
-     - ``spare_c13_nand4_1_3`` (c13)
-     - 75 um
-     - global write (two inputs), STORE select, ``write_data_q[17]``
-   * - hold_n
-     - nand2
-     - ``spare_c13_nand2_1_1`` (c13)
-     - 86 um
-     -
-   * - flag_next
-     - nand2
-     - ``spare_c16_nand2_1_1`` (c16)
-     - 40 um
-     -
-   * - read_select
-     - and2
-     - ``spare_c17_and2_1_0`` (c17)
-     - 53 um
-     - ``access_q``, STORE select
-   * - read_n
-     - o21ai
-     - ``spare_c16_o21ai_1_0`` (c16)
-     - 40 um
-     -
-   * - read
-     - mux2
-     - ``spare_c17_mux2_1_0`` (c17)
-     - 75 um
-     - the old ``read_data_q[17]`` input, which the mux now drives
-   * - start_n
-     - nand4
-     - ``spare_c17_nand4_1_4`` (c17)
-     - 37 um
-     - bridge start, STORE select, ``write_data_q[17]``, ``write_q``
-   * - enable
-     - mux2
-     - ``spare_c16_mux2_1_0`` (c16)
-     - 22 um
-     - bridge start, the old ``store_gate_enable_q`` input, which the mux
-       now drives
-
-The distance is from the gate's point, the centre of what it joins. The
-next-state function is ``level_high | (flag & ~clear)`` with ``level_high``
-equal to ``level_q[8] | (level_q[7] & level_q[6])``, which is ``level_q >=
-192`` for every 9-bit value. The read mux selects 1 in an access to STORE
-while the flag or ``level_high`` is set, and the old input otherwise. The
-access term matters, because the bank's gate also passes the copy edge after
-each access, at which ``read_data_q`` must hold, and the old input already
-holds it there. The enable mux selects 1 when a start writes STORE with bit
-17 set, and the old enable otherwise. No net exceeds the kit's fanout limit
-of 8 after the patch (``write_data_q[17]`` reaches 8).
-
-Used inputs leave their tie nets. The tie-high of cluster c16 loses its only
-load, the flop's ``RESET_B``, and its net is removed, so that its output is
-open like any unused spare's. A used output leaves the open state.
-
-Joined paths
-~~~~~~~~~~~~
-
-Each register input that the patch joins is listed below with its slack in
-release 2.0 (sign-off's parasitics, 5% OCV) and every path that reaches it
-after the patch, each with the gates that it passes. A gate's delay is taken
-as its worst arc at 0.5 ns input slew and 20 fF at the slow corner (a21oi
-0.44 ns, and2 0.36, inv 0.31, nand2 0.37, nand4 0.55, o21ai 0.49, mux2 0.46,
-flop clock to output 0.65), each net as 0.1 ns, and the existing STORE
-select decode from the address registers as 1.8 ns (five gates). Paths
-from the HCLK side's held registers (address, write data, write) have the
-8.0 ns bound of the HCLK to LCLK crossing.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 34 22 18
-
-   * - Input (release 2.0 slack)
-     - From
-     - Gates
-     - Expected slack
-   * - ``read_data_q[17]`` D (3.36 ns)
-     - the old read logic
-     - existing, mux2
-     - 2.8 ns or more
-   * -
-     - ``access_q``
-     - and2, o21ai, mux2
-     - about 5.5 ns
-   * -
-     - the flag
-     - o21ai, mux2
-     - about 5.8 ns
-   * -
-     - ``level_q``
-     - a21oi, inv, o21ai, mux2
-     - about 5 ns
-   * -
-     - address (HCLK)
-     - decode, and2, o21ai, mux2
-     - about 3.5 ns
-   * - ``store_gate_enable_q`` D (5.10 ns)
-     - the old enable logic
-     - existing, mux2
-     - 4.5 ns or more
-   * -
-     - the bridge's ``access_q``, ``copy_q``, ``acknowledge_q`` and
-       request synchronizer
-     - start (three gates), nand4, mux2
-     - about 5 ns
-   * -
-     - address, ``write_data_q[17]``, ``write_q`` (HCLK)
-     - decode, nand4, mux2
-     - about 4 ns
-   * - flag D (new)
-     - ``level_q``
-     - a21oi, nand2
-     - about 6 ns
-   * -
-     - the flag
-     - nand2, nand2
-     - about 6.3 ns
-   * -
-     - ``access_q``
-     - global write (two gates), nand4, nand2, nand2
-     - about 5 ns
-   * -
-     - address, ``write_q``, ``write_data_q[17]`` (HCLK)
-     - decode, nand4, nand2, nand2
-     - about 3.6 ns
-
-Hold is no concern on these inputs. At the fast corner the flag's clock
-arrives 12 ps after that of ``read_data_q[17]``, and the shortest new path
-has a flop and two gates (about 0.25 ns). The old paths only gain delay,
-and the HCLK to LCLK paths have no hold check.
-
-The flop's reset leg joins ``net5967``, a buffer net of the store's reset
-tree with five loads: three buffers of the tree and the ``RESET_B`` pins of
-``dropped_q[0]`` and ``active_length_q[12]``. Its nearest pin is 6 um from the
-flop. Those two registers have 5.77 ns of recovery slack at the slow corner
-and 0.47 ns of removal slack at the fast, and the leg adds well under 0.01
-ns. ``make spares`` measures every joined input and the reset leg on the
-ECO's layout at both corners (``scripts/spare_slack.tcl``).
-
-The read path into STORE[17] exists in release 2.0, since bit 17 of other
-registers uses it: ``read_data_q[17]`` of the bank feeds the HCLK side's
-``read_data_q[17]`` through an a22oi and an inverter, and that drives
-``ahb_hrdata[17]`` through the port's output buffer. Equivalence of the
-ECO's layout with the patched RTL covers it.
-
-Masks
-~~~~~
-
-The router joins pins, never a point of an existing wire, so each net that
-gains or loses a pin is routed whole again. A trial that kept such nets'
-wires and routed a branch to one of their pins failed, because the kept
-wire shut in that pin's access points (run eco21-1). Of the 26 existing nets
-that the patch touches, 5 have wires on Metal4 and none above it, so the
-patch changes Metal1 to Metal4 and Via1 to Via3, seven masks, and is routed
-on Metal2 to Metal4. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
-TopMetal2 are held, as are the base layers. Holding Metal4 as well would
-need the patch's nets to keep their Metal4 wires, which the router cannot
-join.
-
-Every other net is held by making its wires fixed special wires in a
-scratch session, because the router otherwise rips up and moves regular
-wires near a change, whatever their type. Only the patch's nets are then
-routed, and their wires are spliced into the patched DEF
-(``flow/scripts/eco_spare_route.tcl``, ``scripts/eco_patch.py splice``).
-
-Bounds
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 56
-
-   * - Figure
-     - Bound
-     - Model
-   * - cells added
-     - 0
-     - spares only
-   * - cells removed
-     - 0
-     - no cell goes, the used spares' ties stay
-   * - cells resized
-     - 0
-     - no repair
-   * - cells moved
-     - 0
-     - no legalization
-   * - nets rerouted
-     - 37
-     - 11 new nets and 26 existing nets with a changed pin: 16 that lose a
-       pin (14 tie nets, one of which is removed, the old read bit and the
-       old enable) and 10 that only gain loads. The router moves no other
-       net, since every other net is held
-
-The bounds are the goals of ``signoff/drd_top_eco.toml``, whose ``[frozen]``
-table keeps ports, pins, pin order, outline, clock tree, placement and base
-layers, and the six held masks. The joined paths' slack and the reset leg
-are the spare slack script's on the ECO's layout. A run that exceeds a bound
-is a miss that stays listed with its figure.
-
-Measured
-~~~~~~~~
-
-Run signoff-12 (``make spares`` with sign-off's parasitics of the ECO's
-layout) gives, at each joined input's worst path:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Joined input
-     - Slow corner
-     - Fast corner
-   * - ``read_data_q[17]`` D
-     - setup 3.003 ns
-     - hold 0.332 ns
-   * - ``store_gate_enable_q`` D
-     - setup 3.324 ns
-     - hold 0.391 ns
-   * - flag D
-     - setup 3.627 ns
-     - hold 0.289 ns
-   * - flag ``RESET_B``
-     - recovery 5.719 ns
-     - removal 0.488 ns
-
-The estimates above hold within 0.4 ns except at the store gate's enable,
-whose worst path was estimated at about 4 ns and measured at 3.32 ns.
-Sign-off's frozen check gives 0 cells added, removed, resized and moved and
-37 nets rerouted, each at its bound, and the six held masks and the base
-layers unchanged.
-
-Start
-~~~~~
-
-The ECO starts from release 2.0 as taped out. ``make`` writes the rebuilt
-top's netlist and spare map as the hand-off writes them and compares them
-by sha256 with run signoff-11's manifest, and compares its GDS with that
-run's stream without the two time stamps that each streaming writes
-(``eco/release-2.0.tsv``, ``scripts/gds_digest.py``). Any difference stops
-the ECO.
+The bounds on cells and nets were derived from a stated model, in which
+the router moves no net but the patch's, since every other net is held.
+Run signoff-12 met each of them, with 37 nets rerouted against 37. The
+joined paths had 3.003 ns of setup and 0.289 ns of hold slack at their
+worst, and the flop's reset 5.719 ns of recovery and 0.488 ns of removal
+slack. The slack estimates held within 0.4 ns except at the store gate's
+enable, estimated at about 4 ns and measured at 3.32 ns. The ECO started
+from a rebuild of release 2.0 whose netlist and spare map matched run
+signoff-11's hand-off and whose GDS matched its stream apart from time
+stamps.
