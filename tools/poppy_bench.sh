@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 set -u
-# BENCH_ROOT names a patched copy of the sources to run instead
-cd "${BENCH_ROOT:-$(dirname "$0")/..}"
+cd "$(dirname "$0")/.."
 
 # the runs of the Verilator script, so that both run the same list
 runs=$(sed -n 's/^runs="\(.*\)"$/\1/p' tb/run.sh)

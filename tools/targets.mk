@@ -78,6 +78,12 @@ utilization:
 scan-shift:
 	@cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh $(FINAL_TOP_NETLIST) $(FINAL_PORT_NETLIST) $(BUILD)/scan/final
 
+# every run of the testbench in the simulator, as Verilator runs it in
+# make bench
+.PHONY: bench-sim
+bench-sim:
+	@cd $(PROJECT_ROOT) && bash tools/poppy_bench.sh
+
 four-state:
 	@cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/four_state/rtl
 
