@@ -286,3 +286,14 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0, 0
      - 0, 0, 0
      - 374,360, 323,509, 323,509
+   * - power-1
+     - drd_port, drd_top_eco
+     - release 2.1's power with the workload, by unit, class and register
+       group: 19.624 mW (the partition's power check alone) and 89.671 mW
+       (run signoff-12), release 3.0's baselines
+     -
+     -
+     -
+     -
+     -
+     -
