@@ -543,7 +543,7 @@ Review of the implemented block
      - The bench patch takes bit 17 into the model's STORE word and every
        STORE check, and on release 2.0's RTL exactly the runs that read
        STORE past 192 fail.
-     - ``make eco-bench-release`` in CI
+     - ``make eco-bench-release`` in CI of release 2.1 (commit fb842ae)
    * - H8
      - A read in the first cycle at 192 finds the flag register still
        clear, since it is set by that cycle's edge.
@@ -557,7 +557,7 @@ Review of the implemented block
      - Cells added, removed, resized and moved and nets rerouted are goals
        of ``drd_top_eco``, the masks are held by ``[frozen]`` layers, and
        the joined inputs and the reset leg are the spare slack script's.
-     - run of ``drd_top_eco`` and ``make targets``
+     - run of ``drd_top_eco`` and ``make targets`` (commit fb842ae)
    * - H10
      - A metal-only change is only worth its masks if it starts from the
        layout that was taped out.
@@ -565,4 +565,4 @@ Review of the implemented block
      - ``make`` compares the rebuilt top's netlist and spare map with run
        signoff-11's manifest and its stream without time stamps with that
        run's, and stops the ECO on a difference.
-     - ``make eco-start`` in the release run
+     - ``make eco-start`` in release 2.1's run signoff-12

@@ -977,11 +977,221 @@ HCLK enters beside LCLK, passes the second test multiplexer, and drives a
 conventional tree over the AHB slave and the HCLK side of the bridge in the
 middle of the north strip.
 
+Power
+-----
+
+The four partitions set the block's power with the sustained workload, and
+most of a partition's power is spent in its clock network. In release 2.1
+the partition took 19.62 mW with the workload (run power-1), of which 9.06
+mW went into the flops' clock pins and 3.14 mW into the clock tree. A scan
+flop (``sg13g2_sdfrbpq_1``) takes about 20 fJ per clock edge, 3.5 uW at the
+workload's clock share, whether its data moves or not, so every register
+group that holds while its clock runs spends that much for nothing. The
+top counts the four partitions at their own figure and adds 11.03 mW of its
+own (run signoff-12), 89.67 mW in all.
+
+Release 3.0 lowers the power with the workload by at least 10% at each
+level, with the function and every other target of release 2.1 unchanged.
+The bounds are the specification's goals: 17.69 mW for the partition and
+80.70 mW for the top, with the workload's energy at 90% of release 2.1's
+or less and its run no longer. Release 2.1's figures with this release's
+testbench, from which the goals are taken, are in run power-1.
+
+.. list-table:: Release 2.1 with the workload, run power-1
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Energy (nJ)
+     - Run (ns)
+   * - partition
+     - 19.624
+     - 1,473.10
+     - 75,065
+   * - top, the block
+     - 89.671
+     - 6,731.13
+     - 75,065
+
+Recovery
+~~~~~~~~
+
+The partition's clock runs in 68.4% of the workload's cycles, from the
+window-open strobe to the end of the drain. Inside that time the candidate
+list, the fine-timing queue and engine, the window's settings and the
+candidate output hold for most cycles (run power-1, register groups). Each
+such group is put behind a leaf clock gate whose enable is high in every
+cycle in which any register of the group can change. Where the enable is
+wider than the change, the gate only clocks the group more often, and where
+it leaves out a cycle, the value that the group then keeps is shown below to
+be one that no later cycle reads. The correlator, the ingress registers and
+the peak picker load new data in most running cycles and stay on the
+regional gate's clock.
+
+.. list-table:: Leaf gates of the partition, estimates from run power-1
+   :header-rows: 1
+   :widths: 20 12 28 10 10
+
+   * - Gate, group
+     - Flops
+     - Enable
+     - Group (mW)
+     - Saving (mW)
+   * - ``u_list.u_entry_gate``, entry fields
+     - 355
+     - ``accepted || result_valid``
+     - 1.12
+     - 1.08
+   * - ``u_fine_queue.u_slot_gate``, queue slots
+     - 210
+     - ``write || pop``
+     - 0.69
+     - 0.66
+   * - ``u_fine_timing.u_sum_gate``, buffer and sums
+     - 237
+     - ``running``, steps 3 to 12
+     - 0.92
+     - 0.76
+   * - ``u_fine_timing.u_divide_gate``, division, read address
+     - 44
+     - ``running``
+     - 0.13
+     - 0.08
+   * - ``u_control.u_setting_gate``, settings and working set
+     - 79
+     - ``window_start || start``
+     - 0.30
+     - 0.29
+   * - ``u_control.u_output_gate``, candidate data
+     - 74
+     - ``sending || cand_valid``
+     - 0.27
+     - 0.27
+   * - ``u_ring.u_data_gate``, ring read data
+     - 80
+     - ``read_pending``
+     - 0.26
+     - 0.24
+   * - clock tree below the gated groups
+     - 
+     - 
+     - 
+     - 0.3
+   * - total
+     - 1,079
+     - 
+     - 3.69
+     - 3.68
+
+A group's saving is its power times the share of running cycles in which
+its enable is low, less the data toggles that stay. The tree's share is an
+estimate with a wide margin, because the tree builder balances each gated
+branch against the ungated flops by adding delay below the regional gate,
+which costs part of what the stopped leaf buffers save. With 3.7 mW saved
+the partition comes to about 15.9 mW, 1.8 mW under its bound, and the block
+to about 75.0 mW (4 x 15.9 mW and the top's own 11.03 mW, plus about 0.4
+mW of top tree matched to the later partitions), 5.7 mW under its bound.
+
+The enables hold the function. The entry fields move only on an accepted
+candidate or a returned result, and the queue slots only on a write or a
+pop. The division registers change only while the engine runs, and the
+read address is used only with the read enable, which a running cycle
+launches. The settings are read only when the working set loads at the
+start of a window, from the copy taken in the cycle of the window-start
+strobe, which the gate clocks. The candidate data is cleared in the cycle
+after the last beat, which ``cand_valid`` still covers. The ring's read
+data register loads in the cycle after each read, and the fine-timing
+engine takes a word only in that cycle. The engine's buffer is clocked from
+the first load (step 3) to the last sum (step 12), so it keeps the shifted
+samples of the last entry where the ungated design let them drain to zero.
+Every slot that a sum reads has been loaded by the entry's own reads by
+then: after the loads of steps 3 and 4 the taps of step 5 read slots 5 to
+28, which those loads wrote, and after step 5 every slot holds the entry's
+own samples. The held samples are therefore never read.
+
+Leaf gates
+~~~~~~~~~~
+
+A leaf gate is the regional gate's cell behind the same wrapper
+(``drd_clock_gate``), with its test enable on ``scan_en``, so every leaf
+gate is open in scan shift and the scan chains see every flop's edge. Each
+leaf gate sits below its partition's regional gate, and the leaf gates are
+not regional gates: the gated share, the trunk window and the spare cells'
+clock rule count the six regional gates alone. The trunk and gating report
+lists each leaf gate with its gating slack apart from them.
+
+The tree builder takes every clock net of the partition in one run, treats
+each leaf gate as a sink of the regional gate's tree and the root of its
+own, and balances the gated branches against the rest. A gated branch has
+one more cell and a subtree of its own, so the ungated flops are delayed to
+meet it, and the partition's insertion from its clock pin is expected to
+rise by up to about 1 ns from release 2.1's 1.2 ns below the regional gate.
+The top's leaf trees follow the partitions' latency as before, so the
+top's insertion rises by as much, to about 3.5 ns against the 5.1 ns
+target, and the enable of a partition's regional gate loses as much of its
+period, leaving about 3.8 ns of the 4.8 ns of release 2.1. Both keep their
+targets.
+
+A leaf gate's enable is launched at a leaf of the partition's tree and
+captured at the gate, whose clock arrives one gate and one subtree earlier
+than the flops that it drives. The enable therefore has the period less
+about 1.0 ns of latency difference, 0.2 ns of setup and the 3% uncertainty.
+The deepest enable is the list's, a 10-bit compare of the new candidate's
+metric with the last entry's and an OR, about 1.5 ns at the slow corner,
+so every gating check has several nanoseconds of slack at the slow corner.
+Hold at the gate is met by the same latency difference. The gating checks
+are timed by sign-off in both modes at both corners.
+
+Costs
+~~~~~
+
+The measures add seven leaf gates, one flop (the ring's ``read_pending``),
+about ten cells of enable logic and about 200 cells of clock tree, against
+about 20,800 cells in the partition, so the outline and the routed band are
+unchanged. The gated flops' paths to and from ungated flops see the latency
+difference of their branch, which the placement and repair steps time with
+the built tree, and the hold repair may add buffers where a gated branch
+launches late.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+The taken measures reach both bounds with margin, so the following stay
+for a later release. Each estimate is from run power-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Measure
+     - Saving (mW)
+     - Reason not taken
+   * - correlator and ingress datapath stopped from the last metric of a
+       window to the next open strobe
+     - about 1.5 a partition
+     - the pipeline's registers have no reset and would hold a mid-window
+       reset's samples into the next window unless the gate opens at the
+       strobe, which needs a proof per register
+   * - leaf gates on window control's counters and settings (ungated trunk)
+     - about 2.5
+     - they sit on the trunk, whose insertion and window the top balances
+       by script
+   * - leaf gates on the merge unit's and report store's holding registers
+     - about 1.4
+     - the top's gated trees are matched by script against the partition
+       taps, and the block's bound is met without them
+   * - drive strength and repair settings on paths with slack
+     - under 0.5
+     - most combinational power is in the correlator's adders, which run
+       near the period
+
 Scan
 ----
 
 Every functional flop is a scan flop. The spare flops are plain flops on no
-chain (section "Spare cells"). Each partition has four chains, hardened with
+chain (section "Spare cells"). The test enable of every clock gate, regional
+or leaf, is ``scan_en``, so every gate is open in shift and every scan flop
+sees each shift edge. Each partition has four chains, hardened with
 it, and the top has two of its own, one on LCLK and one on HCLK, which makes 18
 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. The scan ports are
 declared in the RTL. Each chain stays on one clock tree, so none crosses
@@ -1219,7 +1429,11 @@ Rules
   functional flop, so it hangs on the branch that serves its region, behind
   the region's gate where the region has one (the partition's gate, the
   top's store or bank gate, the ungated trunk of window control, or HCLK at
-  the AHB slave). It has no dont_touch, which would stop the tree builder.
+  the AHB slave). Where that register sits behind a leaf gate, the spare
+  flop takes the regional gate's net above the leaf gate instead, so that a
+  patch finds every clock edge of the region. The spare check names the
+  regional gate of each spare flop and fails one behind a leaf gate. It has
+  no dont_touch, which would stop the tree builder.
   A later change then needs no clock wiring: joining a full leaf of the tree
   would break the fanout limit, and metal alone cannot add a clock buffer.
   The insertion, skew and gated-share scripts count the spare flops as the
@@ -1347,13 +1561,13 @@ simulator. Each run is selected by a plusarg.
        0xFFFF in the project's own builds and stay below it in the sign-off
        command's bench, whose time budget they would exceed
    * - ``test=high_water``
-     - release 2.1 (``eco/high_water_bench.patch``): STORE at 191 and 192
+     - added in release 2.1: STORE at 191 and 192
        reports, with the 192nd report meeting the polling reads at every
        phase, a drain below 192, clears of bit 16, bit 17 and both, a clear
        while the level is 192 or more, a clear with the store empty and its
        gate closed, and ``lrst_n`` alone in traffic with the flag set, then
-       the first read after it. The patch also takes bit 17 into the
-       model's STORE word and every STORE check of the other runs
+       the first read after it. The model's STORE word and every STORE
+       check of the other runs hold bit 17
 
 The resets run is also repeated from random start states. The responses at
 window cycles that are powers of two make fine timing read its first word,
@@ -1466,8 +1680,12 @@ extracted parasitics, at the partition and top levels.
    * - LCLK flops behind a regional gate
      - 90% or more
      - trunk and gating report
+   * - power with the workload, partition and top (section "Power")
+     - 17.69 mW and 80.70 mW or less, the workload's energy at 90% of
+       release 2.1's or less, its run no longer
+     - sign-off goals
    * - standard-cell power, all windows closed
-     - 15% of full load or less
+     - 15% of full load or less, and release 2.1's 4.19 mW or less
      - idle power
    * - static IR drop per rail
      - 2.0% in the partition, 1.0% in the top, 3% in all

@@ -3,6 +3,8 @@
 source scripts/read_flat.tcl
 
 set idle_limit 15.0
+# release 2.1's idle power, which no later release may exceed
+set idle_cap_mw 4.19
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -69,6 +71,7 @@ foreach level [lsort [dict keys $full]] {
 puts $report [format "%-8s %10.3f %10.3f" block [expr {1e3 * $full_total}] [expr {1e3 * $idle_total}]]
 puts $report [format "pins annotated: workload %.1f%%, idle %.1f%%" $full_annotated $idle_annotated]
 puts $report [format "idle %.1f%% of the workload, target %.0f%%" $share $idle_limit]
+puts $report [format "idle %.3f mW, release 2.1 %.2f mW" [expr {1e3 * $idle_total}] $idle_cap_mw]
 close $report
 
 puts [format "idle_power workload %.3f mW idle %.3f mW ratio %.1f%% annotated %.1f%% %.1f%%" \
@@ -79,6 +82,9 @@ if {min($full_annotated, $idle_annotated) < 90.0} {
 }
 if {$share > $idle_limit} {
   lappend problems [format "%.1f%% of the workload's power with all windows closed, target %.0f%%" $share $idle_limit]
+}
+if {1e3 * $idle_total > $idle_cap_mw} {
+  lappend problems [format "%.3f mW with all windows closed, above release 2.1's %.2f mW" [expr {1e3 * $idle_total}] $idle_cap_mw]
 }
 if {[llength $problems] == 0} {
   puts "check idle_power: PASS"

@@ -97,3 +97,19 @@ reason = "the partition keeps the test port of its boundary, but its only test-m
 scheme = "other"
 from = ["lrst_n"]
 reason = "lrst_n is the top's synchronized LCLK reset, asserted asynchronously and released while window control holds clock_enable low, so no edge of the partition's gated clock meets the release"
+
+# release 3.0's power goals with the workload, from release 2.1's figures
+# of run power-1 with the same testbench: the energy at 90 percent of
+# release 2.1's and the run no longer, so that a longer run cannot lower
+# the power
+[[goal]]
+figure = "power_mw"
+max = 17.69
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 1325.79
+
+[[goal]]
+figure = "workload_ns"
+max = 75065
