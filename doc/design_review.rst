@@ -27,6 +27,13 @@ the requirements, the specification and the interface and worked a set, a
 read and a clear through cycle by cycle with the store's gate closed,
 ``lrst_n`` alone with the flag set, and the patch's wires against the held
 masks. H7 to H10 are cases that the change's own derivation answers.
+Rows W1 to W11 are the review of release 3.0's power recovery, for which
+the reviewer was given the requirements, the specification with its section
+"Power", the interface and the breakdown of run power-1, and worked a gated
+group through the window-open strobe and the first sample, ``lrst_n`` alone
+mid-window with a leaf gate closed, scan shift through every new gate, the
+new enables' gating checks at both corners, the block idle, and the
+workload's rate. W6 to W11 are cases that the plan itself answers.
 *Ashore-DRD specification* describes the design with every fix in place.
 
 .. list-table::
@@ -566,3 +573,92 @@ Review of the implemented block
        signoff-11's manifest and its stream without time stamps with that
        run's, and stops the ECO on a difference.
      - ``make eco-start`` in release 2.1's run signoff-12
+   * - W1
+     - With the block idle, the partitions' insertion, about 0.9 ns later
+       with the leaf gates, makes the top's ungated tap trees longer, since
+       they are built to the partitions' latency. Those trees run in every
+       idle cycle, so idle power rises above release 2.1's 4.19 mW. The
+       later taps would also pull the HCLK tree, which is matched to them,
+       past its 3.0 ns insertion target.
+     - serious
+     - The partition's sample bus is held at zero outside the cycles in
+       which a sample is captured for use, so the south band's flops and
+       the hold buffers on the bus stop following the front ends between
+       windows. The HCLK tree follows the taps only up to a mean arrival of
+       2.7 ns, and the synchronizer inputs between the two trees get the
+       longer delay cell for shift.
+     - ``make targets`` (idle power, clock targets), sign-off ``slack`` in
+       ``shift``
+   * - W2
+     - A spare flop of the list's control clusters takes the clock of the
+       nearest list register, which is now behind the list's leaf gate, so
+       a patched flop would see an edge only on an accepted candidate.
+     - moderate
+     - Spare flops take the regional gate's net above any leaf gate, and
+       the spare check names the regional gate of each spare flop and fails
+       one behind a leaf gate.
+     - spare check in ``make targets`` and CI, bad case
+       ``spare_leaf_port.def``
+   * - W3
+     - 17.69 mW is 10% under the partition's sign-off figure of run
+       signoff-12 (release 2.0's testbench), while the energy bound is 90%
+       of run power-1's, which comes to 17.66 mW over the same run.
+     - minor
+     - Both bounds stand as the goals give them, and the specification
+       states that the energy bound is the tighter one at the partition.
+     - sign-off ``goals``
+   * - W4
+     - The division gate's group was given as 44 flops, which only fits if
+       ``step``, ``running`` or ``result_valid`` were behind it. Behind a
+       gate that closes with ``running``, ``result_valid`` would never
+       clear and the drain would never end.
+     - minor
+     - The group is the 29 division flops and the 8-bit read address, 37
+       flops. ``running``, ``step``, ``result_valid`` and
+       ``ring_read_enable`` stay on the regional gate's clock.
+     - ``+test=workload``, ``+test=queue``, equivalence
+   * - W5
+     - If the settings gate took the registered window-start strobe, the
+       settings copy would first load one edge after the working set reads
+       it, and a window would run with the previous pattern.
+     - minor
+     - The enable takes the strobe at the partition's input port, within
+       the port's input budget, and the working set loads from the copy of
+       the same edge, as in release 2.1. The list's clear acts only on the
+       entries' valid flags, which are not gated.
+     - ``+test=registers``, ``+test=strobes``, sign-off ``slack``
+   * - W6
+     - A longer workload would lower ``power_mw`` with no energy saved.
+     - (answered)
+     - The goals also bound the workload's energy and its run time.
+     - sign-off ``goals``
+   * - W7
+     - A leaf gate taken as a regional gate breaks the trunk window, and
+       one on the ungated trunk would raise the gated share.
+     - (answered)
+     - The trunk report and the gated share take the six regional gates by
+       instance name and list the leaf gates apart.
+     - ``make targets``, bad case ``leaf_gate_top.v``
+   * - W8
+     - Spare flops behind a leaf gate (as W2).
+     - (answered)
+     - As W2.
+     - spare check
+   * - W9
+     - The outline-sizing check with a netlist of another size.
+     - (answered)
+     - The outlines and pins are kept from release 1.1, no cell is added to
+       fill them, and the routed band of 54% to 58% stays the target.
+     - ``utilization``, floorplan check in CI
+   * - W10
+     - Idle power above release 2.1's but within the 15% ratio.
+     - (answered)
+     - The idle power script fails above 4.19 mW as well as above 15%.
+     - ``make targets``, ``make targets-cases``
+   * - W11
+     - Older releases checked against this release's testbench.
+     - (answered)
+     - An older release is rebuilt at its own commit in a clone without
+       this release's testbench beside it, or with the testbench of its
+       time.
+     - README, section "Releases"

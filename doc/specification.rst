@@ -993,8 +993,10 @@ own (run signoff-12), 89.67 mW in all.
 Release 3.0 lowers the power with the workload by at least 10% at each
 level, with the function and every other target of release 2.1 unchanged.
 The bounds are the specification's goals: 17.69 mW for the partition and
-80.70 mW for the top, with the workload's energy at 90% of release 2.1's
-or less and its run no longer. Release 2.1's figures with this release's
+80.70 mW for the top, 10% under release 2.1's sign-off figures (run
+signoff-12), with the workload's energy at 90% of release 2.1's with this
+release's testbench or less and its run no longer. At the partition the
+energy bound is the tighter one, 17.66 mW over the same run. Release 2.1's figures with this release's
 testbench, from which the goals are taken, are in run power-1.
 
 .. list-table:: Release 2.1 with the workload, run power-1
@@ -1053,10 +1055,10 @@ regional gate's clock.
      - 0.92
      - 0.76
    * - ``u_fine_timing.u_divide_gate``, division, read address
-     - 44
+     - 37
      - ``running``
-     - 0.13
-     - 0.08
+     - 0.12
+     - 0.07
    * - ``u_control.u_setting_gate``, settings and working set
      - 79
      - ``window_start || start``
@@ -1078,10 +1080,10 @@ regional gate's clock.
      - 
      - 0.3
    * - total
-     - 1,079
+     - 1,072
      - 
-     - 3.69
      - 3.68
+     - 3.67
 
 A group's saving is its power times the share of running cycles in which
 its enable is low, less the data toggles that stay. The tree's share is an
@@ -1094,11 +1096,15 @@ mW of top tree matched to the later partitions), 5.7 mW under its bound.
 
 The enables hold the function. The entry fields move only on an accepted
 candidate or a returned result, and the queue slots only on a write or a
-pop. The division registers change only while the engine runs, and the
+pop. The list's clear at the start of a window acts on the entries' valid
+flags, which stay on the regional gate's clock, and not on the gated
+fields. The division registers change only while the engine runs, and the
 read address is used only with the read enable, which a running cycle
 launches. The settings are read only when the working set loads at the
-start of a window, from the copy taken in the cycle of the window-start
-strobe, which the gate clocks. The candidate data is cleared in the cycle
+start of a window, from the copy taken at the edge that also registers the
+window-start strobe. The gate's enable therefore takes the strobe at the
+partition's input port, not its registered copy, and the path from the port
+to the gate is timed within the port's input budget like any other input. The candidate data is cleared in the cycle
 after the last beat, which ``cand_valid`` still covers. The ring's read
 data register loads in the cycle after each read, and the fine-timing
 engine takes a word only in that cycle. The engine's buffer is clocked from
@@ -1108,6 +1114,25 @@ Every slot that a sum reads has been loaded by the entry's own reads by
 then: after the loads of steps 3 and 4 the taps of step 5 read slots 5 to
 28, which those loads wrote, and after step 5 every slot holds the entry's
 own samples. The held samples are therefore never read.
+
+Idle power
+~~~~~~~~~~
+
+With all windows closed the regional gates are shut, and the block's idle
+power is the trunk, the ungated trees of window control and the bridge, and
+the partitions' sample inputs, which the front ends keep moving between
+windows. In release 2.1 it was 4.19 mW at the slow corner, and release 3.0
+must not exceed it. The later partition tree of section "Leaf gates"
+lengthens the top's ungated tap trees, which are built to the partitions'
+latency and run in every idle cycle, by about 0.3 mW, and the later capture
+in the partition asks for more hold buffers on the sample bus. The sample
+bus is therefore held at zero at the south band in every cycle in which no
+sample is captured for use: a sample is taken only with ``south_valid_next``
+high, and both the ingress sample and the energy filter use the south band
+only in the cycle after such a capture. The band's 80 flops and the hold
+buffers behind the gating then stop following the bus, which took about 0.15
+mW a partition at idle in release 2.1, 0.6 mW for the block, and the same
+share of the workload's closed-window cycles.
 
 Leaf gates
 ~~~~~~~~~~
@@ -1130,7 +1155,11 @@ The top's leaf trees follow the partitions' latency as before, so the
 top's insertion rises by as much, to about 3.5 ns against the 5.1 ns
 target, and the enable of a partition's regional gate loses as much of its
 period, leaving about 3.8 ns of the 4.8 ns of release 2.1. Both keep their
-targets.
+targets. The HCLK tree, which is matched to the taps so that the paths
+between the two trees are timed on one clock in shift, follows them only up
+to a mean arrival of 2.7 ns, to keep its insertion under 3.0 ns. The skew
+that remains between the trees in shift is met at the synchronizer inputs
+by the longer delay cell (``sg13g2_dlygate4sd3_1``) and by hold repair.
 
 A leaf gate's enable is launched at a leaf of the partition's tree and
 captured at the gate, whose clock arrives one gate and one subtree earlier
