@@ -92,6 +92,7 @@ module drd_port #(
   drd_port_control u_control (
     .clk(clk),
     .rst_n(lrst_n),
+    .scan_en(scan_en),
     .window_start(window_start),
     .window_end(window_end),
     .cfg_pattern(cfg_pattern),
@@ -140,6 +141,7 @@ module drd_port #(
 
   drd_port_ring u_ring (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(ingress_valid),
     .write_address(ingress_address),
     .write_data(ingress_sample),
@@ -186,6 +188,7 @@ module drd_port #(
   ) u_list (
     .clk(clk),
     .rst_n(lrst_n),
+    .scan_en(scan_en),
     .clear(start),
     .insert(candidate_valid),
     .insert_metric(candidate_metric),
@@ -212,6 +215,7 @@ module drd_port #(
   drd_port_fine_queue u_fine_queue (
     .clk(clk),
     .rst_n(lrst_n),
+    .scan_en(scan_en),
     .push(accepted),
     .push_cycle(candidate_cycle),
     .push_alignment(candidate_alignment),
@@ -231,6 +235,7 @@ module drd_port #(
   drd_port_fine_timing u_fine_timing (
     .clk(clk),
     .rst_n(lrst_n),
+    .scan_en(scan_en),
     .queue_empty(queue_empty),
     .head_cycle(head_cycle),
     .head_alignment(head_alignment),

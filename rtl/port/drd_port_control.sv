@@ -3,6 +3,7 @@ module drd_port_control
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   window_start,
   input  logic                   window_end,
   input  logic [15:0]            cfg_pattern,
@@ -58,25 +59,43 @@ module drd_port_control
   logic [15:0] negate_next;
   logic [4:0]  zero_count_next;
   logic        sending;
+  logic        setting_clk;
+  logic        output_clk;
 
   // boundary inputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_start_registered <= 1'b0;
       window_end_registered <= 1'b0;
-      cfg_pattern_registered <= '0;
-      cfg_length_registered <= '0;
-      cfg_threshold_registered <= '0;
-      cfg_energy_shift_registered <= '0;
       cand_ready_registered <= 1'b0;
     end else begin
       window_start_registered <= window_start;
       window_end_registered <= window_end;
+      cand_ready_registered <= cand_ready;
+    end
+  end
+
+  // The settings are read only at the start of a window, from the copy
+  // taken in the cycle of the window-start strobe, so they are clocked in
+  // that cycle and when the working set loads.
+  drd_clock_gate u_setting_gate (
+    .clk(clk),
+    .enable(window_start || start),
+    .test_enable(scan_en),
+    .gated_clk(setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pattern_registered <= '0;
+      cfg_length_registered <= '0;
+      cfg_threshold_registered <= '0;
+      cfg_energy_shift_registered <= '0;
+    end else begin
       cfg_pattern_registered <= cfg_pattern;
       cfg_length_registered <= cfg_length;
       cfg_threshold_registered <= cfg_threshold;
       cfg_energy_shift_registered <= cfg_energy_shift;
-      cand_ready_registered <= cand_ready;
     end
   end
 
@@ -98,7 +117,7 @@ module drd_port_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (start) begin
       tap_enable <= enable_next;
       tap_negate <= negate_next;
@@ -119,7 +138,6 @@ module drd_port_control
       cand_request <= 1'b0;
       cand_valid <= 1'b0;
       cand_last <= 1'b0;
-      cand_data <= '0;
       event_list_drop <= 1'b0;
       event_queue_full <= 1'b0;
     end else begin
@@ -163,9 +181,24 @@ module drd_port_control
 
       cand_valid <= sending;
       cand_last <= sending && read_last;
-      cand_data <= read_data & {CAND_BITS{sending}};
       event_list_drop <= list_lost;
       event_queue_full <= queue_full_event;
+    end
+  end
+
+  // candidate data, cleared in the cycle after the last beat
+  drd_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(sending || cand_valid),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_data <= '0;
+    end else begin
+      cand_data <= read_data & {CAND_BITS{sending}};
     end
   end
 

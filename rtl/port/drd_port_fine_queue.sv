@@ -3,6 +3,7 @@ module drd_port_fine_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  push,
   input  logic [CYCLE_BITS-1:0] push_cycle,
   input  logic [ALIGN_BITS-1:0] push_alignment,
@@ -31,6 +32,7 @@ module drd_port_fine_queue
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] tail;
   logic                  write;
+  logic                  slot_clk;
 
   logic [CYCLE_BITS-1:0] next_cycle [DEPTH];
   logic [ALIGN_BITS-1:0] next_alignment [DEPTH];
@@ -85,7 +87,15 @@ module drd_port_fine_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // slots hold between a write and a pop
+  drd_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(write || pop),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     slot_cycle <= next_cycle;
     slot_alignment <= next_alignment;
     slot_same_cycle <= next_same_cycle;

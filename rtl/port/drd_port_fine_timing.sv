@@ -3,6 +3,7 @@ module drd_port_fine_timing
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       queue_empty,
   input  logic [CYCLE_BITS-1:0]      head_cycle,
   input  logic [ALIGN_BITS-1:0]      head_alignment,
@@ -49,6 +50,8 @@ module drd_port_fine_timing
 
   logic                                    running;
   logic [4:0]                              step;
+  logic                                    sum_clk;
+  logic                                    divide_clk;
 
   logic [SLOTS-1:0][SAMPLE_BITS-1:0]       buffer;
   logic [SLOTS-1:0][SAMPLE_BITS-1:0]       buffer_next;
@@ -127,7 +130,28 @@ module drd_port_fine_timing
     end
   end
 
-  always_ff @(posedge clk) begin
+  // step clocks
+  // The buffer and the sums are clocked from the first load to the last
+  // sum. The buffer drains after that in the ungated design, but every slot
+  // that a sum reads is loaded again before it is read, so the held samples
+  // are never used.
+  drd_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(running && (step >= STEP_LOAD_FIRST) && (step <= STEP_SUM_LAST)),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  // The read address is used only with the read enable, which follows it
+  // from a running cycle.
+  drd_clock_gate u_divide_gate (
+    .clk(clk),
+    .enable(running),
+    .test_enable(scan_en),
+    .gated_clk(divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     ring_read_address <= head_cycle[7:0] + {6'd0, step[1:0]} - 8'd2;
   end
 
@@ -158,7 +182,7 @@ module drd_port_fine_timing
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     buffer <= buffer_next;
   end
 
@@ -182,7 +206,7 @@ module drd_port_fine_timing
   assign negate_low = tap_negate[{tap_pair, 1'b0}];
 
   // sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (running && (step == STEP_CLEAR)) begin
       correlation_before <= '0;
       correlation_center <= '0;
@@ -203,7 +227,7 @@ module drd_port_fine_timing
   assign denominator = {correlation_center[8], correlation_center, 1'b0} - {{2{correlation_before[8]}}, correlation_before} - {{2{correlation_after[8]}}, correlation_after};
   assign remainder_doubled = {divide_remainder, 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_clk) begin
     if (running && (step == STEP_SETUP)) begin
       divide_negative <= numerator < 0;
       divide_remainder <= (numerator < 0) ? 10'(-numerator) : 10'(numerator);

@@ -5,6 +5,7 @@ module drd_port_list
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     clear,
   input  logic                     insert,
   input  logic [METRIC_BITS-1:0]   insert_metric,
@@ -40,6 +41,7 @@ module drd_port_list
   logic [POWER_BITS-1:0]    entry_power [ENTRIES];
   logic [POWER_BITS-1:0]    entry_second_power [ENTRIES];
   logic                     overflow;
+  logic                     entry_clk;
 
   logic [ENTRIES-1:0]       keep;
   logic [ENTRIES-1:0]       match;
@@ -151,7 +153,17 @@ module drd_port_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  // entry fields
+  // Fields move only when a candidate is accepted or a result comes back, so
+  // their clock stops in every other cycle.
+  drd_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(accepted || result_valid),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (take_new[i]) begin
         entry_metric[i] <= insert_metric;

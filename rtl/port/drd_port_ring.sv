@@ -2,6 +2,7 @@ module drd_port_ring
   import drd_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       write_enable,
   input  logic [7:0]                 write_address,
   input  logic [SAMPLE_BUS_BITS-1:0] write_data,
@@ -11,6 +12,8 @@ module drd_port_ring
 );
 
   logic [SAMPLE_BUS_BITS-1:0] macro_data;
+  logic                       read_pending;
+  logic                       data_clk;
 
   // samples 0 to 7
   drd_sram_2p_256x32 u_ring_low (
@@ -45,9 +48,23 @@ module drd_port_ring
     .read_data(macro_data[79:64])
   );
 
+  // The read data register loads only in the cycle after a read. Its value
+  // in other cycles is never used, since the fine-timing engine takes a word
+  // only in the cycle that follows its read.
+  always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+  end
+
+  drd_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
   // The macros' clock-to-output takes most of the period, so the read data is
   // captured right at their pins with no logic in front.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     read_data <= macro_data;
   end
 
