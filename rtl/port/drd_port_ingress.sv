@@ -98,8 +98,12 @@ module drd_port_ingress
   end
 
   // south band and ingress registers
+  // A sample is used only when it is captured with south_valid_next high,
+  // both as the ingress sample and for the energy filter, so the bus is held
+  // at zero in every other cycle. The front ends keep the sample bus moving
+  // between windows, and the band's flops and hold buffers would follow it.
   always_ff @(posedge clk) begin
-    south_sample <= sample;
+    south_sample <= sample & {SAMPLE_BUS_BITS{south_valid_next}};
     ingress_sample <= south_sample & {SAMPLE_BUS_BITS{south_valid}};
     ingress_magnitude <= magnitude_sum;
     ingress_address <= south_cycle[7:0];
