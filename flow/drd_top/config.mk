@@ -84,7 +84,12 @@ export BALANCE_TOLERANCE = 0.03
 # the slow corner than their estimates after the tree was built (run
 # signoff-7)
 export BALANCE_ALLOWANCE = u_store_gate.u_cell 0.15 u_bank_gate.u_cell 0.05
-export CROSSING_DELAY_CELL = sg13g2_dlygate4sd1_1
+# the hclk tree follows the lclk taps only up to a mean arrival that keeps
+# its insertion under the 3.0 ns target, since the partitions' leaf gates
+# put the taps' mean near 3.3 ns; the skew left between the two trees in
+# shift is met by the delay cells at the synchronizer inputs and hold repair
+export BALANCE_LATEST = u_hclk_mux.u_cell 2.7
+export CROSSING_DELAY_CELL = sg13g2_dlygate4sd3_1
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing; TopMetal2 is left to chip power

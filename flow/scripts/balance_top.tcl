@@ -47,8 +47,8 @@ foreach net [$block getNets] {
 set reference_mean [mean_arrival $reference]
 
 set roots {}
-foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  dict set roots [get_full_name $gate] [get_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+foreach gate {u_store_gate.u_cell u_bank_gate.u_cell} {
+  dict set roots $gate [get_name [get_nets -of_objects [get_pins $gate/GCLK]]]
 }
 foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
   set mux [$iterm getInst]
@@ -60,11 +60,15 @@ foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
 # a gated tree that spans the strip routes later against its estimate than
 # the tap trees do, so its target is earlier by the allowance measured
 set allowances $::env(BALANCE_ALLOWANCE)
+set latest $::env(BALANCE_LATEST)
 dict for {driver name} $roots {
   set net [$block findNet $name]
   set sinks [clock_sinks $net]
   set added {}
   set target [expr {$reference_mean - ([dict exists $allowances $driver] ? [dict get $allowances $driver] : 0.0)}]
+  if {[dict exists $latest $driver]} {
+    set target [expr {min($target, [dict get $latest $driver])}]
+  }
   set mean [mean_arrival $sinks]
   set step 0.0
   set steps {}

@@ -52,12 +52,9 @@ lassign [macro_size $narrow] width height
 place $narrow [expr {floor(($core_x1 - $width) / $site) * $site - $site / 2}] [expr {$core_y1 - $band - $halo - $height}] R0
 
 # regional clock gate in the top row, under the clock pin at mid-north
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
-}
-if {[llength $gates] != 1} {
-  utl::error FLW 923 "expected one regional clock gate, found [llength $gates]"
+set gate [$block findInst u_clock_gate.u_cell]
+if {$gate eq "NULL"} {
+  utl::error FLW 923 "regional clock gate u_clock_gate.u_cell not found"
 }
 set top_row ""
 foreach candidate [$block getRows] {
@@ -68,7 +65,6 @@ foreach candidate [$block getRows] {
 lassign [$top_row getOrigin] row_x row_y
 set pitch [ord::microns_to_dbu $site]
 set x [expr {$row_x + (([ord::microns_to_dbu [expr {$die_x1 / 2}]] - $row_x) / $pitch) * $pitch}]
-set gate [lindex $gates 0]
 $gate setOrient [$top_row getOrient]
 $gate setLocation $x $row_y
 $gate setPlacementStatus FIRM
