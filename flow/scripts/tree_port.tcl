@@ -1,20 +1,15 @@
-# the tree is built below the regional gate, so the gate stays the first
-# cell after the clock pin and the ring macros join the flops' levels
+# the tree is built from the clock pin in one run, so that the builder
+# balances each leaf gate's branch against the ungated flops; given the
+# regional gate's net alone it left the leaf-gated nets unbuffered. The
+# regional gate is the pin's only load and stays the first cell after it
 set gate [get_cells -quiet u_clock_gate.u_cell]
 if {[llength $gate] != 1} {
   utl::error FLW 961 "regional clock gate u_clock_gate.u_cell not found"
 }
-set nets [list [get_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]]
-
-# the leaf gates are sinks of that tree, and their own nets are built in
-# the same run so that the builder balances them against the ungated flops
-foreach leaf [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  if {[get_full_name $leaf] eq [get_full_name $gate]} continue
-  lappend nets [get_name [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]]
-}
+set leaves [lsearch -all -inline -not [lmap leaf [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] { get_full_name $leaf }] u_clock_gate.u_cell]
 
 set ::env(CTS_ARGS) [list \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   {*}$::env(CTS_EXTRA_ARGS)]
-utl::info FLW 962 "tree below [get_full_name $gate] on [llength $nets] nets: $nets"
+utl::info FLW 962 "tree from lclk through [get_full_name $gate] and [llength $leaves] leaf gates: $leaves"
