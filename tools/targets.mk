@@ -142,6 +142,8 @@ targets-cases:
 		grep -q "^FAIL gated_share: " $(BUILD)/cases/gated_share_leaf.log || { echo "gated_share_leaf: failed without a FAIL line"; exit 1; }
 	@cd $(PROJECT_ROOT) && scripts/power_activity.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/power
 	@$(call must_fail,$(call target_check,idle_power,$(BAD_FLAT) $(call activity,$(BUILD)/cases/power) CORNER=slow MODE=func,$(BUILD)/cases/idle_power.log),idle_power)
+	@$(call must_fail,$(call target_check,idle_power,$(FINAL_FLAT) REPORTS=$(BUILD)/cases/reports WORKLOAD_SAIF=$(BUILD)/power/final/workload.saif IDLE_SAIF=$(BUILD)/power/final/workload.saif SAIF_SCOPE=power_tb/bench/dut CORNER=slow MODE=func,$(BUILD)/cases/idle_power_cap.log),idle_power_cap); \
+		grep -q "^FAIL idle_power: .* above release 2.1's 4.19 mW$$" $(BUILD)/cases/idle_power_cap.log || { echo "idle_power_cap: failed without the cap's FAIL line"; exit 1; }
 	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_sparse_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization.log),utilization)
 	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_dense_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization_dense.log),utilization_dense)
 	@$(call must_fail,cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/scan,scan_shift)
