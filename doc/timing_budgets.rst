@@ -195,6 +195,43 @@ In the partition's own constraints the same path reads as the 1.5 ns input
 delay on ``clock_enable``, counted from the mean arrival 2.0 ns after the
 gate.
 
+Leaf-gate enables
+-----------------
+
+A leaf gate sits below a partition's regional gate, and its enable is
+launched by a register at a leaf of the same tree. The gate's clock arrives
+one gate delay and one subtree earlier than the flops that it drives, which
+the tree builder balances against the ungated flops, so the enable loses that
+difference. The deepest subtree of the seven is taken at 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ns
+   * - period
+     - 8.037
+   * - setup uncertainty
+     - -0.242
+   * - gate and subtree below the gate, 1.0 with the 5% late derate
+     - -1.050
+   * - the gate's setup at the slow corner
+     - -0.250
+   * - left for the enable's clock-to-output, logic and wire
+     - 6.495
+
+The deepest enable logic, the candidate list's 10-bit compare of the new
+metric with the last entry's and its OR with the returned result, takes
+about 1.5 ns at the slow corner, and the others are one or two gates. The
+settings gate takes the window-start strobe at the partition's port, whose
+budget of 4.8 ns from the mean arrival leaves about 2.2 ns for the wire
+and the OR to a gate whose clock arrives about 0.5 ns before the mean.
+Hold at a leaf gate is met by the same difference, since the enable is
+launched after the gate's clock. The gating checks are timed by sign-off in
+both modes at both corners, and the trunk and gating report lists each leaf
+gate's slack.
+
 Exceptions
 ----------
 

@@ -297,3 +297,15 @@ fast corner. Placement figures are with ideal clocks.
      -
      -
      -
+   * - power-2
+     - drd_port, drd_top
+     - development layouts with the leaf gates: the tree built from the
+       clock pin in one run; the later partition tree raised idle power to
+       4.553 mW and HCLK to 3.447 ns, which the held sample bus and the
+       HCLK cap brought to 3.612 mW and 2.602 ns; partition 15.733 mW
+     - +0.955, +0.515
+     - 0, 0
+     - +0.132, +0.084
+     - 0, 0
+     - 0, 0
+     - 377,910, -
