@@ -55,5 +55,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the own proof that sign-off's undecided survivor in the fine-timing sums
+# changes no output, with its bad case (runs/mutant-1.rst)
+.PHONY: formal
+formal:
+	bash tests/formal/run.sh
+
 early-top-netlist: synth-top
 	signoff run signoff/drd_top.toml --early build/drd_top/synth/drd_top.v

@@ -309,3 +309,14 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 377,910, -
+   * - mutant-1
+     - drd_port
+     - sign-off's undecided survivor 107 in the fine-timing sums, proved to
+       change no output by the own check ``make formal`` (215 s); its bad
+       case fails at an output
+     -
+     -
+     -
+     -
+     -
+     -
