@@ -523,7 +523,7 @@ handoff-cases: $(TOP_VIEWS) $(BUILD)/drd_port/abstract/drd_port_slow.lib
 # signed off before its views are written, since they take its sign-off
 # parasitics. Every step runs even when one before it fails
 LEVEL_STEPS = final-port signoff-port abstract-port final-top signoff-top
-SIGNOFF_STEPS = $(LEVEL_STEPS) targets handoff handoff-readback handoff-cases
+SIGNOFF_STEPS = $(LEVEL_STEPS) targets formal handoff handoff-readback handoff-cases
 
 signoff:
 	rm -rf $(BUILD)/drd_port $(BUILD)/drd_top $(BUILD)/reports $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/cases
