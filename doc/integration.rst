@@ -182,9 +182,13 @@ spacing. ``drd_top.trunk_plan.txt`` lists the trunk's cells, places and nets
 as routed. Each partition tap drives the partition's clock pin, behind which
 stand its regional gate and its own tree, and a tree for the top's ungated
 registers near it; the two other taps drive the top's regional gates and
-their trees. The top's trees are built to the partitions' latency. ``hclk``
+their trees. The top's trees are built to the partitions' latency. From
+release 3.0 seven leaf gates inside each partition, below its regional gate,
+stop the clock of register groups that hold; they are not regional gates,
+and the trunk reports list them apart with their gating slack. ``hclk``
 and ``tclk`` meet at a second multiplexer, ``u_hclk_mux``, which drives a
-plain tree over the HCLK logic.
+plain tree over the HCLK logic, matched to the LCLK taps up to a mean
+arrival of 2.7 ns.
 
 The trunk's insertion from the ``lclk`` pin to the partitions' clock pins and
 to the top's two regional gates is given for each corner in the header of
@@ -715,7 +719,8 @@ these steps on the routed block:
    to the design's nets in metal. Outputs are open, so no spare needs
    cutting on that side.
 3. A spare flop is already clocked from its region's branch, behind the
-   region's gate where it has one. Where it must be reset, cut ``RESET_B``
+   region's gate where it has one and above any leaf gate, so that it sees
+   every edge of the region. Where it must be reset, cut ``RESET_B``
    from its tie-high and join it to a net of its branch's reset tree that
    drives fewer than eight loads; the spare check holds such a net within
    600 um of every spare flop. It is on no scan chain.
