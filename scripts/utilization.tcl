@@ -144,8 +144,29 @@ if {$level eq "drd_top"} {
 
 # the outline is sized for 56%: under the band it wastes area, over it the
 # level loses the room that repair and routing need
-if {$value < $low || $value > $high} {
+set missed [expr {$value < $low || $value > $high}]
+if {$missed} {
   lappend problems [format "%s at %.1f%%, limits %.0f%% to %.0f%%" $main $value $low $high]
+}
+
+# a miss of the band alone may stand in the pending list with its figure
+# and reason, since the outline is kept for the chip's floorplan; a row
+# whose level meets the band must go
+set key utilization_$level
+set listed ""
+if {[file exists tb/pending]} {
+  set channel [open tb/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq $key} { set listed [string trim [string range $line [string length $key] end]] }
+  }
+  close $channel
+}
+if {$listed ne "" && !$missed} {
+  lappend problems "the band is met, so the row $key in tb/pending must go"
+} elseif {$listed ne "" && [llength $problems] == 1} {
+  puts "check utilization $level: LISTED"
+  puts "LISTED utilization $level: [lindex $problems 0] (tb/pending: $listed)"
+  exit 0
 }
 if {[llength $problems] == 0} {
   puts "check utilization $level: PASS"
