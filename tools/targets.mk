@@ -35,7 +35,7 @@ flat-timing clock-targets trunk-report gated-share idle-power: $(TIMED_TOP_NETLI
 define target_check
 	mkdir -p $(dir $(3)) && cd $(PROJECT_ROOT) && $(2) $(ROUTER) -exit scripts/$(1).tcl > $(3) 2>&1; \
 	code=$$?; \
-	grep -E "^(check|FAIL|flat|lclk|hclk|trunk|gated_share|idle_power|utilization) |^Error|\[ERROR" $(3); \
+	grep -E "^(check|FAIL|LISTED|flat|lclk|hclk|trunk|gated_share|idle_power|utilization) |^Error|\[ERROR" $(3); \
 	if grep -E "STA-[0-9]+.*(not found|does nothing)" $(3); then code=1; fi; \
 	if grep -E "WARNING STA-[0-9]+\] .*\.spef: " $(3) | grep -vi "antenna" | grep -m 3 .; then code=1; fi; \
 	[ $$code -eq 0 ]
