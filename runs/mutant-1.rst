@@ -6,7 +6,7 @@ In release 3.0 the fine-timing unit's buffer and its five sum registers
 ``power_center`` and ``power_second``) are clocked by the leaf gate
 ``u_sum_gate``. Its enable is ``running`` in steps 3 (``STEP_LOAD_FIRST``)
 to 12 (``STEP_SUM_LAST``), and ``scan_en`` is its test enable. The sign-off
-command's mutant check on the partition left one survivor in this new
+command's mutant check on the partition left one survivor in the sums'
 logic, and its own proof did not decide it:
 
 .. code-block:: text
@@ -14,9 +14,11 @@ logic, and its own proof did not decide it:
    control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
    note     survivor 107 (control): rtl/port/drd_port_fine_timing.sv:216: 'running && (step >= STEP_SUM_FIRST)' stuck at 1 in 'running && (step >= STEP_SUM_FIRST) && (step <= STEP_SUM_LAST)', in the logic of u_fine_timing.correlation_after
 
-No run of the testbench under sign-off caught it. By the release's rule it
-is recorded here with its reason, and an own check outside the testbench
-stands beside it.
+The same mutant survived in releases 1.0 to 2.1, where the clear at step 4
+also made it equivalent and a proof needed an invariant over ``step`` (run
+bench-2). It is not in the new logic, but the leaf gate changes the steps
+at which the sums are clocked, so the reason is given again here for
+release 3.0, and an own check outside the testbench now proves it.
 
 Why it cannot reach an output
 -----------------------------
