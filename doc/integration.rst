@@ -703,6 +703,108 @@ RTL again and the ``release`` column gives 3.0 for every view.
    * - documents
      - take again: the interface gains STORE[17]
 
+Release 3.0
+-----------
+
+Release 3.0 is a base revision. STORE[17] is an ordinary register, and the
+partition stops the clock of its holding register groups with seven leaf
+gates below its regional gate and holds its sample bus at zero between the
+cycles that capture a sample (*Ashore-DRD specification*, "Power"). The
+function, the outlines, the pins and the port budgets are release 2.1's.
+
+The block's power with the workload is given below for the chip's power
+budget, at the typical corner with the activity of the gate-level workload
+run, from sign-off's per-instance table split by unit (run signoff-14; the
+release 2.1 column is run power-1). The activity comes from a run without
+cell delays, so glitch power is left out, and the SRAMs' power is from the
+kit's typical view: these are estimates.
+
+.. list-table:: A partition with the workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.1
+     - Release 3.0
+   * - ingress and ring, its three SRAMs included
+     - 3.568
+     - 3.392
+   * - correlator
+     - 8.171
+     - 8.147
+   * - peak picker and candidate list
+     - 2.004
+     - 0.924
+   * - fine timing and its queue
+     - 1.993
+     - 0.499
+   * - control
+     - 0.634
+     - 0.076
+   * - clock tree and gates
+     - 3.143
+     - 2.592
+   * - spare cells
+     - 0.112
+     - 0.103
+   * - partition
+     - 19.624
+     - 15.733
+
+.. list-table:: The top's own cells with the workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.1
+     - Release 3.0
+   * - merge and pair check
+     - 2.014
+     - 2.017
+   * - report store and its SRAMs
+     - 1.639
+     - 1.640
+   * - register bank, bridge and AHB slave
+     - 0.503
+     - 0.501
+   * - window control
+     - 3.220
+     - 3.232
+   * - LCLK trunk, trees and HCLK tree
+     - 3.347
+     - 3.449
+   * - spare cells and feed-throughs
+     - 0.305
+     - 0.253
+   * - the top's own cells
+     - 11.029
+     - 11.092
+   * - block, with four partitions
+     - 89.671
+     - 74.024
+
+With all windows closed, the store empty and no AHB access, the block's
+standard-cell power is 3.648 mW at the slow corner (3.421 mW in the top
+and 0.057 mW in each partition), against 4.190 mW in release 2.1 (run
+signoff-14, ``build/reports/idle_power.txt``). That is the
+block's floor between windows; SRAM leakage is not in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Views
+     - From release 2.1
+   * - every view of both levels
+     - take again: every layout, netlist, parasitic file, constraint file,
+       timing model, trunk report, floorplan, chain list and spare map is
+       written from release 3.0's build and sign-off, and the partition's
+       timing views carry its new insertion
+   * - outline, pins (names, directions, layers and shapes), pin order,
+       and the partitions' places in the top
+     - unchanged, held by the pin check against ``flow/LEVEL/pins.txt``
+   * - trunk reports
+     - a second table lists the partitions' 28 leaf gates with their
+       gating slack, apart from the six regional gates
+
 Metal-only changes
 ------------------
 

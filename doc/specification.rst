@@ -1182,6 +1182,63 @@ difference of their branch, which the placement and repair steps time with
 the built tree, and the hold repair may add buffers where a gated branch
 launches late.
 
+Measured
+~~~~~~~~
+
+Release 3.0's partition took 15.73 mW with the workload and the block 74.02
+mW (run signoff-14), 19.8% and 17.4% under release 2.1. Each measure's
+saving is its register group's power in run power-1 less that in run
+signoff-14, by sign-off's per-instance table at the typical corner.
+
+.. list-table:: Savings in the partition, estimate and run signoff-14 (mW)
+   :header-rows: 1
+
+   * - Measure
+     - Estimate
+     - Measured
+   * - candidate list's entry fields
+     - 1.08
+     - 1.07
+   * - fine-timing queue slots
+     - 0.66
+     - 0.66
+   * - engine's buffer and sums
+     - 0.76
+     - 0.66
+   * - engine's division and read address
+     - 0.07
+     - 0.07
+   * - settings and working set
+     - 0.29
+     - 0.29
+   * - candidate data
+     - 0.27
+     - 0.27
+   * - ring read data
+     - 0.24
+     - 0.21
+   * - clock tree and gates
+     - 0.3
+     - 0.55
+   * - sample bus held at zero (workload)
+     - 
+     - 0.01
+   * - partition, all
+     - 3.67
+     - 3.89
+
+The buffer's group saved less than estimated because it is clocked in 11.7%
+of the workload's cycles, not the 10 of 22 steps of each entry that the
+estimate took over the engine's running share, and its flops still toggle
+data in those cycles. The tree saved more than its estimate: the builder
+balanced the gated branches with 0.18 ns of added insertion, not the
+expected 1 ns, so little delay was added below the regional gate. The held
+sample bus saves little with the workload, whose windows are open for most
+of the partition's clocked cycles, and its purpose is idle power: with all
+windows closed the block took 3.648 mW at the slow corner against release
+2.1's 4.190 mW, and a partition 0.057 mW against 0.198 mW (run
+signoff-14).
+
 Measures not taken
 ~~~~~~~~~~~~~~~~~~
 

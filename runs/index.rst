@@ -320,3 +320,25 @@ fast corner. Placement figures are with ideal clocks.
      -
      -
      -
+   * - signoff-13
+     - drd_port, drd_top
+     - release 3.0 candidate, clean checkout of 307b7f6: SIGNOFF PASS at
+       both levels with the power goals, hand-off read back; the top strip
+       at 58.3% failed the utilization check, and the miss was listed
+     - +0.955, +0.515
+     - 0, 0
+     - +0.132, +0.084
+     - 0, 0
+     - 0, 0
+     - 377,914, 327,093
+   * - signoff-14
+     - drd_port, drd_top
+     - release 3.0, clean checkout of 1355e76: the same layouts, SIGNOFF
+       PASS at both levels, every target script passed with the listed
+       miss, hand-off read back; 15.733 and 74.024 mW with the workload
+     - +0.955, +0.515
+     - 0, 0
+     - +0.132, +0.084
+     - 0, 0
+     - 0, 0
+     - 377,914, 327,093
