@@ -656,18 +656,59 @@ proc report_region {name region insts} {
 
 # planned routed cell area over the free core, which sized the outline:
 # the synthesized area grows by 1.20 in the partition and 1.41 in the top
-# (Ashore-DRD timing budgets, section "Outlines")
-proc outline_utilization {free growth} {
-  set report build/$::level/synth/cells.txt
+# (Ashore-DRD timing budgets, section "Outlines").
+# A miss may stand in the pending list with its reason while the outline is
+# kept for the chip's floorplan, and is then reported as listed. A row whose
+# level is within tolerance must go.
+proc outline_sizing {free growth region} {
+  set report [expr {[info exists ::env(SYNTH_CELLS)] ? $::env(SYNTH_CELLS) : "build/$::level/synth/cells.txt"}]
   if {![file exists $report]} {
-    puts "FAIL utilization: no synthesis report $report"
-    return 1e9
+    return [list "no synthesis report $report"]
   }
   set channel [open $report]
   set text [read $channel]
   close $channel
-  regexp -line {^cell_area_um2 (\S+)$} $text -> synthesized
-  expr {100.0 * $growth * $synthesized / $free}
+  if {![regexp -line {^cell_area_um2\s+(\S+)\s*$} $text -> synthesized]
+      || ![string is double -strict $synthesized] || $synthesized <= 0} {
+    return [list "$report has no cell_area_um2 figure"]
+  }
+  if {$free <= 0} {
+    return [list "the $region has no free area"]
+  }
+  set sized [expr {100.0 * $growth * $synthesized / $free}]
+  puts [format "region outline_planned_routed utilization %.1f%%" $sized]
+  set missed [expr {![near $sized 56.0 1.5]}]
+
+  set key outline_$::level
+  set pending [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "tb/pending"}]
+  set found 0
+  set listed ""
+  if {[file exists $pending]} {
+    set channel [open $pending]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*(\S+)\s*(.*?)\s*$} $line -> name reason] && $name eq $key} {
+        set found 1
+        set listed $reason
+      }
+    }
+    close $channel
+  }
+  if {$found && $listed eq ""} {
+    return [list "the row $key in $pending gives no reason"]
+  }
+  if {$found && !$missed} {
+    return [list "the $region holds the planned routed cells within tolerance, so the row $key in $pending must go"]
+  }
+  if {!$missed} {
+    return {}
+  }
+  set problem [format "%s holds the planned routed cells at %.1f%%, not 56%%" $region $sized]
+  if {!$found} {
+    return [list $problem]
+  }
+  puts "check outline_sizing $::level: LISTED"
+  puts "LISTED outline_sizing $::level: $problem ($pending: $listed)"
+  return {}
 }
 
 proc free_area {region} {
@@ -781,11 +822,7 @@ if {$level eq "drd_port"} {
   report_region south_band [list $core_x0 $core_y0 $core_x1 $band_top] $cells
   report_region datapath [list $core_x0 $band_top $core_x1 $north_band] $cells
   report_region north_band [list $core_x0 $north_band $core_x1 $core_y1] $cells
-  set sized [outline_utilization [free_area $core_box] 1.20]
-  puts [format "region outline_planned_routed utilization %.1f%%" $sized]
-  if {![near $sized 56.0 1.5]} {
-    lappend problems [format "outline holds the planned routed cells at %.1f%%, not 56%%" $sized]
-  }
+  lappend problems {*}[outline_sizing [free_area $core_box] 1.20 outline]
   if {$whole > 72.0} {
     lappend problems [format "placed utilization %.1f%% is over 72%%" $whole]
   }
@@ -945,11 +982,7 @@ if {$level eq "drd_port"} {
   set band_area 0.0
   foreach inst $band_cells { set band_area [expr {$band_area + [area $inst]}] }
   puts [format "region band_and_channels cells %d area %.1f um2" [llength $band_cells] $band_area]
-  set sized [outline_utilization $strip_free 1.41]
-  puts [format "region outline_planned_routed utilization %.1f%%" $sized]
-  if {![near $sized 56.0 1.5]} {
-    lappend problems [format "north strip holds the planned routed cells at %.1f%%, not 56%%" $sized]
-  }
+  lappend problems {*}[outline_sizing $strip_free 1.41 "north strip"]
   if {$strip_value > 72.0} {
     lappend problems [format "placed north strip utilization %.1f%% is over 72%%" $strip_value]
   }
