@@ -146,7 +146,7 @@ check-floorplan-port check-floorplan-top: check-floorplan-%:
 	$(eval level := $(if $(filter port,$*),drd_port,drd_top))
 	cd $(PROJECT_ROOT) && LEVEL=$(level) DEF=$(BUILD)/$(level)/placed.def MACROS="$(call macros,$(level))" \
 		$(ROUTER) -exit scripts/check_floorplan.tcl > $(BUILD)/$(level)/check_floorplan.log 2>&1; \
-		status=$$?; grep -E "^(check|FAIL|PASS|region|chain|west|south|north|central)" $(BUILD)/$(level)/check_floorplan.log; \
+		status=$$?; grep -E "^(check|FAIL|LISTED|PASS|region|chain|west|south|north|central)" $(BUILD)/$(level)/check_floorplan.log; \
 	cd $(PROJECT_ROOT) && LEVEL=$(level) DEF=$(BUILD)/$(level)/placed.def MACROS="$(call macros,$(level))" \
 		$(if $(filter drd_top,$(level)),PORT_LEF=$(BUILD)/drd_port/abstract/drd_port.lef) \
 		$(ROUTER) -exit scripts/spare_check.tcl > $(BUILD)/$(level)/spare_check.log 2>&1 || status=1; \
@@ -190,6 +190,17 @@ check-cases:
 		else \
 			echo "$$case: fails as it must"; grep -m4 "^FAIL" $$log; \
 		fi; \
+	done
+	cd $(PROJECT_ROOT) && for case in tests/cases/outline_*.verdict; do \
+		name=$$(basename $$case .verdict); \
+		cells=tests/cases/outline_$$(echo $$name | cut -d_ -f2)_cells.txt; \
+		pending=tests/cases/outline_$$(echo $$name | cut -d_ -f3).pending; \
+		log=$(BUILD)/cases/$$name.log; \
+		LEVEL=drd_port DEF=tests/cases/outline_port.def MACROS="$(PORT_MACROS)" SYNTH_CELLS=$$cells PENDING=$$pending \
+			$(ROUTER) -exit scripts/check_floorplan.tcl > $$log 2>&1; \
+		grep -E "^(check|FAIL|LISTED) (utilization|outline_sizing)" $$log > $$log.verdict; \
+		diff $$case $$log.verdict > /dev/null || { echo "$$name: the utilization verdict differs from $$case"; cat $$log.verdict; exit 1; }; \
+		echo "$$name: reports as it must"; cat $$case; \
 	done
 	cd $(PROJECT_ROOT) && for case in tests/cases/constraints_*_port.sdc; do \
 		log=$(BUILD)/cases/$$(basename $$case .sdc).log; \
