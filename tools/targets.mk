@@ -104,7 +104,9 @@ pins:
 	python3 scripts/pin_table.py $(FINAL_TOP_DEF) flow/drd_top/pins.txt || status=1; \
 	exit $$status
 
-# and the slack of the paths that a patch joins, for the derivation
+# and the slack of the paths that a patch joins, held to release 3.0's
+# shares (flow/LEVEL/spare_reach.txt) and listed inputs
+# (flow/drd_top/patch_inputs.txt)
 spare_slack = cd $(PROJECT_ROOT) && LEVEL=$(1) DEF=$(2) SPEF=$(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef \
 	PORT_VIEWS=$(BUILD)/drd_port/abstract $(ROUTER) -exit scripts/spare_slack.tcl > $(4) 2>&1; code=$$?; \
 	grep -E "^(FAIL|spare_slack)|^Error|\[ERROR" $(4); grep -q "^spare_slack $(1) every register" $(4) && [ $$code -eq 0 ]
@@ -150,6 +152,13 @@ targets-cases:
 	@mkdir -p $(BUILD)/cases/four_state && cp $(PROJECT_ROOT)/rtl/top/drd_report_store.sv $(BUILD)/cases/four_state/ \
 		&& patch -s $(BUILD)/cases/four_state/drd_report_store.sv $(PROJECT_ROOT)/tests/cases/four_state_no_reset.patch
 	@$(call must_fail,cd $(PROJECT_ROOT) && tools/poppy_four_state.sh $(BUILD)/cases/four_state $(BUILD)/cases/four_state/drd_report_store.sv,four_state)
+	@mkdir -p $(BUILD)/cases && cd $(PROJECT_ROOT) && DEF=$(SPARE_TOP_DEF) SPEF=$(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		PORT_VIEWS=$(BUILD)/drd_port/abstract OUT=$(BUILD)/cases/spare_slow_top.def $(ROUTER) -exit tests/cases/spare_slow_top.tcl \
+		> $(BUILD)/cases/spare_slow_top.log 2>&1 && grep "^slowed " $(BUILD)/cases/spare_slow_top.log
+	@$(call must_fail,$(call spare_slack,drd_top,$(BUILD)/cases/spare_slow_top.def,$(TOP_SIGNOFF),$(BUILD)/cases/spare_slack_top.log),spare_slack); \
+		pin=$$(sed -n 's/^slowed \(.*\) from .*/\1/p' $(BUILD)/cases/spare_slow_top.log); \
+		grep -qF "FAIL spare_slack drd_top: $$pin slack " $(BUILD)/cases/spare_slack_top.log \
+		|| { echo "spare_slack: failed without the slowed input's FAIL line"; exit 1; }
 
 # [power] sources of each level's sign-off configuration, printed from the
 # routed level
