@@ -172,3 +172,27 @@ feed-points:
 # the bad case of the SRAM supply check, from the partition's floorplan
 case-supply:
 	cd $(PROJECT_ROOT) && RESULTS=$(call results,drd_port) $(ROUTER) -exit tests/cases/floorplan_supply_port.tcl
+
+# area by kind of each routed level, for the specification's section
+# "Area": the instances of every saved stage, then the routed cells with
+# their slack and trees, then the breakdown (runs area-1 and area-3)
+AREA_STAGES := 1_synth 2_1_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route_unrepaired 5_2_route 6_final
+.PHONY: area-breakdown
+area-breakdown:
+	@mkdir -p $(REPORTS)/area/stages; status=0; \
+	for level in drd_port drd_top; do \
+		results=$(BUILD)/$$level/flow/results/ihp-sg13g2/$$level/base; \
+		for stage in $(AREA_STAGES); do \
+			cd $(PROJECT_ROOT) && ODB=$$results/$$stage.odb OUT=$(REPORTS)/area/stages/$$level.$$stage.txt \
+				$(ROUTER) -exit scripts/stage_cells.tcl > $(REPORTS)/area/stages/$$level.$$stage.log 2>&1 \
+				|| { echo "area-breakdown: no stage $$stage of $$level"; status=1; }; \
+		done; \
+		cd $(PROJECT_ROOT) && LEVEL=$$level DEF=$(BUILD)/$$level/final.def SPEF=$$results/6_final.spef \
+			PORT_VIEWS=$(BUILD)/drd_port/abstract OUT=$(REPORTS)/area/$$level.cells.tsv \
+			$(ROUTER) -exit scripts/area_cells.tcl > $(REPORTS)/area/$$level.cells.log 2>&1 \
+			|| { echo "area-breakdown: $$level not timed"; tail -5 $(REPORTS)/area/$$level.cells.log; status=1; }; \
+		cd $(PROJECT_ROOT) && python3 scripts/area_breakdown.py $$level $(REPORTS)/area/$$level.cells.tsv $(REPORTS)/area/stages \
+			$(BUILD)/$$level/final.v $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef 0.402 > $(REPORTS)/area/$$level.txt \
+			|| { cat $(REPORTS)/area/$$level.txt; status=1; }; \
+		grep -E "^(area_breakdown|group)" $(REPORTS)/area/$$level.txt; \
+	done; exit $$status
