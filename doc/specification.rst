@@ -1271,6 +1271,194 @@ for a later release. Each estimate is from run power-1.
      - most combinational power is in the correlator's adders, which run
        near the period
 
+Area
+----
+
+Release 4.0 keeps release 3.0's function, outlines, pins and targets, and
+its routed cells fill less of each outline, so that the metal-only and
+functional changes that the spares serve find room. The routed cell area
+must be at most 57.0% of the partition's free core and 57.5% of the top
+strip's, as ``scripts/utilization.tcl`` measures both (section
+"Utilization"). These are the goals ``cell_area_um2`` of each level's
+sign-off configuration. The top's half point allows for the spare clusters
+that the distance bound adds, whose area moves with placement by up to
+about 1,100 um2.
+
+.. list-table:: Goals, from run area-1
+   :header-rows: 1
+
+   * - Level
+     - Free core (um2)
+     - Release 3.0 (um2)
+     - Goal (um2)
+     - Saving needed (um2)
+   * - partition
+     - 657,395
+     - 377,914 (57.5%)
+     - 374,715 (57.0%)
+     - 3,199
+   * - top strip
+     - 560,660
+     - 327,093 (58.3%)
+     - 322,379 (57.5%)
+     - 4,714
+
+What stays
+~~~~~~~~~~
+
+The function stays: the testbench and model are release 3.0's, every
+netlist is proved equal to the RTL, no unit or memory is made smaller and
+the candidate list keeps its entries. The clock uncertainty, OCV and
+derates, the power check's settings and the workload, the outlines and the
+pin table, the trunk, the six regional gates, the seven leaf gates with
+their enables and the 18 scan chains with their lengths stay as they are.
+The spares follow section "Spare cells" on the new netlist and are no area
+measure.
+
+No target of release 3.0 is traded for area. Setup slack at the slow corner
+stays at +0.402 ns (5% of the LCLK period) or more at each level and flat
+(goal ``setup_slack_ns``, and the flat timing script). Power with the
+workload stays within 1% of release 3.0's: at most 15.89 mW and 1,192.81 nJ
+for the partition and 74.76 mW and 5,612.21 nJ for the block, over a run
+of 75,065 ns or less. Power with all windows closed stays at 3.68 mW or less
+(``scripts/idle_power.tcl``). A patch can join a path only where the path's
+slack covers the patch delay, so ``scripts/spare_slack.tcl`` holds each
+control unit's share of register inputs that cover the control patch, and
+every register's share that covers the basic patch, at release 3.0's
+figures, and requires the 349 inputs that the counter rule and the
+high-water flag would join to cover the control patch. A smaller netlist
+may leave the outline sizing of section "Floorplan" (56% planned) off its
+tolerance. The outline is then kept and the miss is listed as
+``outline_LEVEL`` in the pending list with its figure, as a miss of the
+band is.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+Logic from synthesis takes 87.8% of the partition's cell area and 79.0% of
+the top's, and it is not oversized: on paths whose slack exceeds what the
+sizing needs (the larger of the setup floor and the unit's patch delay),
+drive above each kind's smallest holds 827 um2 in the partition and 2,983
+um2 at the top, repair's buffers included, and a synthesis at sign-off's
+uncertainty came out 345 um2 smaller. Hold repair does not overshoot: 34
+hold buffers of the partition (247 um2) have more slack than their own
+delay and 0.15 ns. The measures address the area that serves no need in
+run area-1:
+
+* Every constant SRAM pin has a tie of its own, 650 in the partition and 412
+  at the top. Placement repair merges the ties of neighbouring standard
+  cells, eight to a tie, but not those of macro pins, and splits a shared
+  one.
+* The partition's clock tree (8,925 um2, 741 buffers) drives four or five
+  registers from most leaves (fanout 4 at 157 buffers, 5 at 165), because
+  the tree builder aims at 84 ps at the registers. Sign-off allows 150 ps
+  at the typical corner, and release 3.0 had 55 ps.
+* The top's ``scan_en`` tree has 721 repeaters (5,583 um2) where a tree of
+  fanout 8 needs 414 (3,005 um2). Its pins were among the worst endpoints
+  of repair after the clock tree and at global route, under the flow's
+  2.0 ns budget across the strip, and each round took buffers out and put
+  others in. The partition's tree is within 475 um2 of fanout 8 and is left
+  alone.
+
+Measures
+~~~~~~~~
+
+.. list-table:: Measures and their expected savings
+   :header-rows: 1
+   :widths: 30 34 12 12
+
+   * - Measure
+     - Area addressed
+     - Partition (um2)
+     - Top (um2)
+   * - Ties shared by up to eight SRAM pins that function never reads: the
+       BIST data, mask and address buses, and the data and mask of the
+       partition SRAMs' read-only port B
+     - 528 tie-low cells in the partition (3,832 um2), 272 at the top
+       (1,974 um2)
+     - 3,353
+     - 1,727
+   * - Partition clock-tree leaves aimed at 150 ps at the registers at the
+       slow corner (about 100 ps at the typical one)
+     - the tree's 741 buffers, 8,925 um2
+     - 1,600
+     -
+   * - The top's ``scan_en`` built as a tree of fanout 8 after global
+       placement, and timed in the flow as the static signal that it is
+     - 721 repeaters, 5,583 um2
+     -
+     - 2,000
+   * - total
+     -
+     - 4,953
+     - 3,727
+
+Ties. 462 of the partition's 528 ties and 238 of the top's 272 go, at 7.26
+um2 each. The shared nets are kept whole through repair (dont_touch). A
+glitch on such a net is harmless, because an SRAM ignores its BIST buses
+while BIST is off and the data and mask of a port whose write enable is
+tied off. The pins that function reads (the write mask of port A, the
+enables, ``A_DLY`` and ``B_DLY``) keep a tie each. Ties carry no timing and
+no switching power.
+
+Clock leaves. With leaves of eight registers the partition needs about 330
+leaf buffers for its 2,635 sinks instead of about 500, and fewer above
+them: 170 buffers of about 9 um2 come to 1,600 um2. The slower edge adds
+about 10 ps to a register's clock-to-output at the slow corner, which the
+partition's setup slack of +0.955 ns and the patch shares absorb. The tree
+takes less power and the registers' clock pins a little more. Hold within
+a leaf is unchanged, and the builder balances the leaves as before, so the
+partition's insertion and skew move by a buffer level at most.
+
+``scan_en``. Sign-off holds ``scan_en`` in each mode and times none of its
+changes, which a tester makes at TCLK's 40 ns. The top's flow keeps it free,
+so that the scan inputs are still timed and repaired for hold, but no
+longer times its own paths (a false path from the port, constraints/
+``flow.sdc``), and builds its tree by place after global placement: the
+sinks in groups of eight, each behind a buffer at the group's centre, up to
+the port. Repair then mends the slew of the upper levels' long wires, about
+10% more buffers. The tree's delay, some six buffer levels, is far inside
+TCLK's period, and ``scan_en`` switches no power in either mode.
+
+The estimates reach the partition's goal with 1,754 um2 to spare. At the
+top they fall 987 um2 short, and the rest is expected from the repair and
+hold buffers that follow placement: their total moved by up to 4,800 um2
+between development runs of the top that differed only in its ties or its
+``scan_en`` tree (run area-2). The top with both of its measures routed at
+319,490 um2 (57.0%) in development, against release 3.0's partition. The
+goals stay at 57.0% and 57.5%.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Measure
+     - Area (um2)
+     - Reason not taken
+   * - the same static ``scan_en`` in the partition
+     - -
+     - the partition routed 5,600 um2 larger with it in a development run
+       (area-2), its hold buffers up by 2,000 um2
+   * - ties shared at every SRAM constant pin, the write mask and enables
+       included
+     - about 700 more
+     - these pins are read in function, and a glitch on a shared net could
+       reach one at a clock edge
+   * - placement spread to 0.62 in the partition
+     - -
+     - the partition routed 1,154 um2 larger (area-2)
+   * - placement's repairs left to placement repair (not kept from global
+       placement)
+     - -
+     - no saving in two development runs, and up to 3,000 um2 more
+   * - downsizing on paths with slack
+     - 827 and 2,983 at most
+     - below what the measures above give, and it takes slack from the
+       spares' patches
+
 Scan
 ----
 
