@@ -5,6 +5,10 @@ set name flat_${corner}_${mode}
 file mkdir $::env(REPORTS)
 set problems {}
 
+# setup at the slow corner keeps 5% of the LCLK period (specification,
+# section "Area")
+set floor [expr {[info exists ::env(SETUP_FLOOR)] ? $::env(SETUP_FLOOR) : 0.402}]
+
 # worst paths and every failing endpoint, for setup and for hold
 foreach {check delay} {setup max hold min} {
   set base $::env(REPORTS)/${name}_$check
@@ -37,6 +41,8 @@ foreach {check delay} {setup max hold min} {
     lappend problems "no $check check was timed"
   } elseif {$slack < 0} {
     lappend problems [format "%s slack %.3f ns at %d endpoints" $check $slack $endpoints]
+  } elseif {$check eq "setup" && $corner eq "slow" && $slack < $floor} {
+    lappend problems [format "setup slack %.3f ns, below the floor of %.3f ns" $slack $floor]
   }
   if {($slack < 0) != ($endpoints > 0)} {
     lappend problems "$check: worst slack and the endpoint list disagree"

@@ -3,8 +3,9 @@
 source scripts/read_flat.tcl
 
 set idle_limit 15.0
-# release 2.1's idle power, which no later release may exceed
-set idle_cap_mw 4.19
+# release 3.0's idle power of 3.648 mW (run signoff-14) and 1%, which no
+# later release may exceed
+set idle_cap_mw 3.68
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -71,7 +72,7 @@ foreach level [lsort [dict keys $full]] {
 puts $report [format "%-8s %10.3f %10.3f" block [expr {1e3 * $full_total}] [expr {1e3 * $idle_total}]]
 puts $report [format "pins annotated: workload %.1f%%, idle %.1f%%" $full_annotated $idle_annotated]
 puts $report [format "idle %.1f%% of the workload, target %.0f%%" $share $idle_limit]
-puts $report [format "idle %.3f mW, release 2.1 %.2f mW" [expr {1e3 * $idle_total}] $idle_cap_mw]
+puts $report [format "idle %.3f mW, cap %.2f mW" [expr {1e3 * $idle_total}] $idle_cap_mw]
 close $report
 
 puts [format "idle_power workload %.3f mW idle %.3f mW ratio %.1f%% annotated %.1f%% %.1f%%" \
@@ -84,7 +85,7 @@ if {$share > $idle_limit} {
   lappend problems [format "%.1f%% of the workload's power with all windows closed, target %.0f%%" $share $idle_limit]
 }
 if {1e3 * $idle_total > $idle_cap_mw} {
-  lappend problems [format "%.3f mW with all windows closed, above release 2.1's %.2f mW" [expr {1e3 * $idle_total}] $idle_cap_mw]
+  lappend problems [format "%.3f mW with all windows closed, above the cap of %.2f mW" [expr {1e3 * $idle_total}] $idle_cap_mw]
 }
 if {[llength $problems] == 0} {
   puts "check idle_power: PASS"

@@ -98,17 +98,25 @@ scheme = "other"
 from = ["lrst_n"]
 reason = "lrst_n is the top's synchronized LCLK reset, asserted asynchronously and released while window control holds clock_enable low, so no edge of the partition's gated clock meets the release"
 
-# release 3.0's power goals with the workload, from release 2.1's figures
-# of run power-1 with the same testbench: the energy at 90 percent of
-# release 2.1's and the run no longer, so that a longer run cannot lower
-# the power
+# release 4.0's goals (specification, section "Area"): the routed cells at
+# most 57.0% of the partition's free core of run area-1, setup at the slow
+# corner at 5% of the LCLK period or more, and power and energy with the
+# workload within 1% of release 3.0's (run signoff-14) over a run no longer
+[[goal]]
+figure = "cell_area_um2"
+max = 374715
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.402
+
 [[goal]]
 figure = "power_mw"
-max = 17.69
+max = 15.89
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 1325.79
+max = 1192.81
 
 [[goal]]
 figure = "workload_ns"
