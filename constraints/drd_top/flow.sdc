@@ -5,6 +5,13 @@ source $::env(CONSTRAINTS_DIR)/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival lclk] 2.0 [get_ports scan_en]
 
+# scan_en itself is static: sign-off holds it in each mode and times none
+# of its changes, which the tester makes at TCLK's 40 ns. Across the strip
+# its tree met the 2.0 ns budget only by repair after repair, which rebuilt
+# it 14 levels deep, so only its slew, load and fanout are repaired here
+# (specification, section "Area")
+set_false_path -from [get_ports scan_en]
+
 # the flow's extraction reads a long wire's slew at about half of what
 # sign-off reads (1.51 against 2.82 ns at the end of a 1,925 um wire from a
 # drive-2 buffer), so the flow holds every slew to 1.2 ns; the flow's slew

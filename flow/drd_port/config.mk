@@ -41,7 +41,12 @@ export STRAP_PHASE = 49.52
 # placement
 export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+# after global placement: ties shared by up to eight SRAM pins that
+# function never reads (the BIST buses, the read-only port's data and
+# mask), then the spares (specification, sections "Area" and "Spare cells")
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_nets.tcl
+export TIE_SHARE = 8
+export TIE_SHARE_PINS = A_BIST_DIN* A_BIST_BM* A_BIST_ADDR* B_BIST_DIN* B_BIST_BM* B_BIST_ADDR* B_DIN* B_BM*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # slow edges are kept well inside the library's 2.5 ns
 export SLEW_MARGIN = 60
@@ -64,9 +69,14 @@ export SPARE_EXPECT = control 5 basic 18
 export SPARE_BOUND = basic 250 control 250 reset 600
 export SPARE_PATCH = basic 1.3 control 1.7
 
-# clock tree; IHP's fanout limit of 8 holds on the tree too
+# clock tree; IHP's fanout limit of 8 holds on the tree too. Leaves aim at
+# 150 ps at the registers at the slow corner, about 100 ps at the typical
+# one against sign-off's 150 ps, so that each drives eight registers where
+# the builder's own aim of 84 ps gave four or five (specification, section
+# "Area")
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_port.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_LEAF_SLEW = 0.15
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

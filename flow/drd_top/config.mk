@@ -47,7 +47,14 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
 export KEEP_PINS = $(PROJECT_ROOT)/flow/drd_top/pins.txt
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
+# after global placement: the south ports' buffers, then ties shared by up
+# to eight SRAM pins that function never reads (the BIST buses), scan_en as
+# a tree of fanout 8 across the strip, and the spares (specification,
+# sections "Area" and "Spare cells")
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+export TIE_SHARE = 8
+export TIE_SHARE_PINS = A_BIST_DIN* A_BIST_BM* A_BIST_ADDR*
+export WIDE_TREE_NETS = scan_en
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # slow edges are kept near 1.0 ns: 20% off the flow constraints' 1.2 ns
 export SLEW_MARGIN = 20

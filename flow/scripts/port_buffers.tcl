@@ -25,5 +25,5 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 951 "$moved port buffers moved into the south band"
 
-# spare-cell clusters, once the cells have their places
-source [file join [file dirname [info script]] spares.tcl]
+# shared ties and spare-cell clusters, once the cells have their places
+source [file join [file dirname [info script]] placed_nets.tcl]

@@ -1,0 +1,8 @@
+# after global placement: shared ties at the SRAM pins that function never
+# reads, trees of fanout 8 for the nets in WIDE_TREE_NETS, then the
+# spare-cell clusters
+source [file join [file dirname [info script]] shared_ties.tcl]
+if {[info exists ::env(WIDE_TREE_NETS)] && [llength $::env(WIDE_TREE_NETS)]} {
+  source [file join [file dirname [info script]] wide_trees.tcl]
+}
+source [file join [file dirname [info script]] spares.tcl]
