@@ -60,8 +60,8 @@ $(BUILD)/drd_top/outline.mk: $(BUILD)/drd_top/synth/drd_top.v $(PROJECT_ROOT)/fl
 # a changed hook of a level at that level's stage
 FLOORPLAN_HOOKS_drd_port := scan_swap.tcl tracks.tcl routing.tcl macros_port.tcl rows.tcl pdn.tcl
 FLOORPLAN_HOOKS_drd_top := scan_swap.tcl tracks.tcl routing.tcl macros_top.tcl rows.tcl rows_top.tcl pdn.tcl pdn_join.tcl
-PLACE_HOOKS_drd_port := scan_stitch.tcl pins_port.tcl pins_keep.tcl spares.tcl spare_kinds.tcl place_repair.tcl
-PLACE_HOOKS_drd_top := scan_stitch.tcl pins_top.tcl pins_keep.tcl port_buffers.tcl spares.tcl spare_kinds.tcl place_repair.tcl
+PLACE_HOOKS_drd_port := scan_stitch.tcl pins_port.tcl pins_keep.tcl placed_nets.tcl shared_ties.tcl spares.tcl spare_kinds.tcl place_repair.tcl
+PLACE_HOOKS_drd_top := scan_stitch.tcl pins_top.tcl pins_keep.tcl port_buffers.tcl placed_nets.tcl shared_ties.tcl wide_trees.tcl spares.tcl spare_kinds.tcl place_repair.tcl
 CTS_HOOKS_drd_port := tree_port.tcl post_cts.tcl
 CTS_HOOKS_drd_top := trunk.tcl ports_top.tcl balance_top.tcl
 

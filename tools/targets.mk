@@ -133,6 +133,8 @@ must_fail = if $(1); then echo "$(2): the check passed a bad input"; exit 1; fi;
 
 targets-cases:
 	@$(call must_fail,$(call target_check,flat_timing,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/flat_timing.log),flat_timing)
+	@$(call must_fail,$(call target_check,flat_timing,$(FINAL_FLAT) REPORTS=$(BUILD)/cases/reports SETUP_FLOOR=9.0 CORNER=slow MODE=func,$(BUILD)/cases/flat_timing_floor.log),flat_timing_floor); \
+		grep -q "^FAIL flat_slow_func: setup slack .* below the floor of 9.000 ns$$" $(BUILD)/cases/flat_timing_floor.log || { echo "flat_timing_floor: failed without the floor's FAIL line"; exit 1; }
 	@$(call must_fail,$(call target_check,clock_targets,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/clock_targets.log),clock_targets)
 	@$(call must_fail,$(call target_check,trunk_report,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/trunk_report.log),trunk_report)
 	@$(call must_fail,$(call target_check,gated_share,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/gated_share.log),gated_share)
@@ -145,7 +147,7 @@ targets-cases:
 	@cd $(PROJECT_ROOT) && scripts/power_activity.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/power
 	@$(call must_fail,$(call target_check,idle_power,$(BAD_FLAT) $(call activity,$(BUILD)/cases/power) CORNER=slow MODE=func,$(BUILD)/cases/idle_power.log),idle_power)
 	@$(call must_fail,$(call target_check,idle_power,$(FINAL_FLAT) REPORTS=$(BUILD)/cases/reports WORKLOAD_SAIF=$(BUILD)/power/final/workload.saif IDLE_SAIF=$(BUILD)/power/final/workload.saif SAIF_SCOPE=power_tb/bench/dut CORNER=slow MODE=func,$(BUILD)/cases/idle_power_cap.log),idle_power_cap); \
-		grep -q "^FAIL idle_power: .* above release 2.1's 4.19 mW$$" $(BUILD)/cases/idle_power_cap.log || { echo "idle_power_cap: failed without the cap's FAIL line"; exit 1; }
+		grep -q "^FAIL idle_power: .* above the cap of 3.68 mW$$" $(BUILD)/cases/idle_power_cap.log || { echo "idle_power_cap: failed without the cap's FAIL line"; exit 1; }
 	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_sparse_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization.log),utilization)
 	@$(call must_fail,$(call target_check,utilization,LEVEL=drd_port DEF=tests/cases/utilization_dense_port.def MACROS="$(PORT_MACROS)",$(BUILD)/cases/utilization_dense.log),utilization_dense)
 	@$(call must_fail,cd $(PROJECT_ROOT) && ROUTER=$(ROUTER) scripts/scan_shift.sh tests/cases/flat_bad_top.v tests/cases/flat_bad_port.v $(BUILD)/cases/scan,scan_shift)
