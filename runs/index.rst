@@ -342,3 +342,25 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 377,914, 327,093
+   * - area-1
+     - drd_port, drd_top
+     - release 3.0's routed area by kind (run signoff-14's layouts): 57.5%
+       and 58.3% of the free core, the goals of 374,715 and 322,379 um2, and
+       the causes left open by release 3.0
+     - +0.955, +0.515
+     -
+     -
+     -
+     -
+     - 377,914, 327,093
+   * - area-2
+     - drd_port, drd_top
+     - development runs of the area measures: shared ties 3,353 and 1,713
+       um2, partition clock leaves at 150 ps 2,927 um2, the top's static
+       scan_en tree; the same constraint cost the partition 5,603 um2
+     -
+     -
+     -
+     -
+     -
+     - 372,224, 319,490
