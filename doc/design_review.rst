@@ -34,6 +34,17 @@ group through the window-open strobe and the first sample, ``lrst_n`` alone
 mid-window with a leaf gate closed, scan shift through every new gate, the
 new enables' gating checks at both corners, the block idle, and the
 workload's rate. W6 to W11 are cases that the plan itself answers.
+Rows A1 to A9 are the review of release 4.0's area recovery, for which the
+reviewer was given the specification with its section "Area", the timing
+budgets, the interface, the integration notes and run area-1, and worked
+scan shift with the top's ``scan_en`` as a false path and a tree of fanout
+8, the partition's clock leaves at 150 ps against the clock limits and the
+top's balance, the SRAM pins that share a tie, the inputs that the counter
+rule and the high-water flag would join as patches, and the IR drop, gating
+checks and power. The figures come from release 3.0's routed levels and
+from development layouts of the partition (shared ties, 150 ps leaves) and
+the top (shared ties, the new ``scan_en`` tree), timed with the flow's
+extraction. A6 to A9 are cases that the section answers.
 *Ashore-DRD specification* describes the design with every fix in place.
 
 .. list-table::
@@ -662,3 +673,133 @@ Review of the implemented block
        this release's testbench beside it, or with the testbench of its
        time.
      - README, section "Releases"
+   * - A1
+     - Sign-off holds ``scan_en`` by case analysis in both modes, so it
+       propagates no slew on the net and checks none of its tree: on the
+       development top a 0.3 ns slew limit flags 196 ``scan_en`` pins with
+       the pin free and none with it held. With the false path only the
+       flow's 1.2 ns limit is left, on the flow's extraction, which reads
+       long wires at about half of sign-off's slew. The tree is deeper in
+       time than "six buffer levels": from the top's pin the enable reaches
+       its sinks 0.56 to 6.63 ns later at the slow corner (0.23 to 2.76 ns
+       fast), the partitions' pins at 2.64 to 5.64 ns, and a partition adds
+       0.69 to 3.32 ns, so about 9 ns in all. Worst slew is 0.67 ns, at
+       ``u_bank_gate.u_cell/SCE``. No check holds these figures, and the
+       integration notes give the tester no time for ``scan_en`` against
+       ``tclk``.
+     - minor
+     - ``make targets`` times ``scan_en`` free at both corners on
+       sign-off's parasitics and bounds its latest arrival (12 ns at the
+       slow corner) and its slew (the library's 2.5 ns). *Ashore-DRD
+       integration notes*, section "Scan", states that ``scan_en`` changes
+       only while ``tclk`` is low and at least 12 ns before its next rising
+       edge.
+     - ``make targets``, the release run
+   * - A2
+     - *Ashore-DRD integration notes* says that the top's Liberty views
+       leave ``scan_en`` free, so that its arcs are in them. The views are
+       written from the flow's final constraints, which now hold
+       ``set_false_path -from [get_ports scan_en]``, so its setup and hold
+       arcs are expected to drop out. The development top's views were not
+       written again after the change (its abstract constraints predate the
+       false path and its fast view equals release 3.0's), so this was not
+       seen.
+     - minor
+     - The views are written from the final constraints without the false
+       path, or the notes state that ``scan_en`` has no arcs and give the
+       tester's time of A1 instead.
+     - hand-off read-back in the release run
+   * - A3
+     - The development partition with 150 ps leaves has its mean LCLK
+       arrival at 1.620 ns at the slow corner against release 3.0's 1.509 ns
+       (flow extraction), 0.071 ns later at the typical corner and 0.043 ns
+       at the fast one, with a spread of 1.350 to 1.688 ns against 1.294 to
+       1.576 ns. The development top was built on release 3.0's partition
+       views, so its balance and its 319,490 um2 do not include this. Its
+       tap trees will follow the partitions by about 0.11 ns, but HCLK, at
+       a mean of 2.667 ns in release 3.0, can follow only to 2.7 ns, so the
+       two trees move about 0.08 ns apart. In shift both run on ``tclk``,
+       where the top's hold margin was 0.084 ns at the fast corner and the
+       flat margin 0.036 ns. The candidate outputs, launched behind the
+       output gate, moved 0.19 ns later, more than the mean.
+     - serious
+     - The top is built and timed on the new partition's views before
+       either goal is judged. The partition's tree keeps release 3.0's
+       insertion (one level fewer above the wider leaves), or the section
+       gives the gap between the LCLK and HCLK trees, the flat shift hold
+       across them and the top's area as built on the new views.
+     - clock targets and flat timing in ``shift`` in ``make targets``,
+       the release run
+   * - A4
+     - Release 3.0's block took 3.648 mW with all windows closed, 0.032 mW
+       under the 3.68 mW cap. The ungated tap trees of the top are built to
+       the partitions' latency, and section "Idle power" puts their cost at
+       about 0.3 mW for 0.9 ns of added partition insertion. The 0.11 ns of
+       A3 then costs about 0.037 mW, which exceeds the margin. Neither the
+       development top nor any run measured it.
+     - serious
+     - As A3, the partition keeps release 3.0's insertion, so that the
+       top's ungated trees keep their latency. Idle power is measured on
+       the top built on the new partition views.
+     - ``scripts/idle_power.tcl`` in ``make targets``
+   * - A5
+     - The patch inputs lose slack to placement alone. In the development
+       top ``gen_window[2]`` ``completed_q[15]`` has 1.948 ns at the slow
+       corner, where release 3.0's layout has 2.362 ns with the same
+       extraction and 2.226 ns with sign-off's. Corrected pin by pin by
+       release 3.0's difference between the two extractions (-0.245 to
+       +0.127 ns), it and ``completed_q[14]`` come to about 1.812 and 1.855
+       ns against the control patch of 1.8 ns. Across the 349 inputs the
+       slack moved by -0.81 to +0.92 ns between the two layouts. The
+       nearest spare of each kind lies 119 to 151 um from every patch
+       register (99 to 150 um in release 3.0), within the 300 um bound.
+     - minor
+     - The top's flow gives the 349 inputs of
+       ``flow/drd_top/patch_inputs.txt`` a path group whose setup margin is
+       the control patch and 0.25 ns for the extraction, so that repair
+       holds them above the patch.
+     - ``scripts/spare_slack.tcl`` in ``make targets`` and the release
+       run, ``make targets-cases``
+   * - A6
+     - A glitch on a shared tie net reaching a pin that function reads.
+     - (answered)
+     - The wrappers in the RTL tie ``B_WEN`` and every BIST enable, clock,
+       read and write pin to 0, and only the BIST data, mask and address
+       buses and port B's data and mask share a tie. ``A_BM`` (tied high
+       and read in every write), ``A_DLY``, ``B_DLY`` and the enables keep
+       their own. The development layouts hold 66 shared nets in the
+       partition and 34 at the top, none split by repair, at a fanout of 8
+       or less and 83 um of routed wire at most.
+     - equivalence, sign-off's LVS
+   * - A7
+     - The partition's clock leaves against sign-off's limit, hold at the
+       fast corner and setup at the slow corner.
+     - (answered)
+     - The development partition's worst clock-pin slew is 93 ps at the
+       typical corner and 140 ps at the slow one, where release 3.0 read 56.7 ps
+       with the flow's extraction and 55.4 ps in sign-off. Hold between
+       registers is 0.149 ns at the fast corner (release 3.0 0.141 ns), and
+       setup 1.365 ns at the slow corner (1.034 ns). The clock tree's
+       power falls from 1.85 to 1.46 mW at the slow corner with default
+       activity.
+     - sign-off's timing and clocks groups
+   * - A8
+     - Hold on the scan paths at the fast corner with ``scan_en`` a false
+       path.
+     - (answered)
+     - The false path starts at the port alone, so ``scan_en`` stays free
+       in the flow and the shift paths into the scan inputs are timed and
+       repaired as before. Sign-off times them in ``shift`` at every
+       corner. The hold arc of the partition's ``scan_en`` pin (0.32 ns at
+       the fast corner) times a static pin and falls under A1.
+     - sign-off ``slack`` in ``shift``
+   * - A9
+     - Static IR drop and the gating checks with the new placement.
+     - (answered)
+     - The measures remove cells and clock buffers and keep the placement
+       density, and release 3.0's drop was 1.44 mV in the partition and
+       2.27 mV at the top. In the development partition every leaf gate
+       and the regional gate keep at least 2.9 ns of setup at the slow
+       corner, and their hold slacks differ from release 3.0's by at most
+       0.3 ns.
+     - sign-off's IR check, the trunk and gating report
