@@ -690,7 +690,7 @@ Review of the implemented block
      - minor
      - ``make targets`` times ``scan_en`` free at both corners on
        sign-off's parasitics and bounds its latest arrival (12 ns at the
-       slow corner) and its slew (the library's 2.5 ns). *Ashore-DRD
+       slow corner) and its slew (the flow's 1.2 ns). *Ashore-DRD
        integration notes*, section "Scan", states that ``scan_en`` changes
        only while ``tclk`` is low and at least 12 ns before its next rising
        edge.

@@ -300,8 +300,12 @@ With ``test_mode`` at 1 the two clock multiplexers pass ``tclk`` to the LCLK
 trunk and the HCLK tree. They are plain multiplexers, so ``test_mode`` must
 change only while ``lclk``, ``hclk`` and ``tclk`` are low, to avoid a runt
 pulse on the trees. ``scan_en`` reaches the scan flops and the test enables of
-the regional gates through a buffer tree, and it must be stable before the
-first ``tclk`` edge of a shift.
+the regional gates through a buffer tree, and it must change only while
+``tclk`` is low and at least 12 ns before the next rising edge of ``tclk``.
+Sign-off holds ``scan_en`` in each mode and does not time its tree, so
+``make targets`` times it from the pin (``scripts/scan_enable.tcl``) and
+fails if it reaches a scan-enable pin later than 12 ns at the slow corner
+or with an edge slower than 1.2 ns.
 
 Only function and shift are timed. The paths between the LCLK and HCLK trees
 pass only through the bridge synchronizers and are not timed in any mode, so
@@ -542,8 +546,9 @@ The defaults name the top's own build. The top's views are written only if
      - slow, typ, fast
      - timing model of the routed top, each corner written in a session of
        its own with sign-off's parasitics of that corner, from the flow's
-       final constraints without driving cells; clock insertion as clock
-       tree paths. Function mode: ``test_mode`` and ``tclk`` at 0 and
+       final constraints without driving cells and without the flow's
+       false path on ``scan_en``; clock insertion as clock tree paths.
+       Function mode: ``test_mode`` and ``tclk`` at 0 and
        ``scan_en`` free, so the scan enable's arcs are in it. Each file's
        library is named after the level and the corner (``drd_top_slow``,
        ``drd_top_typ``, ``drd_top_fast``) and its cell ``drd_top``

@@ -1417,8 +1417,13 @@ longer times its own paths (a false path from the port, constraints/
 ``flow.sdc``), and builds its tree by place after global placement: the
 sinks in groups of eight, each behind a buffer at the group's centre, up to
 the port. Repair then mends the slew of the upper levels' long wires, about
-10% more buffers. The tree's delay, some six buffer levels, is far inside
-TCLK's period, and ``scan_en`` switches no power in either mode.
+10% more buffers. Through the top's tree and a partition's the enable
+reaches its last pin about 9 ns after the top's pin at the slow corner
+(design review, A1), inside TCLK's period, and ``scan_en`` switches no
+power in either mode. Because sign-off holds ``scan_en`` in each mode,
+``make targets`` times its tree (``scripts/scan_enable.tcl``): at most 12 ns
+to every scan-enable pin at the slow corner and edges of 1.2 ns or faster,
+and the integration notes give the tester the same 12 ns.
 
 The estimates reach the partition's goal with 1,754 um2 to spare. At the
 top they fall 987 um2 short, and the rest is expected from the repair and
