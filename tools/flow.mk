@@ -355,7 +355,9 @@ $(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESU
 	cmp -s $(TOP_RESULTS)/6_final.def $(TOP_LAYOUT)/final.def \
 		|| { echo "abstract-top: $(TOP_BUILD)/final.def is not the final DEF of flow variant $(TOP_VARIANT)"; exit 1; }
 	mkdir -p $(TOP_ABSTRACT)
-	grep -v "^set_driving_cell" $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/7_abstract.sdc
+	awk 'held != "" { if ($$0 ~ /^ *-from \[get_ports \{scan_en\}\]$$/) { held = ""; next } print held; held = "" } \
+		/^set_false_path\\$$/ { held = $$0; next } !/^set_driving_cell/ { print }' \
+		$(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/7_abstract.sdc
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/7_abstract.odb
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(HANDOFF)/drd_top.$$corner.spef $(TOP_RESULTS)/7_abstract.spef; \

@@ -23,11 +23,11 @@ LEAF_FLAT = TOP_NETLIST=tests/cases/leaf_gate_top.v PORT_NETLIST=tests/cases/lea
 
 activity = WORKLOAD_SAIF=$(1)/workload.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=power_tb/bench/dut
 
-TARGET_CHECKS = flat-timing clock-targets trunk-report gated-share idle-power utilization scan-shift four-state spares pins
+TARGET_CHECKS = flat-timing clock-targets trunk-report gated-share idle-power scan-enable utilization scan-shift four-state spares pins
 
 .PHONY: targets targets-cases $(TARGET_CHECKS)
 
-flat-timing clock-targets trunk-report gated-share idle-power: $(TIMED_TOP_NETLIST) $(TIMED_PORT_NETLIST)
+flat-timing clock-targets trunk-report gated-share idle-power scan-enable: $(TIMED_TOP_NETLIST) $(TIMED_PORT_NETLIST)
 
 # one script in laypnr: $(1) script, $(2) environment, $(3) log; constraints
 # that match nothing and parasitics of cells missing from the netlist fail
@@ -35,7 +35,7 @@ flat-timing clock-targets trunk-report gated-share idle-power: $(TIMED_TOP_NETLI
 define target_check
 	mkdir -p $(dir $(3)) && cd $(PROJECT_ROOT) && $(2) $(ROUTER) -exit scripts/$(1).tcl > $(3) 2>&1; \
 	code=$$?; \
-	grep -E "^(check|FAIL|LISTED|flat|lclk|hclk|trunk|gated_share|idle_power|utilization) |^Error|\[ERROR" $(3); \
+	grep -E "^(check|FAIL|LISTED|flat|lclk|hclk|trunk|gated_share|idle_power|scan_enable|utilization) |^Error|\[ERROR" $(3); \
 	if grep -E "STA-[0-9]+.*(not found|does nothing)" $(3); then code=1; fi; \
 	if grep -E "WARNING STA-[0-9]+\] .*\.spef: " $(3) | grep -vi "antenna" | grep -m 3 .; then code=1; fi; \
 	[ $$code -eq 0 ]
@@ -48,6 +48,13 @@ flat-timing:
 	done; done; exit $$status
 
 # insertion and skew, judged at the slow corner and reported at the fast
+# scan_en's arrival and edge at every scan-enable pin in shift, which
+# sign-off holds constant
+scan-enable:
+	@status=0; for corner in slow fast; do \
+		$(call target_check,scan_enable,$(FINAL_FLAT) CORNER=$$corner MODE=shift,$(REPORTS)/scan_enable_$$corner.log) || status=1; \
+	done; exit $$status
+
 clock-targets:
 	@status=0; for corner in slow fast; do \
 		$(call target_check,clock_targets,$(FINAL_FLAT) CORNER=$$corner MODE=func,$(REPORTS)/clock_$$corner.log) || status=1; \
@@ -136,6 +143,8 @@ targets-cases:
 	@$(call must_fail,$(call target_check,flat_timing,$(FINAL_FLAT) REPORTS=$(BUILD)/cases/reports SETUP_FLOOR=9.0 CORNER=slow MODE=func,$(BUILD)/cases/flat_timing_floor.log),flat_timing_floor); \
 		grep -q "^FAIL flat_slow_func: setup slack .* below the floor of 9.000 ns$$" $(BUILD)/cases/flat_timing_floor.log || { echo "flat_timing_floor: failed without the floor's FAIL line"; exit 1; }
 	@$(call must_fail,$(call target_check,clock_targets,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/clock_targets.log),clock_targets)
+	@$(call must_fail,$(call target_check,scan_enable,$(FINAL_FLAT) SCAN_EN_ARRIVAL=0.5 CORNER=slow MODE=shift,$(BUILD)/cases/scan_enable.log),scan_enable); \
+		grep -q "^FAIL scan_enable slow: scan_en reaches .* later than 0.500 ns$$" $(BUILD)/cases/scan_enable.log || { echo "scan_enable: failed without the arrival's FAIL line"; exit 1; }
 	@$(call must_fail,$(call target_check,trunk_report,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/trunk_report.log),trunk_report)
 	@$(call must_fail,$(call target_check,gated_share,$(BAD_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/gated_share.log),gated_share)
 	@$(call must_fail,$(call target_check,trunk_report,$(LEAF_FLAT) CORNER=slow MODE=func,$(BUILD)/cases/trunk_report_leaf.log),trunk_report_leaf); \
