@@ -43,9 +43,12 @@ export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # after global placement: ties shared by up to eight SRAM pins that
 # function never reads (the BIST buses, the read-only port's data and
-# mask), then the spares (specification, sections "Area" and "Spare cells")
+# mask), then the spares (specification, sections "Area" and "Spare
+# cells"). The west ring SRAM keeps a tie at each pin: the routes of its
+# shared ties left six Metal2 notches at its pin edge (run signoff-15)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_nets.tcl
 export TIE_SHARE = 8
+export TIE_SHARE_MACROS = u_ring.u_ring_middle.u_macro u_ring.u_ring_high.u_macro
 export TIE_SHARE_PINS = A_BIST_DIN* A_BIST_BM* A_BIST_ADDR* B_BIST_DIN* B_BIST_BM* B_BIST_ADDR* B_DIN* B_BM*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # slow edges are kept well inside the library's 2.5 ns

@@ -53,6 +53,7 @@ export IO_PLACER_V = Metal2 Metal4
 # sections "Area" and "Spare cells")
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export TIE_SHARE = 8
+export TIE_SHARE_MACROS = u_report_store.u_high_sram.u_macro u_report_store.u_low_sram.u_macro
 export TIE_SHARE_PINS = A_BIST_DIN* A_BIST_BM* A_BIST_ADDR*
 export WIDE_TREE_NETS = scan_en
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

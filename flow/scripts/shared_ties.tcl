@@ -2,7 +2,8 @@
 # reads (specification, section "Area"). Placement repair gives each SRAM
 # pin a tie of its own and splits a shared one, so the shared nets are kept
 # whole. A glitch on them is harmless: the SRAM ignores its BIST buses while
-# BIST is off, and the data and mask of a port that never writes.
+# BIST is off, and the data and mask of a port that never writes. Only the
+# SRAMs of TIE_SHARE_MACROS share ties.
 set block [ord::get_db_block]
 set share $::env(TIE_SHARE)
 set patterns $::env(TIE_SHARE_PINS)
@@ -21,8 +22,12 @@ proc pin_centre {iterm} {
 set removed 0
 set kept 0
 set macros {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend macros $inst }
+foreach name $::env(TIE_SHARE_MACROS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 980 "no SRAM $name to share ties at"
+  }
+  lappend macros $inst
 }
 foreach macro $macros {
   # constant pins of this SRAM whose tie serves this pin alone
