@@ -1374,9 +1374,9 @@ Measures
    * - Ties shared by up to eight SRAM pins that function never reads: the
        BIST data, mask and address buses, and the data and mask of the
        partition SRAMs' read-only port B
-     - 320 tie-low cells at two of the partition's three SRAMs (2,323
-       um2), 272 at the top (1,974 um2)
-     - 2,032
+     - 528 tie-low cells in the partition (3,832 um2), 272 at the top
+       (1,974 um2)
+     - 3,353
      - 1,727
    * - Partition clock-tree leaves aimed at 150 ps at the registers at the
        slow corner (about 100 ps at the typical one)
@@ -1390,16 +1390,16 @@ Measures
      - 2,000
    * - total
      -
-     - 3,632
+     - 4,953
      - 3,727
 
-Ties. 280 of the partition's 320 ties and 238 of the top's 272 go, at 7.26
-um2 each. The west ring SRAM, turned with its pins on a vertical edge,
-keeps a tie at each pin: in the first release candidate (run signoff-15)
-the routes of its shared ties reached its pins with Metal2 patches that
-left six notches (rule M2.b) at its pin edge, where the east SRAM, turned
-the other way, and the upright one had none. Sharing there would have
-saved another 1,321 um2. The shared nets are kept whole through repair (dont_touch). A
+Ties. 462 of the partition's 528 ties and 238 of the top's 272 go, at 7.26
+um2 each. Pins that neighbour each other along the edge never share a tie.
+In the first release candidate (run signoff-15) neighbours on one net were
+joined by a Metal2 wire along the west ring SRAM's pin column, whose first
+track lies 0.01 um inside the pins' edge, and left six notches (rule M2.b)
+there. Taking every second pin into a group keeps such wires off the
+column. The shared nets are kept whole through repair (dont_touch). A
 glitch on such a net is harmless, because an SRAM ignores its BIST buses
 while BIST is off and the data and mask of a port whose write enable is
 tied off. The pins that function reads (the write mask of port A, the
@@ -1408,7 +1408,10 @@ no switching power.
 
 Clock leaves. With leaves of eight registers the partition needs about 330
 leaf buffers for its 2,635 sinks instead of about 500, and fewer above
-them: 170 buffers of about 9 um2 come to 1,600 um2. The slower edge adds
+them: 170 buffers of about 9 um2 come to 1,600 um2. The tree is built of
+buffers and inverters of drive 4 or less: with the whole library the
+builder took drive-8 leaves in one run of two (area-2, E12), and a leaf of
+eight registers at 150 ps needs no more than drive 4. The slower edge adds
 about 10 ps to a register's clock-to-output at the slow corner, which the
 partition's setup slack of +0.955 ns and the patch shares absorb. The tree
 takes less power and the registers' clock pins a little more. Hold within
@@ -1430,7 +1433,7 @@ power in either mode. Because sign-off holds ``scan_en`` in each mode,
 to every scan-enable pin at the slow corner and edges of 1.2 ns or faster,
 and the integration notes give the tester the same 12 ns.
 
-The estimates reach the partition's goal with 433 um2 to spare. At the
+The estimates reach the partition's goal with 1,754 um2 to spare. At the
 top they fall 987 um2 short, and the rest is expected from the repair and
 hold buffers that follow placement: their total moved by up to 4,800 um2
 between development runs of the top that differed only in its ties or its

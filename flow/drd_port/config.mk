@@ -44,11 +44,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # after global placement: ties shared by up to eight SRAM pins that
 # function never reads (the BIST buses, the read-only port's data and
 # mask), then the spares (specification, sections "Area" and "Spare
-# cells"). The west ring SRAM keeps a tie at each pin: the routes of its
-# shared ties left six Metal2 notches at its pin edge (run signoff-15)
+# cells")
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_nets.tcl
 export TIE_SHARE = 8
-export TIE_SHARE_MACROS = u_ring.u_ring_middle.u_macro u_ring.u_ring_high.u_macro
+export TIE_SHARE_MACROS = u_ring.u_ring_low.u_macro u_ring.u_ring_middle.u_macro u_ring.u_ring_high.u_macro
 export TIE_SHARE_PINS = A_BIST_DIN* A_BIST_BM* A_BIST_ADDR* B_BIST_DIN* B_BIST_BM* B_BIST_ADDR* B_DIN* B_BM*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # slow edges are kept well inside the library's 2.5 ns
@@ -75,11 +74,13 @@ export SPARE_PATCH = basic 1.3 control 1.7
 # clock tree; IHP's fanout limit of 8 holds on the tree too. Leaves aim at
 # 150 ps at the registers at the slow corner, about 100 ps at the typical
 # one against sign-off's 150 ps, so that each drives eight registers where
-# the builder's own aim of 84 ps gave four or five (specification, section
-# "Area")
+# the builder's own aim of 84 ps gave four or five, and the tree is built of
+# drives up to 4, since with the whole library the builder took drive-8
+# leaves in one run of two (specification, section "Area")
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_port.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_LEAF_SLEW = 0.15
+export CTS_TREE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -61,8 +61,21 @@ foreach macro $macros {
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set list [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $list]
-    for {set i 0} {$i < [llength $list]} {incr i $share} {
-      set group [lrange $list $i [expr {$i + $share - 1}]]
+
+    # neighbours along the edge never share a tie: joined by a wire along
+    # the pin column, two of them left Metal2 notches against the pins
+    set groups {}
+    foreach parity {0 1} {
+      set alternate {}
+      for {set i $parity} {$i < [llength $list]} {incr i 2} {
+        lappend alternate [lindex $list $i]
+      }
+      for {set i 0} {$i < [llength $alternate]} {incr i $share} {
+        lappend groups [lrange $alternate $i [expr {$i + $share - 1}]]
+      }
+    }
+    foreach group $groups {
+      if {[llength $group] < 2} continue
       lassign [lindex $group 0] - - - tie net
       set sum_x 0
       set sum_y 0
