@@ -1408,10 +1408,14 @@ no switching power.
 
 Clock leaves. With leaves of eight registers the partition needs about 330
 leaf buffers for its 2,635 sinks instead of about 500, and fewer above
-them: 170 buffers of about 9 um2 come to 1,600 um2. The tree is built of
+them: 170 buffers of about 9 um2 come to 1,600 um2. The leaves are
 buffers and inverters of drive 4 or less: with the whole library the
 builder took drive-8 leaves in one run of two (area-2, E12), and a leaf of
-eight registers at 150 ps needs no more than drive 4. The slower edge adds
+eight registers at 150 ps needs no more than drive 4. The levels above
+keep the whole library. Built of drive 4 or less throughout, the tree came
+out 0.31 ns later than release 3.0's, the top's trees followed, and shift
+hold between the HCLK and LCLK trees failed by 0.023 ns (run signoff-15),
+so the limit holds at the leaves alone. The slower edge adds
 about 10 ps to a register's clock-to-output at the slow corner, which the
 partition's setup slack of +0.955 ns and the patch shares absorb. The tree
 takes less power and the registers' clock pins a little more. Hold within

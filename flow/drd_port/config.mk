@@ -74,13 +74,14 @@ export SPARE_PATCH = basic 1.3 control 1.7
 # clock tree; IHP's fanout limit of 8 holds on the tree too. Leaves aim at
 # 150 ps at the registers at the slow corner, about 100 ps at the typical
 # one against sign-off's 150 ps, so that each drives eight registers where
-# the builder's own aim of 84 ps gave four or five, and the tree is built of
-# drives up to 4, since with the whole library the builder took drive-8
-# leaves in one run of two (specification, section "Area")
+# the builder's own aim of 84 ps gave four or five. Leaves are of drive 4
+# or less, since with the whole library the builder took drive-8 leaves in
+# one run of two; the levels above keep the whole library, which holds the
+# insertion near release 3.0's (specification, section "Area")
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_port.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_LEAF_SLEW = 0.15
-export CTS_TREE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
+export CTS_LEAF_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

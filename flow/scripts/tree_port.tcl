@@ -12,6 +12,6 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -max_slew $::env(CTS_LEAF_SLEW) \
-  -buf_list $::env(CTS_TREE_CELLS) \
+  -sink_clustering_buffer $::env(CTS_LEAF_CELLS) \
   {*}$::env(CTS_EXTRA_ARGS)]
 utl::info FLW 962 "tree from lclk through [get_full_name $gate] and [llength $leaves] leaf gates: $leaves"
