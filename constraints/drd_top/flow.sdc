@@ -14,10 +14,10 @@ set_false_path -from [get_ports scan_en]
 
 # the bank's read of the slave's held address, bounded at 8.0 ns, read 0.45
 # ns better in the flow than at sign-off and came to 0.19 and 0.36 ns there
-# (runs signoff-15 and signoff-17), under the 0.402 ns floor; the flow
-# repairs this path alone against 7.4 ns, since all crossings at 7.4 ns
-# cost the strip 2,000 um2 (run signoff-18)
-set_max_delay 7.4 -ignore_clock_latency -from [get_cells u_ahb_slave.address_q*] -to [get_cells u_register_bank.read_data_q*]
+# (runs signoff-15 and signoff-17), under the 0.402 ns floor, so the flow
+# repairs the crossings against 7.4 ns; with that path alone at 7.4 ns the
+# strip routed 1,822 um2 larger (runs signoff-18 and signoff-19)
+set_max_delay 7.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks lclk]
 
 # the flow's extraction reads a long wire's slew at about half of what
 # sign-off reads (1.51 against 2.82 ns at the end of a 1,925 um wire from a
