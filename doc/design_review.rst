@@ -728,8 +728,11 @@ Review of the implemented block
        insertion (one level fewer above the wider leaves), or the section
        gives the gap between the LCLK and HCLK trees, the flat shift hold
        across them and the top's area as built on the new views.
-     - clock targets and flat timing in ``shift`` in ``make targets``,
-       the release run
+     - clock targets and flat timing in ``shift`` in ``make targets``.
+       Run signoff-16 built the whole tree of drive 4 or less and came 0.31
+       ns later, and the top failed shift hold by 0.023 ns. With the leaves
+       alone held (run signoff-20) the insertion is 1.644 ns, 0.144 ns
+       later, the top's shift hold +0.064 ns and the flat +0.053 ns.
    * - A4
      - Release 3.0's block took 3.648 mW with all windows closed, 0.032 mW
        under the 3.68 mW cap. The ungated tap trees of the top are built to
@@ -741,7 +744,8 @@ Review of the implemented block
      - As A3, the partition keeps release 3.0's insertion, so that the
        top's ungated trees keep their latency. Idle power is measured on
        the top built on the new partition views.
-     - ``scripts/idle_power.tcl`` in ``make targets``
+     - ``scripts/idle_power.tcl`` in ``make targets``. Run signoff-20:
+       3.702 mW, over the cap, the top's clock trees 0.063 mW up. Open.
    * - A5
      - The patch inputs lose slack to placement alone. In the development
        top ``gen_window[2]`` ``completed_q[15]`` has 1.948 ns at the slow
@@ -759,7 +763,10 @@ Review of the implemented block
        the control patch and 0.25 ns for the extraction, so that repair
        holds them above the patch.
      - ``scripts/spare_slack.tcl`` in ``make targets`` and the release
-       run, ``make targets-cases``
+       run, ``make targets-cases``. Run signoff-20: 348 of the 349 inputs
+       cover the patch, ``u_register_bank.read_data_q[16]`` has 1.485 ns
+       (2.477 ns in release 3.0), and a late hold buffer lies 312 um from
+       the nearest basic spare against the 300 um bound. Open.
    * - A6
      - A glitch on a shared tie net reaching a pin that function reads.
      - (answered)

@@ -810,6 +810,102 @@ block's floor between windows; SRAM leakage is not in it.
      - a second table lists the partitions' 28 leaf gates with their
        gating slack, apart from the six regional gates
 
+Release 4.0
+-----------
+
+Release 4.0 is not signed off yet; its candidate of run signoff-20 misses
+the top's area goal, the idle power cap, the reach of one spare patch and
+one spare distance
+(run signoff-20). It is a base revision that fills less of each outline
+(*Ashore-DRD specification*, "Area"): 56.6% of the partition's free core
+and 57.7% of the top strip's, over its goal of 57.5%, against release 3.0's 57.5% and 58.3%.
+The function, the outlines, the pins, the port budgets and the test
+protocol are release 3.0's. ``scan_en`` must now be stable 12 ns before
+the next rising edge of ``tclk`` (section "Scan"), a figure that release
+3.0 did not state.
+
+.. list-table:: A partition with the workload (mW), runs signoff-14 and signoff-20
+   :header-rows: 1
+
+   * - Unit
+     - Release 3.0
+     - Release 4.0
+   * - ingress and ring, its three SRAMs included
+     - 3.392
+     - 3.378
+   * - correlator
+     - 8.147
+     - 8.098
+   * - peak picker and candidate list
+     - 0.924
+     - 0.916
+   * - fine timing and its queue
+     - 0.499
+     - 0.497
+   * - control
+     - 0.076
+     - 0.075
+   * - clock tree and gates
+     - 2.592
+     - 1.891
+   * - spare cells
+     - 0.103
+     - 0.102
+   * - partition
+     - 15.733
+     - 14.957
+
+.. list-table:: The top's own cells with the workload (mW), runs signoff-14 and signoff-20
+   :header-rows: 1
+
+   * - Unit
+     - Release 3.0
+     - Release 4.0
+   * - merge and pair check
+     - 2.017
+     - 2.015
+   * - report store and its SRAMs
+     - 1.640
+     - 1.636
+   * - register bank, bridge and AHB slave
+     - 0.501
+     - 0.507
+   * - window control
+     - 3.232
+     - 3.233
+   * - LCLK trunk, trees and HCLK tree
+     - 3.449
+     - 3.565
+   * - spare cells and feed-throughs
+     - 0.253
+     - 0.255
+   * - the top's own cells
+     - 11.092
+     - 11.213
+   * - block, with four partitions
+     - 74.024
+     - 71.043
+
+As in release 3.0 these are estimates from a run without cell delays and
+the SRAMs' typical views. With all windows closed, the store empty and no
+AHB access, the block's standard-cell power is 3.702 mW, over the cap of 3.68 mW that release 4.0 must meet at the slow corner
+(run signoff-20, ``build/reports/idle_power.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Views
+     - From release 3.0
+   * - every view of both levels
+     - take again: every layout, netlist, parasitic file, constraint file,
+       timing model, trunk report, floorplan, chain list and spare map is
+       written from release 4.0's build and sign-off; the partition's
+       timing views carry an insertion 0.14 ns later than release 3.0's
+   * - outline, pins (names, directions, layers and shapes), pin order,
+       and the partitions' places in the top
+     - unchanged, held by the pin check against ``flow/LEVEL/pins.txt``
+
 Metal-only changes
 ------------------
 

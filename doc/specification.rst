@@ -1414,7 +1414,7 @@ builder took drive-8 leaves in one run of two (area-2, E12), and a leaf of
 eight registers at 150 ps needs no more than drive 4. The levels above
 keep the whole library. Built of drive 4 or less throughout, the tree came
 out 0.31 ns later than release 3.0's, the top's trees followed, and shift
-hold between the HCLK and LCLK trees failed by 0.023 ns (run signoff-15),
+hold between the HCLK and LCLK trees failed by 0.023 ns (run signoff-16),
 so the limit holds at the leaves alone. The slower edge adds
 about 10 ps to a register's clock-to-output at the slow corner, which the
 partition's setup slack of +0.955 ns and the patch shares absorb. The tree
@@ -1444,6 +1444,80 @@ between development runs of the top that differed only in its ties or its
 ``scan_en`` tree (run area-2). The top with both of its measures routed at
 319,490 um2 (57.0%) in development, against release 3.0's partition. The
 goals stay at 57.0% and 57.5%.
+
+Measured
+~~~~~~~~
+
+Release 4.0 routed at 372,340 um2 in the partition (56.6%, 2,375 um2 under
+the goal) and 323,342 um2 at the top (57.7%, 963 um2 over the goal), run
+signoff-20. The top's goal is listed in the pending list after three
+attempts (runs signoff-16, signoff-18 and signoff-19), so the top gives
+SIGNOFF OPEN on that row alone. Each saving is release 3.0's area of the kind less
+release 4.0's, from ``make area-breakdown`` on both runs' layouts.
+
+.. list-table:: Savings, estimate and run signoff-19 (um2)
+   :header-rows: 1
+
+   * - Kind
+     - Partition, estimate
+     - Partition, measured
+     - Top, estimate
+     - Top, measured
+   * - ties
+     - 3,353
+     - 3,353
+     - 1,727
+     - 1,727
+   * - clock tree
+     - 1,600
+     - 3,095
+     -
+     - -379
+   * - the top's ``scan_en`` tree
+     -
+     -
+     - 2,000
+     - 1,791
+   * - repair and hold buffers, logic and the rest
+     -
+     - -874
+     -
+     - 612
+   * - total
+     - 4,953
+     - 5,574
+     - 3,727
+     - 3,751
+
+The ties saved what they were counted at. The clock leaves saved twice
+their estimate: the tree came to 590 buffers of 9.9 um2 on average
+against 741 of 12.0 um2, since drive-4 leaves of eight registers also need
+fewer strong buffers above them. Its insertion rose by 0.144 ns to 1.644 ns
+at the slow corner, while the partition's setup slack rose to 1.059 ns and its clock
+took 0.701 mW less with the workload. The partition's spares reach further than in release 3.0: 77.4% of the
+peak picker's register inputs and 97.6% of all cover the control patch
+(61.6% and 95.8%).
+
+At the top the ties saved what they were counted at and the ``scan_en``
+tree 1,791 um2 of its estimated 2,000 (562 repeaters against 721). The
+top's miss lies in its other buffers. Its flow repairs the crossings from
+HCLK to LCLK against 7.4 ns, since the bank's read of the AHB slave's held
+address, bounded at 8.0 ns, came to 0.189 and 0.360 ns at sign-off in runs
+signoff-15 and signoff-17, under the 0.402 ns floor, where the flow's own
+extraction read it 0.45 ns better. That repair and the hold buffers, which
+follow the partitions' 0.144 ns later insertion, took back what placement
+gave: hold buffers came to 8,869 um2 against 7,566 um2. Run signoff-17,
+without the tighter bound, routed at 321,328 um2 (57.3%) and missed only
+the setup floor.
+
+Two targets that release 3.0 met are missed at the top. With all windows
+closed the block takes 3.702 mW against the cap of 3.68 mW, because the
+top's ungated trees follow the partitions' later insertion (0.063 mW more
+in the top's clock tree). One of the 349 patch inputs,
+``u_register_bank.read_data_q[16]``, has 1.485 ns against the control
+patch of 1.8 ns, and a hold buffer that routing added lies 312 um from the
+nearest basic spare, over the 300 um bound. Release 4.0 is therefore not
+signed off (run signoff-20). The rest moved with placement, as the development runs had shown.
 
 Measures not taken
 ~~~~~~~~~~~~~~~~~~

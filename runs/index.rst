@@ -364,3 +364,69 @@ fast corner. Placement figures are with ideal clocks.
      -
      -
      - 372,224, 319,490
+   * - signoff-15
+     - drd_port, drd_top
+     - release 4.0 candidate, a749e29: partition at 372,224 um2 failed DRC
+       (six Metal2 notches at the west ring SRAM's pins); top 320,946 um2,
+       its crossing at 0.189 ns under the setup floor; stopped
+     - +1.024, +0.189
+     - 0, 0
+     - +0.107, +0.082
+     - 0, 0
+     - 6, -
+     - 372,224, 320,946
+   * - signoff-16
+     - drd_port, drd_top
+     - candidate 7ade16c: partition SIGNOFF PASS at 371,997 um2, its tree
+       0.31 ns later; top failed shift hold (-0.023 ns), setup floor and
+       area (325,872 um2); stopped
+     - +0.814, +0.318
+     - 0, 0
+     - +0.138, -0.023
+     - 0, 0
+     - 0, -
+     - 371,997, 325,872
+   * - signoff-17
+     - drd_port, drd_top
+     - candidate ecf6be5: leaves alone at drive 4; partition SIGNOFF PASS
+       at 372,340 um2; top at 321,328 um2, crossing 0.360 ns under the
+       floor; stopped
+     - +1.059, +0.360
+     - 0, 0
+     - +0.128, +0.092
+     - 0, 0
+     - 0, -
+     - 372,340, 321,328
+   * - signoff-18
+     - drd_port, drd_top
+     - candidate ddba92b: crossings repaired against 7.4 ns; top setup
+       +0.566 ns, area 323,342 um2 over the goal; idle power and spare
+       targets failed
+     - +1.059, +0.566
+     - 0, 0
+     - +0.128, +0.064
+     - 0, 0
+     - 0, 0
+     - 372,340, 323,342
+   * - signoff-19
+     - drd_port, drd_top
+     - candidate 9fc7bd3: the crossing's bound on one path; top setup
+       +0.685 ns, area 325,164 um2; third top attempt over the area goal;
+       stopped
+     - +1.059, +0.685
+     - 0, 0
+     - +0.128, -
+     - 0, 0
+     - 0, -
+     - 372,340, 325,164
+   * - signoff-20
+     - drd_port, drd_top
+     - release 4.0 candidate, clean checkout of 31e2a5c: SIGNOFF PASS for
+       the partition, SIGNOFF OPEN for the top on its listed area goal;
+       idle power and spare targets failed, so not signed off
+     - +1.059, +0.566
+     - 0, 0
+     - +0.128, +0.064
+     - 0, 0
+     - 0, 0
+     - 372,340, 323,342
