@@ -61,9 +61,9 @@ $(BUILD)/drd_top/outline.mk: $(BUILD)/drd_top/synth/drd_top.v $(PROJECT_ROOT)/fl
 FLOORPLAN_HOOKS_drd_port := scan_swap.tcl tracks.tcl routing.tcl macros_port.tcl rows.tcl pdn.tcl
 FLOORPLAN_HOOKS_drd_top := scan_swap.tcl tracks.tcl routing.tcl macros_top.tcl rows.tcl rows_top.tcl pdn.tcl pdn_join.tcl
 PLACE_HOOKS_drd_port := scan_stitch.tcl pins_port.tcl pins_keep.tcl placed_nets.tcl shared_ties.tcl spares.tcl spare_kinds.tcl place_repair.tcl
-PLACE_HOOKS_drd_top := scan_stitch.tcl pins_top.tcl pins_keep.tcl port_buffers.tcl placed_nets.tcl shared_ties.tcl wide_trees.tcl spares.tcl spare_kinds.tcl place_repair.tcl
+PLACE_HOOKS_drd_top := scan_stitch.tcl pins_top.tcl pins_keep.tcl port_buffers.tcl placed_nets.tcl sram_registers.tcl shared_ties.tcl wide_trees.tcl spares.tcl spare_kinds.tcl place_repair.tcl
 CTS_HOOKS_drd_port := tree_port.tcl post_cts.tcl
-CTS_HOOKS_drd_top := trunk.tcl ports_top.tcl balance_top.tcl
+CTS_HOOKS_drd_top := trunk.tcl ports_top.tcl balance_top.tcl patch_room.tcl spare_kinds.tcl
 
 define handover
 $(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v
@@ -71,7 +71,8 @@ $(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v
 	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
 
-$(call results,$(1))/1_2_yosys.sdc: $(PROJECT_ROOT)/constraints/$(1)/flow.sdc $(PROJECT_ROOT)/constraints/$(1)/func.sdc
+$(call results,$(1))/1_2_yosys.sdc: $(PROJECT_ROOT)/constraints/$(1)/flow.sdc $(PROJECT_ROOT)/constraints/$(1)/func.sdc \
+		$(wildcard $(PROJECT_ROOT)/constraints/$(1)/patch.sdc $(PROJECT_ROOT)/flow/$(1)/patch_inputs.txt)
 	mkdir -p $$(@D)
 	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
