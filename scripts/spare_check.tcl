@@ -160,11 +160,13 @@ dict for {cluster insts} $clusters {
   }
   dict set centres $cluster [list [expr {$sx / $n}] [expr {$sy / $n}] [dict keys $have] [dict keys $unused]]
 }
-# the basic grid is fixed by the floorplan; control clusters are the
-# derived minimum and up to 8 more that the distance bound adds
+# the basic grid is fixed by the floorplan, and where the level sets
+# SPARE_BASIC_FILL the distance bound adds up to 8 more; control clusters
+# are the derived minimum and up to 8 more that the distance bound adds
 set want [dict get $expected basic]
-if {[dict get $found basic] != $want} {
-  lappend problems "[dict get $found basic] basic clusters, the derivation gives $want"
+set basic_fill [expr {[catch {setting SPARE_BASIC_FILL} fill] == 0 && $fill}]
+if {[dict get $found basic] < $want || [dict get $found basic] > $want + ($basic_fill ? 8 : 0)} {
+  lappend problems "[dict get $found basic] basic clusters, the derivation gives $want[expr {$basic_fill ? { and the bound up to 8 more} : {}}]"
 }
 set want [dict get $expected control]
 if {[dict get $found control] < $want || [dict get $found control] > $want + 8} {
@@ -175,7 +177,7 @@ set summary {}
 foreach master [lsort [dict keys $by_kind]] {
   lappend summary "[regsub {^sg13g2_} $master {}] [dict get $by_kind $master]"
 }
-puts "spares $level: [dict get $found control] control clusters ([dict get $expected control] derived, [expr {[dict get $found control] - [dict get $expected control]}] added for the bound) and [dict get $found basic] basic clusters; [join $summary {, }]"
+puts "spares $level: [dict get $found control] control clusters ([dict get $expected control] derived, [expr {[dict get $found control] - [dict get $expected control]}] added for the bound) and [dict get $found basic] basic clusters ([dict get $expected basic] on the grid, [expr {[dict get $found basic] - [dict get $expected basic]}] added for the bound); [join $summary {, }]"
 if {[dict size $used]} {
   set lines {}
   dict for {inst info} $used {

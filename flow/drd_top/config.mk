@@ -74,6 +74,10 @@ export SPARE_PITCH = 600 254
 export SPARE_ABOVE_BLOCKS = 1
 export SPARE_EXPECT = control 18 basic 5
 export SPARE_BOUND = basic 300 control 300 reset 600
+# the grid's 600 um pitch exceeds the basic bound, so basic clusters are
+# added where logic lies beyond 85% of it (run signoff-20: a hold buffer that
+# routing added stood 312 um from every basic kind)
+export SPARE_BASIC_FILL = 1
 export SPARE_PATCH = basic 1.4 control 1.8
 
 # clock tree: the lclk trunk by script, then trees below its taps, the two

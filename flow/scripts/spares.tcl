@@ -122,6 +122,21 @@ foreach {prefix count} $::env(SPARE_CONTROL) {
   foreach centre [centres [lmap inst $registers { $inst getLocation }] $count] {
     set point [free_point {*}$centre]
     if {$point eq ""} { utl::error FLW 991 "spare clusters: no free row near the centre of $prefix" }
+    # a unit whose registers stand in groups apart can have its centre where
+    # none of them is; the cluster's flop clocks from the unit's nearest
+    # register, which must then stand within the 60 um that the spare check
+    # takes as the cluster's neighbourhood, so the cluster moves to it
+    set nearest ""
+    set best Inf
+    foreach inst $registers {
+      lassign [$inst getLocation] rx ry
+      set d [expr {abs($rx - [lindex $point 0]) + abs($ry - [lindex $point 1])}]
+      if {$d < $best} { set best $d; set nearest $inst }
+    }
+    if {$best > [ord::microns_to_dbu 40.0]} {
+      set point [free_point {*}[$nearest getLocation]]
+      if {$point eq ""} { utl::error FLW 991 "spare clusters: no free row near [$nearest getName]" }
+    }
     lappend clusters [list control $point $prefix]
   }
 }
@@ -159,6 +174,59 @@ for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pi
     set point [free_point $x $y]
     if {$point eq ""} { incr dropped; continue }
     lappend clusters [list basic $point grid]
+  }
+}
+
+# where the grid's pitch exceeds the basic bound (the top's 600 um along the
+# strip), the control clusters cover the rest only where registers stand,
+# and cells that later steps add (hold buffers after routing) can land
+# beyond every cluster: basic clusters are then added at the farthest logic
+# cell of the region beyond 85% of the bound, until none is, as for the
+# control bound
+if {[info exists ::env(SPARE_BASIC_FILL)] && $::env(SPARE_BASIC_FILL)} {
+  set basic_reach [expr {0.85 * [ord::microns_to_dbu [dict get $::env(SPARE_BOUND) basic]]}]
+  # the spare check measures the north strip from the partitions' top edge
+  set strip_y0 [$core yMin]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match RM_* [$master getName]]} {
+      set strip_y0 [expr {max($strip_y0, [[$inst getBBox] yMax])}]
+    }
+  }
+  set logic {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} continue
+    if {[spare_cluster_of [$inst getName]] ne ""} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y >= $strip_y0} { lappend logic [list $inst $x $y] }
+  }
+  proc farthest_cell {logic clusters} {
+    set worst -1
+    set far ""
+    foreach item $logic {
+      lassign $item inst x y
+      set nearest Inf
+      foreach cluster $clusters {
+        lassign [lindex $cluster 1] cx cy
+        set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+      }
+      if {$nearest > $worst} { set worst $nearest; set far $item }
+    }
+    list $worst $far
+  }
+  for {set added 0} {$added < 8} {incr added} {
+    lassign [farthest_cell $logic $clusters] worst far
+    if {$worst <= $basic_reach} break
+    set point [free_point [lindex $far 1] [lindex $far 2]]
+    if {$point eq ""} { utl::error FLW 988 "spare clusters: no free row near [[lindex $far 0] getName]" }
+    lappend clusters [list basic $point bound]
+  }
+  lassign [farthest_cell $logic $clusters] worst far
+  if {$worst > $basic_reach} {
+    utl::error FLW 989 "spare clusters: [[lindex $far 0] getName] stays [ord::dbu_to_microns $worst] um from a basic cluster"
   }
 }
 
