@@ -19,6 +19,9 @@ set_false_path -from [get_ports scan_en]
 # strip routed 1,822 um2 larger (runs signoff-18 and signoff-19)
 set_max_delay 7.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks lclk]
 
+# the register inputs that the patches join keep the control patch's room
+source $::env(CONSTRAINTS_DIR)/patch.sdc
+
 # the flow's extraction reads a long wire's slew at about half of what
 # sign-off reads (1.51 against 2.82 ns at the end of a 1,925 um wire from a
 # drive-2 buffer), so the flow holds every slew to 1.2 ns; the flow's slew

@@ -16,6 +16,8 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints/drd_top
 export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
+# the patch inputs' bounds, sourced again after the scan swap
+export PATCH_SDC = $(CONSTRAINTS_DIR)/patch.sdc
 
 # report SRAMs, the partition's views and corners
 export ADDITIONAL_LEFS = $(SRAM)/lef/$(STORE).lef $(PARTITION)/drd_port.lef

@@ -108,5 +108,8 @@ foreach flop [get_cells -hierarchical -filter "is_sequential == true"] {
 }
 utl::info FLW 987 "$delayed synchronizer inputs between the two trees delayed"
 
+# register inputs that cover their patch keep it (patch_room.tcl)
+source [file join [file dirname [info script]] patch_room.tcl]
+
 repair_timing_helper
 detailed_placement

@@ -41,3 +41,7 @@ if {$plain > 0} {
   utl::error FLW 901 "$plain flops have no scan twin"
 }
 utl::info FLW 902 "swapped $swapped flops for scan flops"
+# exceptions on the swapped registers' pins were dropped with them
+if {[info exists ::env(PATCH_SDC)]} {
+  source $::env(PATCH_SDC)
+}
