@@ -86,6 +86,12 @@ export SPARE_PATCH = basic 1.4 control 1.8
 # gates and the hclk multiplexer; IHP's fanout limit of 8 holds on them too
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/trunk.tcl
 export CTS_CLUSTER_SIZE = 8
+# the leaves of the trees below the taps drive clusters of up to eight
+# flops in the strip, which a drive of 2 holds within the slew; a leaf of
+# drive 4 or more spends its power on every edge, in idle too, and the
+# trees' roots then need a longer chain to meet the partitions' latency
+# (specification, section "Area")
+export CTS_LEAF_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/balance_top.tcl

@@ -161,5 +161,6 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   {*}$::env(CTS_EXTRA_ARGS) \
+  -sink_clustering_buffer $::env(CTS_LEAF_CELLS) \
   -clk_nets [lmap net $leaf_nets { $net getName }]]
 utl::info FLW 983 "lclk trunk at y [ord::dbu_to_microns $trunk_y] with [llength $trunk_nets] nets, trees below [llength $leaf_nets] nets"
