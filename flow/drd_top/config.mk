@@ -58,6 +58,8 @@ export TIE_SHARE = 8
 export TIE_SHARE_MACROS = u_report_store.u_high_sram.u_macro u_report_store.u_low_sram.u_macro
 export TIE_SHARE_PINS = A_BIST_DIN* A_BIST_BM* A_BIST_ADDR*
 export WIDE_TREE_NETS = scan_en
+# the report store's read registers beside their SRAMs (sram_registers.tcl)
+export SRAM_REGISTERS = u_report_store.low_pin_q u_report_store.u_low_sram.u_macro u_report_store.high_pin_q u_report_store.u_high_sram.u_macro
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # slow edges are kept near 1.0 ns: 20% off the flow constraints' 1.2 ns
 export SLEW_MARGIN = 20
