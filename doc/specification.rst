@@ -1449,13 +1449,12 @@ Measured
 ~~~~~~~~
 
 Release 4.0 routed at 372,340 um2 in the partition (56.6%, 2,375 um2 under
-the goal) and 323,342 um2 at the top (57.7%, 963 um2 over the goal), run
-signoff-20. The top's goal is listed in the pending list after three
-attempts (runs signoff-16, signoff-18 and signoff-19), so the top gives
-SIGNOFF OPEN on that row alone. Each saving is release 3.0's area of the kind less
-release 4.0's, from ``make area-breakdown`` on both runs' layouts.
+the goal) and 321,018 um2 at the top (57.3%, 1,361 um2 under the goal),
+run signoff-21 (commit 19207cf), and both levels are signed off with their
+goals. Each saving is release 3.0's area of the kind less release 4.0's,
+from ``make area-breakdown`` on both runs' layouts.
 
-.. list-table:: Savings, estimate and run signoff-19 (um2)
+.. list-table:: Savings, estimate and run signoff-21 (um2)
    :header-rows: 1
 
    * - Kind
@@ -1467,57 +1466,88 @@ release 4.0's, from ``make area-breakdown`` on both runs' layouts.
      - 3,353
      - 3,353
      - 1,727
-     - 1,727
+     - 1,778
    * - clock tree
      - 1,600
      - 3,095
-     -
-     - -379
+     - (for idle power)
+     - 1,646
    * - the top's ``scan_en`` tree
      -
      -
      - 2,000
-     - 1,791
-   * - repair and hold buffers, logic and the rest
+     - 1,885
+   * - other repair buffers
      -
-     - -874
+     - -590
      -
-     - 612
+     - 3,150
+   * - hold buffers
+     -
+     - -169
+     -
+     - -1,216
+   * - spares (no measure; clusters for the bound)
+     -
+     - 0
+     -
+     - -974
+   * - logic and the rest
+     -
+     - -115
+     -
+     - -194
    * - total
      - 4,953
      - 5,574
      - 3,727
-     - 3,751
+     - 6,075
 
-The ties saved what they were counted at. The clock leaves saved twice
-their estimate: the tree came to 590 buffers of 9.9 um2 on average
-against 741 of 12.0 um2, since drive-4 leaves of eight registers also need
-fewer strong buffers above them. Its insertion rose by 0.144 ns to 1.644 ns
-at the slow corner, while the partition's setup slack rose to 1.059 ns and its clock
-took 0.701 mW less with the workload. The partition's spares reach further than in release 3.0: 77.4% of the
-peak picker's register inputs and 97.6% of all cover the control patch
-(61.6% and 95.8%).
+The ties saved what they were counted at. The partition's clock leaves
+saved twice their estimate: the tree came to 590 buffers of 9.9 um2 on
+average against 741 of 12.0 um2, since drive-4 leaves of eight registers
+also need fewer strong buffers above them. Its insertion rose by 0.144 ns
+to 1.644 ns at the slow corner, while the partition's setup slack rose to
+1.059 ns and its clock took 0.701 mW less with the workload. The top's
+``scan_en`` tree saved 1,885 um2 of its estimated 2,000 (548 repeaters
+against 721).
 
-At the top the ties saved what they were counted at and the ``scan_en``
-tree 1,791 um2 of its estimated 2,000 (562 repeaters against 721). The
-top's miss lies in its other buffers. Its flow repairs the crossings from
-HCLK to LCLK against 7.4 ns, since the bank's read of the AHB slave's held
-address, bounded at 8.0 ns, came to 0.189 and 0.360 ns at sign-off in runs
-signoff-15 and signoff-17, under the 0.402 ns floor, where the flow's own
-extraction read it 0.45 ns better. That repair and the hold buffers, which
-follow the partitions' 0.144 ns later insertion, took back what placement
-gave: hold buffers came to 8,869 um2 against 7,566 um2. Run signoff-17,
-without the tighter bound, routed at 321,328 um2 (57.3%) and missed only
-the setup floor.
+The candidates before the release (runs signoff-15 to signoff-20) left the
+top over its goal, over the idle cap and short of the spares' reach, for three
+causes that run area-3 traced, each with its fix:
 
-Two targets that release 3.0 met are missed at the top. With all windows
-closed the block takes 3.702 mW against the cap of 3.68 mW, because the
-top's ungated trees follow the partitions' later insertion (0.063 mW more
-in the top's clock tree). One of the 349 patch inputs,
-``u_register_bank.read_data_q[16]``, has 1.485 ns against the control
-patch of 1.8 ns, and a hold buffer that routing added lies 312 um from the
-nearest basic spare, over the 300 um bound. Release 4.0 is therefore not
-signed off (run signoff-20). The rest moved with placement, as the development runs had shown.
+* The top's tap trees are built to the partitions' later insertion, with
+  leaves of drive 4 and longer chains at their roots: 0.063 mW more with
+  all windows closed than release 3.0, over the 3.68 mW cap.
+  The leaves below the taps and gates are now of drive 2 or less. Drive 2
+  holds a leaf of up to eight flops within the slew, and slower leaves
+  also shorten the roots' chains to the partitions' latency. Development
+  estimate 0.20 mW less idle power (run area-3, d46e to d46c); measured
+  3.509 mW against signoff-20's 3.702 mW, and 1,646 um2 less clock tree
+  than release 3.0.
+* The sizing before detailed routing sizes every cell for area down to
+  the flow's margin. It took the patches' room: ``read_data_q[16]`` fell
+  to 1.485 ns, and in development the report store's data registers to
+  0.97 ns. The flow now keeps the room of every register input that has it
+  after the clock tree (section "Spare cells"). Measured: every unit at or
+  above release 3.0's share (the report store 98.2% against 86.0%) and
+  the 349 inputs at 2.631 ns or more.
+* The report store's SRAM read registers stood up to 1,300 um from their
+  SRAMs, beside the hold registers they feed, so the SRAM's 5.48 ns access
+  time and the wire fell on one path (0.139 ns of setup at sign-off in
+  development). They now stand beside the SRAMs' output pins, and the wire
+  lies on their outputs, which have the whole period.
+
+The rest moved with placement, as the development runs had shown. With
+these the top's other repair buffers came to 3,150 um2 less than release
+3.0's, hold buffers to 1,216 um2 more, and the basic spare clusters that
+the bound adds to 3 (section "Spare cells", 974 um2 with the control
+clusters' changes).
+
+Against release 3.0 the top's setup slack fell from +0.515 to +0.449 ns
+(``lrst_n`` into its synchronizer, bounded at 4.0 ns from the LCLK mean
+arrival), and hold to +0.073 ns at the top and +0.022 ns flat, both in
+shift; every figure is in run signoff-21.
 
 Measures not taken
 ~~~~~~~~~~~~~~~~~~
@@ -1703,9 +1733,20 @@ bit takes the flops of two bank clusters and one in each window control.
 Control clusters stand at the centres of each control unit's registers,
 found by k-means after global placement, and more are added at the
 farthest register of any control unit until every such register lies within
-85% of the control bound, which leaves room for legalization. Basic clusters
-stand on a grid over the level's standard-cell area. A cluster in a macro or
-its 20 um halo moves to the nearest free point.
+85% of the control bound, which leaves room for legalization. A centre that
+lies over 40 um from every register of its unit, as the report store's does
+once its SRAM read registers stand beside the two SRAMs at the strip's ends,
+moves to the unit's nearest register: the cluster's flop clocks from that
+register's branch, and the spare check takes the branches within 60 um of a
+cluster as the ones that serve it. Basic clusters stand on a grid over the
+level's standard-cell area. At the top, whose 600 um grid along the strip
+covers more than the 300 um bound, more basic clusters are added at the
+farthest logic cell of the strip until every one lies within 85% of the
+basic bound (``SPARE_BASIC_FILL``, up to 8, which the spare check allows):
+cells that later steps add, such as hold buffers after routing, then land
+within the bound too. In the last candidate before the release (run signoff-20)
+a hold buffer at the strip's east end stood 312 um from every basic kind. A
+cluster in a macro or its 20 um halo moves to the nearest free point.
 
 .. list-table::
    :header-rows: 1
@@ -1725,7 +1766,8 @@ its 20 um halo moves to the nearest free point.
        dropped-report counter and 1 at the AHB slave, which gives HCLK its
        spare flop: 18
      - 5, on a 600 um pitch along the middle of the north strip, since the
-       control clusters along the strip also hold every basic kind
+       control clusters along the strip also hold every basic kind, and up
+       to 8 more where logic lies beyond 85% of the bound
 
 At the top the clusters stand in the north strip alone: the south band and
 the channels hold only the partitions' port buffers and repeaters, and a
@@ -1774,6 +1816,24 @@ register of the level, the worst setup slack at the slow corner and the
 share of register inputs whose slack covers each patch (section
 "Measured"). A change on a path with less slack needs a restructured path,
 which metal alone may not give.
+
+The flow keeps that slack where it has it. The sizing before detailed
+routing sizes every cell of a path that meets the flow's margin for area,
+which took a path's room for a patch down to that margin: the bank's read
+of STORE[16] fell to 1.485 ns at sign-off in run signoff-20 (2.477 ns in
+release 3.0), and the report store's data registers to 0.97 ns in a
+development run (area-3). At the top, therefore, after the clock tree
+(``flow/scripts/patch_room.tcl``) every register input whose setup slack
+covers its patch, the control patch in a control unit and the basic patch
+elsewhere, is bounded its patch short of its clock's period on the paths
+from that clock, and the repair's margin applies on top. Crossings keep
+their own bounds, and the HCLK-to-LCLK crossing into the 349 inputs that
+the counter rule and the high-water flag join is bounded at 5.75 ns in the
+flow (``constraints/drd_top/patch.sdc``): 1.8 ns short of sign-off's 8.0
+ns and 0.45 ns more for the crossing, which the flow reads that much
+better than sign-off. An input that does not cover its patch after the
+clock tree is left to the flow's margin. The partition's shares lie above
+release 3.0's without it and its layout is kept.
 
 Rules
 ~~~~~
