@@ -44,7 +44,9 @@ rule and the high-water flag would join as patches, and the IR drop, gating
 checks and power. The figures come from release 3.0's routed levels and
 from development layouts of the partition (shared ties, 150 ps leaves) and
 the top (shared ties, the new ``scan_en`` tree), timed with the flow's
-extraction. A6 to A9 are cases that the section answers.
+extraction. A6 to A9 are cases that the section answers. Rows A10 to A12
+are weaknesses that the release candidates and the development runs of
+run area-3 showed, not findings of that review.
 *Ashore-DRD specification* describes the design with every fix in place.
 
 .. list-table::
@@ -732,7 +734,9 @@ Review of the implemented block
        Run signoff-16 built the whole tree of drive 4 or less and came 0.31
        ns later, and the top failed shift hold by 0.023 ns. With the leaves
        alone held (run signoff-20) the insertion is 1.644 ns, 0.144 ns
-       later, the top's shift hold +0.064 ns and the flat +0.053 ns.
+       later, the top's shift hold +0.064 ns and the flat +0.053 ns; in
+       the release (run signoff-21, the top's leaves of A4 and A12 in
+       place) +0.073 ns and +0.022 ns.
    * - A4
      - Release 3.0's block took 3.648 mW with all windows closed, 0.032 mW
        under the 3.68 mW cap. The ungated tap trees of the top are built to
@@ -745,7 +749,11 @@ Review of the implemented block
        top's ungated trees keep their latency. Idle power is measured on
        the top built on the new partition views.
      - ``scripts/idle_power.tcl`` in ``make targets``. Run signoff-20:
-       3.702 mW, over the cap, the top's clock trees 0.063 mW up. Open.
+       3.702 mW, over the cap, the top's clock trees 0.063 mW up, since the
+       partition keeps the later insertion of A3. Fixed at the top instead:
+       the trees below the taps and gates have leaves of drive 2 or less,
+       which also shortens their roots' chains (run area-3). Run
+       signoff-21: 3.509 mW.
    * - A5
      - The patch inputs lose slack to placement alone. In the development
        top ``gen_window[2]`` ``completed_q[15]`` has 1.948 ns at the slow
@@ -766,7 +774,12 @@ Review of the implemented block
        run, ``make targets-cases``. Run signoff-20: 348 of the 349 inputs
        cover the patch, ``u_register_bank.read_data_q[16]`` has 1.485 ns
        (2.477 ns in release 3.0), and a late hold buffer lies 312 um from
-       the nearest basic spare against the 300 um bound. Open.
+       the nearest basic spare against the 300 um bound. The path group
+       was not made: a bound on the 349 inputs within LCLK also caught the
+       report store's level from ``rpt_ready``, whose input budget cannot
+       meet it (run area-3). Fixed by the crossing's bound into the 349
+       inputs and the patch room of A11. Run signoff-21: 349 of 349 cover
+       the patch, 2.631 ns at worst; the spare distance under A10.
    * - A6
      - A glitch on a shared tie net reaching a pin that function reads.
      - (answered)
@@ -810,3 +823,43 @@ Review of the implemented block
        corner, and their hold slacks differ from release 3.0's by at most
        0.3 ns.
      - sign-off's IR check, the trunk and gating report
+   * - A10
+     - Cells that later steps add land beyond the basic spares. The top's
+       basic grid has a 600 um pitch along the strip, wider than the 300 um
+       bound, and the control clusters cover the rest only where registers
+       stand. In run signoff-20 a hold buffer that routing added at the
+       strip's east end stood 312 um from every basic kind.
+     - minor
+     - At the top basic clusters are added at the farthest logic cell of
+       the strip until every one lies within 85% of the bound, as for the
+       control bound (``SPARE_BASIC_FILL``); the spare check allows up to
+       8 such clusters where the level sets it, and fails otherwise (seen
+       by hand on run area-3's layout).
+     - spare check in ``make targets``. Run signoff-21: 3 added, 215.8 um
+       at worst.
+   * - A11
+     - The sizing before detailed routing takes the patches' room beyond
+       the 349 inputs: in a development top the report store's data
+       registers fell to 0.97 ns against 2.52 ns in run signoff-20, and the
+       report store's share covering the control patch to 83.0% against
+       release 3.0's 86.0%.
+     - serious
+     - After the clock tree every register input that covers its patch
+       (the control patch in a control unit, the basic patch elsewhere) is
+       bounded its patch short of its clock's period in the top's flow
+       (``flow/scripts/patch_room.tcl``).
+     - ``scripts/spare_slack.tcl`` in ``make targets``. Run signoff-21:
+       the report store 98.2%, every register 99.2% control and 99.7%
+       basic.
+   * - A12
+     - The report store's SRAM read registers stood up to 1,300 um from
+       their SRAMs, so the SRAM's access time and the wire fell on one
+       path: 0.139 ns of setup at sign-off in a development top, under the
+       0.402 ns floor.
+     - serious
+     - The registers stand beside their SRAMs' output pins after global
+       placement (``flow/scripts/sram_registers.tcl``); the report store's
+       control cluster then moves to the unit's nearest register, so that
+       its flop stays on the branch of its neighbourhood.
+     - sign-off ``slack``, spare check. Run signoff-21: setup +0.449 ns at
+       the top, on ``lrst_n``'s recovery path.
