@@ -813,18 +813,16 @@ block's floor between windows; SRAM leakage is not in it.
 Release 4.0
 -----------
 
-Release 4.0 is not signed off yet; its candidate of run signoff-20 misses
-the top's area goal, the idle power cap, the reach of one spare patch and
-one spare distance
-(run signoff-20). It is a base revision that fills less of each outline
-(*Ashore-DRD specification*, "Area"): 56.6% of the partition's free core
-and 57.7% of the top strip's, over its goal of 57.5%, against release 3.0's 57.5% and 58.3%.
+Release 4.0 (commit 19207cf, run signoff-21) is a base revision that fills
+less of each outline (*Ashore-DRD specification*, "Area"): 56.6% of the
+partition's free core and 57.3% of the top strip's, against release 3.0's
+57.5% and 58.3%, with both levels signed off.
 The function, the outlines, the pins, the port budgets and the test
 protocol are release 3.0's. ``scan_en`` must now be stable 12 ns before
 the next rising edge of ``tclk`` (section "Scan"), a figure that release
 3.0 did not state.
 
-.. list-table:: A partition with the workload (mW), runs signoff-14 and signoff-20
+.. list-table:: A partition with the workload (mW), runs signoff-14 and signoff-21
    :header-rows: 1
 
    * - Unit
@@ -855,7 +853,7 @@ the next rising edge of ``tclk`` (section "Scan"), a figure that release
      - 15.733
      - 14.957
 
-.. list-table:: The top's own cells with the workload (mW), runs signoff-14 and signoff-20
+.. list-table:: The top's own cells with the workload (mW), runs signoff-14 and signoff-21
    :header-rows: 1
 
    * - Unit
@@ -863,33 +861,42 @@ the next rising edge of ``tclk`` (section "Scan"), a figure that release
      - Release 4.0
    * - merge and pair check
      - 2.017
-     - 2.015
+     - 1.990
    * - report store and its SRAMs
      - 1.640
-     - 1.636
+     - 1.623
    * - register bank, bridge and AHB slave
      - 0.501
-     - 0.507
+     - 0.499
    * - window control
      - 3.232
-     - 3.233
+     - 3.210
    * - LCLK trunk, trees and HCLK tree
      - 3.449
-     - 3.565
+     - 3.176
    * - spare cells and feed-throughs
      - 0.253
-     - 0.255
+     - 0.262
    * - the top's own cells
      - 11.092
-     - 11.213
+     - 10.759
    * - block, with four partitions
      - 74.024
-     - 71.043
+     - 70.589
 
 As in release 3.0 these are estimates from a run without cell delays and
 the SRAMs' typical views. With all windows closed, the store empty and no
-AHB access, the block's standard-cell power is 3.702 mW, over the cap of 3.68 mW that release 4.0 must meet at the slow corner
-(run signoff-20, ``build/reports/idle_power.txt``).
+AHB access, the block's standard-cell power is 3.509 mW at the slow corner
+against release 3.0's 3.648 mW and the cap of 3.68 mW (run signoff-21,
+``build/reports/idle_power.txt``).
+
+Within the same port budgets the block's hold margins are smaller than
+release 3.0's: flat at the fast corner +0.027 ns in function (``hrst_n``
+into the AHB slave's removal checks) and +0.022 ns in shift (``rpt_ready``
+into the report store's credit register), against +0.065 and +0.036 ns.
+LCLK reaches the block's clock pins within 0.415 ns of each other at the
+slow corner (0.361 ns), and the top's spare map holds three more basic
+clusters (run signoff-21).
 
 .. list-table::
    :header-rows: 1
