@@ -1,5 +1,5 @@
-Development runs after the fourth release 4.0 candidate
-========================================================
+Development runs after the last release 4.0 candidate
+=====================================================
 
 Run signoff-20 (commit 31e2a5c) signed off the partition and left three
 misses at the top: its area goal (323,342 um2 against 322,379 um2), idle
