@@ -779,7 +779,9 @@ Review of the implemented block
        report store's level from ``rpt_ready``, whose input budget cannot
        meet it (run area-3). Fixed by the crossing's bound into the 349
        inputs and the patch room of A11. Run signoff-21: 349 of 349 cover
-       the patch, 2.631 ns at worst; the spare distance under A10.
+       the patch, 2.631 ns at worst, and their registers lie within 114.7
+       um of each basic kind and 121.8 um of NAND4 and OR4; the spare
+       distance under A10.
    * - A6
      - A glitch on a shared tie net reaching a pin that function reads.
      - (answered)

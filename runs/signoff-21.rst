@@ -153,7 +153,11 @@ target scripts, power from sign-off with the workload.
 The patch inputs' nearest spares: every control register of the top lies
 within 260.1 um of a NAND4 and an OR4 (bound 300 um), every logic cell of
 the strip within 215.8 um of each basic kind, and the partition's control
-registers within 193.7 um (bound 250 um). Every unit's share of register
+registers within 193.7 um (bound 250 um). The 349 patch registers themselves lie
+within 114.7 um of a spare of each basic kind and within 121.8 um of a
+NAND4 and an OR4, measured by hand on the final DEF from each register's
+origin to the centre of each cluster's cells (the design review's estimate
+on a development top, A5: 119 to 151 um). Every unit's share of register
 inputs covering the control patch is at or above release 3.0's: the
 window controls, the dropped-report counter and the AHB slave 100%, the
 register bank 98.1% (97.2%), the report store 98.2% (86.0%), and every
