@@ -22,12 +22,15 @@ proc verdict {name problems} {
   incr ::failures
 }
 
+# the level's settings, from its configuration or, for a bad case, from
+# the copy that SPARE_CONFIG names
 proc setting {name} {
-  set channel [open flow/$::level/config.mk]
+  set file [expr {[info exists ::env(SPARE_CONFIG)] ? $::env(SPARE_CONFIG) : "flow/$::level/config.mk"}]
+  set channel [open $file]
   set text [read $channel]
   close $channel
   if {![regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
-    error "flow/$::level/config.mk sets no $name"
+    error "$file sets no $name"
   }
   string trim $value
 }
