@@ -175,6 +175,16 @@ check-cases:
 	@if python3 scripts/pin_table.py $(BUILD)/cases/moved_pin_top.def flow/drd_top/pins.txt > $(BUILD)/cases/moved_pin_top.log; then \
 		echo "moved_pin_top.def: the pin check passed a moved pin"; exit 1; \
 	fi; grep -m3 "rpt_valid\|FAIL" $(BUILD)/cases/moved_pin_top.log; echo "moved_pin_top.def: the pin check fails on the bad case as it must"
+	@basic=$$(grep -oE "^ *- spare_b[0-9]+_" $(BUILD)/drd_top/placed.def | sort -u | wc -l); \
+	sed -e '/^export SPARE_BASIC_FILL/d' -e "s/^export SPARE_EXPECT = control \([0-9]*\) basic [0-9]*/export SPARE_EXPECT = control \1 basic $$((basic - 1))/" \
+		flow/drd_top/config.mk > $(BUILD)/cases/spare_nofill_top.mk; \
+	if cd $(PROJECT_ROOT) && LEVEL=drd_top DEF=$(BUILD)/drd_top/placed.def MACROS="$(TOP_MACROS)" PORT_LEF=$(BUILD)/drd_port/abstract/drd_port.lef \
+		SPARE_CONFIG=$(BUILD)/cases/spare_nofill_top.mk $(ROUTER) -exit scripts/spare_check.tcl > $(BUILD)/cases/spare_nofill_top.log 2>&1; then \
+		echo "spare_nofill_top: the spare check passed a basic cluster beyond the grid without SPARE_BASIC_FILL"; exit 1; \
+	fi; \
+	grep -qxF "FAIL spare_kinds: $$basic basic clusters, the derivation gives $$((basic - 1))" $(BUILD)/cases/spare_nofill_top.log \
+		|| { echo "spare_nofill_top: the check failed without the basic count's FAIL line"; grep "^FAIL" $(BUILD)/cases/spare_nofill_top.log | head -5; exit 1; }; \
+	echo "spare_nofill_top: the spare check fails on a basic cluster beyond the grid without SPARE_BASIC_FILL, as it must"
 	cd $(PROJECT_ROOT) && for case in tests/cases/floorplan_*.def; do \
 		level=$$(sed -n 's/^DESIGN \(drd_[a-z]*\) ;/\1/p' $$case); \
 		log=$(BUILD)/cases/$$(basename $$case .def).log; \
