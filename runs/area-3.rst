@@ -151,8 +151,8 @@ by hand::
   spare_check drd_top: 1 checks failed
 
 and with the configuration as committed it passed (``8 basic clusters (5 on
-the grid, 3 added for the bound)``). This case is not in
-``make check-cases``, whose spare cases are the partition's.
+the grid, 3 added for the bound)``). ``make check-cases`` has since made
+the same case from the placed top (``spare_nofill_top``, in CI).
 
 Not taken
 ---------
