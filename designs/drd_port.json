@@ -42,6 +42,8 @@
       "rtl/top/drd_pair_check.sv",
       "rtl/top/drd_register_bank.sv",
       "rtl/top/drd_report_store.sv",
+      "rtl/top/drd_sync_first_clear.sv",
+      "rtl/top/drd_sync_plain.sv",
       "rtl/top/drd_window_control.sv",
       "model/drd_model_pkg.sv",
       "tb/drd_stimulus_pkg.sv",

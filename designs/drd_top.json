@@ -25,6 +25,8 @@
     "rtl/top/drd_pair_check.sv",
     "rtl/top/drd_register_bank.sv",
     "rtl/top/drd_report_store.sv",
+    "rtl/top/drd_sync_first_clear.sv",
+    "rtl/top/drd_sync_plain.sv",
     "rtl/top/drd_window_control.sv"
   ],
   "inc": [],

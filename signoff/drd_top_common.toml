@@ -148,7 +148,9 @@ reason = "lrst_n is asserted asynchronously and released through the two-stage r
 [[crossing]]
 scheme = "reset"
 from = ["u_lrst_sync.stage2"]
-reason = "the synchronized LCLK reset also clears the HCLK side's synchronizers of the acknowledge and of the LCLK reset view, so that a stale acknowledge cannot meet the next request"
+to = ["u_ahb_slave.u_lclk_sync.stage1"]
+stages = 3
+reason = "the synchronized LCLK reset clears only the first stage of the HCLK slave's view of the LCLK reset state; two stages on HCLK alone follow it, so the transfer sequence sees the reset on an HCLK edge"
 
 # held values of the bridge, stable while the handshake that qualifies them is in flight
 [[crossing]]

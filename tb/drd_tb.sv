@@ -1111,11 +1111,13 @@ module drd_tb;
   endfunction
 
   // The outcome the specification allows for an access near an LCLK reset:
-  // 0 OKAY only, 1 ERROR only, 2 either.
+  // 0 OKAY only, 1 ERROR only, 2 either. The HCLK side sees the fall of
+  // lrst_n through a synchronizer, so an access that completes within three
+  // HCLK cycles of it may still end with OKAY.
   function automatic int allowed_outcome(ahb_result_t r);
     if (r.reset_at_start)
       return 1;
-    if (lrst_fall_time >= r.start_time && lrst_fall_time <= r.done_time - HCLK_PERIOD)
+    if (lrst_fall_time >= r.start_time && lrst_fall_time <= r.done_time - 3 * HCLK_PERIOD)
       return 1;
     if (lrst_fall_time >= r.start_time && lrst_fall_time <= r.done_time)
       return 2;

@@ -85,7 +85,8 @@ set_false_path -hold -from [get_ports lrst_n]
 # synchronizers and the held address and data are read only after the
 # synchronized level, so each crossing is bounded to one lclk period
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks lclk]
-# the same bound for the acknowledge and the held read data
+# the same bound for the acknowledge, the synchronized LCLK reset into the
+# first stage of the HCLK side's chain, and the held read data
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks hclk]
 # no hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks lclk]

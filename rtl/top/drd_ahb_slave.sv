@@ -53,15 +53,26 @@ module drd_ahb_slave (
   logic        global_register;
   logic        mapped;
 
-  // reset with the lclk domain alone, so after hrst_n the acknowledge and
-  // reset views are true from the first cycle
-  drd_sync #(
-    .WIDTH(2)
+  // the acknowledge, with no reset: after an lclk reset the transfer
+  // sequence waits for the lclk reset state, and after hrst_n the level is
+  // true from the first cycle
+  drd_sync_plain #(
+    .WIDTH(1)
+  ) u_acknowledge_sync (
+    .clk(clk),
+    .d(acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  // the lclk reset state. The lclk reset clears only the first stage, so
+  // the transfer sequence sees it on an hclk edge like any input
+  drd_sync_first_clear #(
+    .WIDTH(1)
   ) u_lclk_sync (
     .clk(clk),
-    .rst_n(lclk_rst_n),
-    .d({acknowledge, 1'b1}),
-    .q({acknowledge_sync, lclk_ready})
+    .clear_n(lclk_rst_n),
+    .d(1'b1),
+    .q(lclk_ready)
   );
 
   assign transfer = hsel & hready & htrans[1];
