@@ -1,0 +1,3 @@
+_12013_
+_12014_
+_99999_
