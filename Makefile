@@ -1,7 +1,7 @@
 include tools/flow.mk
 include tools/targets.mk
 
-.PHONY: all bench bench-port bench-top placed ci early-top-netlist
+.PHONY: all bench bench-port bench-top placed ci
 
 # every level to GDS, signed off, and the hand-off views, in order and
 # stopping at the first failure
@@ -23,12 +23,13 @@ bench-top:
 
 # every landing: sources, the bench's checks inside the design on their
 # patched copies, both levels through global placement with the partition's
-# equivalence, both levels' constraints and the floorplan, scan and spare
-# targets. The top is synthesized and placed against the placed partition's
-# views, so CI need not route either level. The bad cases read the
-# partition's LEF view, so they come after the top's placement
-CI_STEPS = bench-port bench-top bench-cases place-port equivalence-port check-floorplan-port early-port early-top-netlist \
-	place-top check-floorplan-top check-cases
+# equivalence, each level's early sign-off (constraints and taps) on the DEF
+# that CI placed, and the floorplan, scan and spare targets. The top is
+# synthesized and placed against the placed partition's views, so CI need
+# not route either level. The bad cases read the partition's LEF view, so
+# they come after the top's placement
+CI_STEPS = bench-port bench-top bench-cases place-port equivalence-port check-floorplan-port early-port \
+	place-top early-top check-floorplan-top check-cases
 
 # the bench's checks inside the design and the counters run, each on a
 # patched copy of the RTL (tests/cases): the copies are built at once, and
@@ -60,6 +61,3 @@ ci:
 .PHONY: formal
 formal:
 	bash tests/formal/run.sh
-
-early-top-netlist: synth-top
-	signoff run signoff/drd_top.toml --early build/drd_top/synth/drd_top.v
