@@ -155,6 +155,20 @@ run area-3 showed, not findings of that review.
        that meets an LCLK reset gets ERROR.
      - ``test=bridge`` and ``test=resets``, each reset at each cycle
        of a bridge write and read, random start state, minimum length
+   * - E6
+     - The synchronized LCLK reset clears both stages of the HCLK side's
+       synchronizer of the acknowledge and the reset state, so the transfer
+       sequence sees its fall at any time. The state, HREADYOUT and HRESP
+       flops can take different sides, and an access ends with OKAY after
+       one cycle of HRESP or with an ERROR of one cycle.
+     - serious
+     - The reset clears only the first of three stages that show the reset
+       state; the two after it change on HCLK alone, and no reset clears the
+       acknowledge's synchronizer. The sign-off crossing entry of the
+       synchronized reset names that first stage alone.
+     - sign-off's crossings check; ``test=bridge`` and ``test=resets`` at
+       each cycle of a bridge transfer (a simulation without delays cannot
+       show the split)
    * - B1
      - The utilization of the top, counted over the strip together with the
        south band and channels, reads 42% while the strip itself runs at 58%

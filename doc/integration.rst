@@ -236,12 +236,17 @@ bridge and the restart of the regional gates.
 No order is required between the two resets. At power-up both are held low
 until the clocks are stable and then released in either order. Either reset
 can be asserted alone at any later time, and the other domain keeps working.
-While the LCLK domain is in reset and in the first two cycles after
-``lrst_n`` rises, the block takes no strobe, sample or report transfer; a
+The first cycle after ``lrst_n`` rises is the cycle at whose end ``lrst_n``
+is first sampled high. While the LCLK domain is in reset and in the first
+two cycles after it, the block takes no strobe, sample or report transfer; a
 strobe in the third cycle may or may not be taken, and from the fourth cycle
 on strobes are taken. An AHB access that starts while the LCLK domain is in
-reset, or meets a reset before it completes, ends with ERROR. The effect of
-each reset alone is given in section "Resets" of *Ashore-DRD interface*.
+reset, or meets a reset before it completes, ends with ERROR, except that
+one that completes within 3 HCLK cycles of the fall of ``lrst_n`` may end
+with OKAY, having taken effect before the reset. An access that starts 4
+LCLK cycles plus 3 HCLK cycles or more after ``lrst_n`` rises is served. The
+effect of each reset alone is given in section "Resets" of *Ashore-DRD
+interface*.
 
 With ``test_mode`` at 1 the LCLK reset synchronizer is bypassed, so ``lrst_n``
 reaches the LCLK flops directly. Both resets must be held high during scan
@@ -406,7 +411,7 @@ Asynchronous crossings and timing exceptions
      - level, two-stage synchronizer, four-phase handshake
    * - bridge acknowledge
      - LCLK, HCLK
-     - level, two-stage synchronizer
+     - level, two-stage synchronizer without reset
    * - held address and write data
      - HCLK, LCLK
      - qualified data, stable while the request is high
@@ -415,7 +420,8 @@ Asynchronous crossings and timing exceptions
      - qualified data, stable while the acknowledge is high
    * - LCLK reset state
      - LCLK, HCLK
-     - two-stage synchronizer
+     - the synchronized reset clears a first stage, then a two-stage
+       synchronizer
    * - ``lrst_n`` release
      - pin, LCLK
      - two-stage reset synchronizer, bypassed in test mode
@@ -432,10 +438,11 @@ Asynchronous crossings and timing exceptions
    * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``hclk`` to
        ``lclk`` and from ``lclk`` to ``hclk``, with
        ``set_false_path -hold`` both ways
-     - the request and acknowledge levels pass two-stage synchronizers and
-       the held address and data are read only after the synchronized
-       level, so each crossing is bounded to one LCLK period; the clocks
-       have no hold relation
+     - the request and acknowledge levels pass two-stage synchronizers, the
+       synchronized LCLK reset clears only the first stage of the HCLK
+       side's view of it, and the held address and data are read only after
+       the synchronized level, so each crossing is bounded to one LCLK
+       period; the clocks have no hold relation
    * - ``set_max_delay 4.0 -ignore_clock_latency -from lrst_n``, with
        ``set_false_path -hold -from lrst_n``
      - ``lrst_n`` is asserted at any time and released through the

@@ -79,12 +79,14 @@ close with no window open                  strobe error: counted, ignored
 open and close in the same cycle, idle     window accepted, the close is a strobe error
 W < 4 (close 1 to 3 cycles after open)     delivered, with ``short_window`` set
 W reaches 262,144 with no close            window ends after cycle 262,143, with ``truncated`` set
+close that gives W = 262,144               window ends after cycle 262,143, without ``truncated``
 =========================================  ==========================================================
 
 A port is draining from its close (or truncation) until its reports are in
 the report store, or until the window is found empty. The drain ends within
-1,024 cycles of the close strobe. A truncated window's later close strobe is
-a strobe error if the drain has ended by then.
+1,024 cycles of the close strobe. A truncated window's own close strobe is
+ignored without a strobe error while the window drains, and is a strobe
+error once the drain has ended.
 
 Phase preset
 ~~~~~~~~~~~~
@@ -114,8 +116,11 @@ AHB-Lite
 ~~~~~~~~
 
 The slave decodes ``ahb_haddr[8:0]`` and ignores the higher bits. Transfers
-are 32-bit words only. Every access crosses to the LCLK register bank, so a
-transfer is extended by wait states (typically 8 to 12 HCLK cycles). An
+are 32-bit words only. Every access to a mapped register crosses to the LCLK
+register bank, so a transfer is extended by wait states (typically 8 to 12
+HCLK cycles). One that gets ERROR for its size, alignment or address gets it
+after one wait state, without crossing. ``ahb_hreadyout`` is high and
+``ahb_hresp`` low in every cycle that is not a data phase of this slave. An
 access gets an ERROR response (two cycles, as AHB-Lite defines) when
 
 * ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0,
@@ -123,9 +128,13 @@ access gets an ERROR response (two cycles, as AHB-Lite defines) when
 * the LCLK domain is in reset when the access starts, or enters reset
   before it completes.
 
-A write that gets ERROR has no effect. ``ahb_htrans`` IDLE and BUSY get a
-zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are not used: each beat of a
-burst is a single access.
+The HCLK side sees the LCLK reset through a synchronizer. An access that
+completes within 3 HCLK cycles of the fall of ``lrst_n`` may end with OKAY,
+having taken effect before the reset. One that starts 4 LCLK cycles plus 3
+HCLK cycles or more after ``lrst_n`` rises is served. A write that gets
+ERROR has no effect. ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY.
+``ahb_hburst`` and ``ahb_hprot`` are not used: each beat of a burst is a
+single access.
 
 Test ports
 ~~~~~~~~~~
@@ -165,7 +174,9 @@ Offset   Name                  Access  Fields
 0x14     PRESET                RW      [7:0] override value, [8] override
 0x18     PRESET_PIN            R       [7:0] value at ``fe<p>_phase_preset``
 0x1C     STATUS                R       [0] window open, [1] draining
-0x20     WINDOWS               R       [15:0] completed, [31:16] dropped (open while busy)
+0x20     WINDOWS               R       [15:0] completed (accepted windows whose drain has
+                                       ended, empty ones included), [31:16] dropped (open
+                                       while busy)
 0x24     STROBE_ERRORS         R       [15:0] strobe errors
 0x28     PEAK_EVENTS           R       [15:0] peaks lost from the list, [31:16] peaks with
                                        the fine-timing queue full
@@ -225,7 +236,8 @@ STORE high-water clear while STORE[8:0] crosses 192        either outcome: the l
 open strobe while the port drains                          counted in WINDOWS.dropped, not processed
 two ports request the merge unit in one cycle              round robin, starting after the port last
                                                            served
-AHB access meets an LCLK reset                             ERROR, no effect
+AHB access meets an LCLK reset                             ERROR, no effect, but near the reset's
+                                                           edges as section "AHB-Lite" gives
 =========================================================  ===========================================
 
 Detection arithmetic
@@ -240,8 +252,10 @@ Correlation
 ~~~~~~~~~~~
 
 The pattern has L = length - 1 + 1 bits b[0] (sent first) to b[L-1], with
-weight w[k] = +1 for a 1 bit and -1 for a 0 bit. Pattern bit k is taken
-from one sample per bit, so the correlation ending at sample n is::
+weight w[k] = +1 for a 1 bit and -1 for a 0 bit. b[k] is PATTERN bit k, so
+bit 0 is sent first and a pattern of L bits uses PATTERN[L-1:0]. Pattern bit
+k is taken from one sample per bit, so the correlation ending at sample n
+is::
 
     C(n) = sum over k = 0 .. L-1 of w[k] * s[n - 2*(L-1-k)]
 
@@ -289,9 +303,13 @@ Fine timing
 ~~~~~~~~~~~
 
 Every candidate that enters the list joins the fine-timing queue of eight
-entries. A candidate that finds the queue full has ``queue_full`` set, no
-result, and counts in PEAK_EVENTS.queue_full. For the others, with n = 20c +
-a the candidate's sample index::
+entries. A candidate's service starts one cycle after its window cycle, or
+when the previous service ends, and takes 23 cycles, also for a candidate
+that has left the list. A slot is free for a candidate whose window cycle is
+at or after the end of the service that held it. A candidate that finds the
+queue full has ``queue_full`` set, no result, and counts in
+PEAK_EVENTS.queue_full. For the others, with n = 20c + a the candidate's
+sample index::
 
     N = C(n+1) - C(n-1)
     D = 2*C(n) - C(n-1) - C(n+1)
@@ -405,12 +423,13 @@ Reset                      Effect
 both                       As both rows above.
 =========================  ================================================================
 
-The partitions reset with their clocks stopped. While the LCLK domain is in
-reset and in the first two cycles after ``lrst_n`` rises, the block accepts
-no strobe, sample or report transfer. A strobe in the third cycle may or may
-not be taken, because the release takes two or three edges of the
-synchronizer depending on where ``lrst_n`` rises in the cycle. From the
-fourth cycle on, strobes are taken.
+The partitions reset with their clocks stopped. The first cycle after
+``lrst_n`` rises is the cycle at whose end ``lrst_n`` is first sampled high.
+While the LCLK domain is in reset and in the first two cycles after it, the
+block accepts no strobe, sample or report transfer. A strobe in the third
+cycle may or may not be taken, because the release takes two or three edges
+of the synchronizer depending on where ``lrst_n`` rises in the cycle. From
+the fourth cycle on, strobes are taken.
 
 Partition ports
 ---------------
@@ -449,8 +468,8 @@ Port                       Dir    Description
 =========================  =====  ==========================================================
 
 The configuration inputs are static from the top's point of view between
-commits. The partition copies them when it takes ``window_start``, so a
-window runs with one set.
+commits. The partition takes the ``cfg_*`` values of the cycle of
+``window_start``, so a window runs with one set.
 
 Candidate stream
 ~~~~~~~~~~~~~~~~

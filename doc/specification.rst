@@ -157,10 +157,14 @@ The bridge keeps working across a reset of either side as follows. Its held
 address, write data and read data carry no reset. A request that the LCLK
 side has already synchronized completes with its held values, and one it has
 not seen is dropped. The HCLK side starts a new request only once its
-synchronized acknowledge is low. The reset state of the LCLK domain reaches
-the HCLK side through a two-stage synchronizer, and an access that starts
-while it is set, or meets it before it completes, ends with ERROR and has no
-effect.
+synchronized acknowledge is low. Neither reset clears its synchronizer of
+the acknowledge. The synchronized LCLK reset clears the first of three HCLK
+stages that show the LCLK domain's reset state to the HCLK side, and the two
+after it change on HCLK alone, so the transfer sequence sees the reset on an
+HCLK edge, as it sees every other input. An access that starts while the
+reset state is set, or meets it before it completes, ends with ERROR and has
+no effect. The latencies of that view at either edge of ``lrst_n`` are given
+in *Ashore-DRD interface*, section "AHB-Lite".
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +181,7 @@ Clock-domain crossings
      - level, two-stage synchronizer, four-phase handshake
    * - bridge acknowledge
      - LCLK, HCLK
-     - level, two-stage synchronizer
+     - level, two-stage synchronizer without reset
    * - held address and write data
      - HCLK, LCLK
      - qualified data, stable while the request is high
@@ -186,7 +190,8 @@ Clock-domain crossings
      - qualified data, stable while the acknowledge is high
    * - LCLK reset state
      - LCLK, HCLK
-     - two-stage synchronizer
+     - the synchronized reset clears a first stage, then a two-stage
+       synchronizer
    * - ``lrst_n`` release
      - pin, LCLK
      - two-stage reset synchronizer, bypassed in test mode
@@ -421,21 +426,23 @@ runs as follows.
    * - k+1
      - strobe registered by window control
    * - k+2
-     - ``clock_enable`` and ``window_start`` at the partition, the gate passes
-       its first edge at the end of the cycle
+     - ``clock_enable`` and ``window_start`` at the partition, which takes the
+       ``cfg_*`` values of this cycle; the gate passes its first edge at the
+       end of the cycle
    * - k+3, k+4
-     - the partition copies the active configuration and clears its list
+     - the partition runs with the configuration taken in k+2 and clears its
+       list
    * - k+5
      - first sample at the pin (window cycle 0)
    * - k+6
      - first sample in the south-band register
 
-The partition therefore has two cycles to load its configuration and clear
-its list before the first sample arrives. For a close strobe in cycle j,
-``window_end`` is at the partition in cycle j+2 and the last sample is at the
-pin in cycle j+4. The partition attaches an end marker to that sample in its
-south band, and the marker travels down the pipeline with it, so the drain
-cannot start while a late peak is still on its way.
+The partition therefore has its configuration from cycle k+3 and two cycles
+to clear its list before the first sample arrives. For a close strobe in
+cycle j, ``window_end`` is at the partition in cycle j+2 and the last sample
+is at the pin in cycle j+4. The partition attaches an end marker to that
+sample in its south band, and the marker travels down the pipeline with it,
+so the drain cannot start while a late peak is still on its way.
 
 Window control keeps the gate open from the open strobe until it has seen
 ``busy`` rise and then fall. A close strobe that comes early, or a window

@@ -249,9 +249,11 @@ Exceptions
      - released while the partition's clock is stopped
    * - hclk to lclk and lclk to hclk: ``set_max_delay 8.0
        -ignore_clock_latency``, no hold
-     - request and acknowledge levels pass two-stage synchronizers, and the
-       held address and data are read only after the synchronized level, so
-       each crossing is bounded to one LCLK period
+     - request and acknowledge levels pass two-stage synchronizers, the
+       synchronized LCLK reset clears only the first stage of the HCLK
+       side's view of it, and the held address and data are read only after
+       the synchronized level, so each crossing is bounded to one LCLK
+       period
    * - ``test_mode``, ``scan_en``, ``tclk`` at 0 in function; ``test_mode``,
        ``scan_en``, resets at 1 and ``lclk``, ``hclk`` at 0 in shift
      - static test controls and deselected clocks
