@@ -19,6 +19,14 @@ set_false_path -from [get_ports scan_en]
 # strip routed 1,822 um2 larger (runs signoff-18 and signoff-19)
 set_max_delay 7.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks lclk]
 
+# the flat timing target counts the LCLK port budgets from the block's mean
+# arrival over the partitions' flops too, which lies about 0.42 ns before
+# the top's own (2.436 against 2.852 ns in run signoff-22), so the flow
+# gives the LCLK outputs that much less
+set_output_delay {*}$line_outside -max [expr {3.2 + 0.42}] $fe_outputs
+set_output_delay {*}$line_outside -max [expr {4.4 + 0.42}] $rpt_outputs
+set_output_delay {*}$line_outside -max [expr {4.4 + 0.42}] $line_scan_outputs
+
 # the register inputs that the patches join keep the control patch's room
 source $::env(CONSTRAINTS_DIR)/patch.sdc
 

@@ -29,8 +29,16 @@ close $channel
 if {[llength $patch_pins] != 349} {
   error "patch.sdc: [llength $patch_pins] patch inputs, not 349"
 }
+# The bank's other read data registers take the same bound. Their short
+# paths are this crossing from the slave's held address, which the patch
+# room after the clock tree leaves to its own bound, so 15 of the 32 ended
+# short of the control patch in run signoff-22 (1.11 ns at worst).
+set read_data_pins [get_pins -quiet -of_objects [get_cells -quiet u_register_bank.read_data_q*] -filter "direction == input && name == D"]
+if {[llength $read_data_pins] != 32} {
+  error "patch.sdc: [llength $read_data_pins] read data inputs of the register bank, not 32"
+}
 if {$patch_plain == 0} {
-  set_max_delay [expr {8.0 - 0.45 - 1.8}] -ignore_clock_latency -from [get_clocks hclk] -to $patch_pins
+  set_max_delay [expr {8.0 - 0.45 - 1.8}] -ignore_clock_latency -from [get_clocks hclk] -to [concat $patch_pins $read_data_pins]
 } else {
   puts "patch.sdc: $patch_plain patch inputs on plain flops, bounded after the scan swap"
 }
