@@ -1835,10 +1835,12 @@ covers its patch, the control patch in a control unit and the basic patch
 elsewhere, is bounded its patch short of its clock's period on the paths
 from that clock, and the repair's margin applies on top. Crossings keep
 their own bounds, and the HCLK-to-LCLK crossing into the 349 inputs that
-the counter rule and the high-water flag join is bounded at 5.75 ns in the
-flow (``constraints/drd_top/patch.sdc``): 1.8 ns short of sign-off's 8.0
-ns and 0.45 ns more for the crossing, which the flow reads that much
-better than sign-off. An input that does not cover its patch after the
+the counter rule and the high-water flag join, and into the register bank's
+32 read data registers, is bounded at 5.75 ns in the flow
+(``constraints/drd_top/patch.sdc``): 1.8 ns short of sign-off's 8.0 ns and
+0.45 ns more for the crossing, which the flow reads that much better than
+sign-off. The read data registers' short paths are all this crossing, from
+the slave's held address. An input that does not cover its patch after the
 clock tree is left to the flow's margin. The partition's shares lie above
 release 3.0's without it and its layout is kept.
 

@@ -430,3 +430,44 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 372,340, 323,342
+   * - area-3
+     - drd_top
+     - development tops after signoff-20: idle power, the patch room and the
+       spare distance traced and fixed (commits 43c5a06 to 277a8f6)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-21
+     - drd_port, drd_top
+     - release 4.0, clean checkout of 19207cf: SIGNOFF PASS at both levels,
+       goals 7 of 7, targets 11 of 11
+     - +1.059, +0.449
+     - 0, 0
+     - +0.128, +0.073
+     - 0, 0
+     - 0, 0
+     - 372,340, 321,018
+   * - crossing-1
+     - drd_top
+     - the AHB slave's view of the LCLK reset: the narrowed crossing entry
+       fails on release 4.0's placed top and passes on the mended one
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-22
+     - drd_port, drd_top
+     - release 5.0 candidate, clean checkout of b43e79e: SIGNOFF PASS for
+       the partition, SIGNOFF FAIL for the top on its area goal; flat setup
+       and the bank's patch reach failed
+     - +1.059, +0.533
+     - 0, 0
+     - +0.128, +0.082
+     - 0, 0
+     - 0, 0
+     - 372,340, 322,466
