@@ -323,7 +323,7 @@ signoff_of = $(if $(filter drd_top,$(1)),$(TOP_SIGNOFF),$(1))
 
 # release of each level's layout, for the manifest
 PORT_RELEASE := 4.0
-TOP_RELEASE := 4.0
+TOP_RELEASE := 5.0
 
 # sign-off's corner names, which name its parasitics
 signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
