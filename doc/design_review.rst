@@ -364,9 +364,10 @@ Review of the implemented block
      - major
      - The top's LCLK flops nearest each partition's scan inputs are
        stitched as segments in front of its four chains, and the rest form
-       chain 16: the 17 LCLK chains are 776 to 779 flops. The step from the
-       top's tree into a partition's gated tree is held by hold repair in
-       shift (*Ashore-DRD specification*, section "Scan").
+       chain 16: the 17 LCLK chains are 779 and 781 flops (integration
+       notes, "Scan"). The step from the top's tree into a partition's
+       gated tree is held by hold repair in shift (*Ashore-DRD
+       specification*, section "Scan").
      - floorplan and scan check in CI (longest chain within 10% of its
        clock's mean) with a bad case, scan shift simulation through every
        chain, flat shift hold at the fast corner, run signoff-8

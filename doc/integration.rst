@@ -270,16 +270,16 @@ for the scan shift simulation.
      - Flip-flops
    * - 4p, 4p+1, 4p+2 (port p)
      - LCLK
-     - 779 each (127 or 130 top flops, then the partition's chain)
+     - 779 each (127 top flops, then the partition's chain of 652)
    * - 4p+3 (port p)
      - LCLK
-     - 779
+     - 779 (129 top flops, then the partition's chain of 650)
    * - 16
      - LCLK
-     - 776
+     - 781
    * - 17
      - HCLK
-     - 71
+     - 72
 
 .. list-table::
    :header-rows: 1
@@ -816,6 +816,45 @@ block's floor between windows; SRAM leakage is not in it.
    * - trunk reports
      - a second table lists the partitions' 28 leaf gates with their
        gating slack, apart from the six regional gates
+
+Release 5.0
+-----------
+
+Release 5.0 is a base revision of the top that mends the AHB slave's view
+of the LCLK reset. In release 4.0 the synchronized LCLK reset could reach
+the slave's transfer sequence at any moment, and an access that met the
+reset could end with OKAY after one cycle of HRESP high, or with an ERROR
+of one cycle. Now the slave sees the reset on an HCLK edge. An access that
+completes within 3 HCLK cycles of the fall of ``lrst_n`` may end with
+OKAY, having taken effect before the reset, every other access that meets
+the reset ends with the two-cycle ERROR, and an access that starts 4 LCLK
+cycles plus 3 HCLK cycles or more after ``lrst_n`` rises is served
+(section "Resets"). The acknowledge passes two stages as before, so an
+access takes as many wait states as in release 4.0. The HCLK scan chain
+has 72 flops, one more than before.
+
+The partition's netlists, LEF and timing views have release 4.0's
+checksums. The top is laid out anew: 321,940 um2 of cells (57.4% of the
+strip), setup +0.503 ns and hold +0.097 ns at sign-off, flat hold +0.036
+ns in shift and +0.041 ns in function, LCLK insertion 2.926 ns and skew
+0.387 ns at the slow corner, and block power 70.521 mW with the workload
+and 3.531 mW idle (run signoff-23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Views
+     - From release 4.0
+   * - every view of the top
+     - take again: layout, netlists, parasitics, constraints, timing
+       models, trunk reports, floorplan, chain list and spare map
+   * - the partition's netlists, LEF and timing views
+     - unchanged; its GDS, parasitics, constraints and spare map are
+       written again from the same layout and name this release
+   * - outline, pins (names, directions, layers and shapes), pin order,
+       and the partitions' places in the top
+     - unchanged, held by the pin check against ``flow/LEVEL/pins.txt``
 
 Release 4.0
 -----------

@@ -1459,7 +1459,9 @@ Release 4.0 routed at 372,340 um2 in the partition (56.6%, 2,375 um2 under
 the goal) and 321,018 um2 at the top (57.3%, 1,361 um2 under the goal),
 run signoff-21 (commit 19207cf), and both levels are signed off with their
 goals. Each saving is release 3.0's area of the kind less release 4.0's,
-from ``make area-breakdown`` on both runs' layouts.
+from ``make area-breakdown`` on both runs' layouts. Release 5.0 keeps these
+goals: with the AHB slave's change the top routed at 321,940 um2 (57.4%,
+439 um2 under the goal), and the partition's layout is release 4.0's.
 
 .. list-table:: Savings, estimate and run signoff-21 (um2)
    :header-rows: 1
