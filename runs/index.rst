@@ -471,3 +471,24 @@ fast corner. Placement figures are with ideal clocks.
      - 0, 0
      - 0, 0
      - 372,340, 322,466
+   * - signoff-23
+     - drd_port, drd_top
+     - release 5.0 candidate, clean checkout of 64d9deb: SIGNOFF PASS at
+       both levels, goals 7 of 7, targets 11 of 11; the manifest named the
+       top's release 4.0
+     - +1.059, +0.503
+     - 0, 0
+     - +0.128, +0.097
+     - 0, 0
+     - 0, 0
+     - 372,340, 321,940
+   * - signoff-24
+     - drd_port, drd_top
+     - release 5.0, clean checkout of 076eedd: SIGNOFF PASS at both
+       levels, goals 7 of 7, targets 11 of 11, the layouts of signoff-23
+     - +1.059, +0.503
+     - 0, 0
+     - +0.128, +0.097
+     - 0, 0
+     - 0, 0
+     - 372,340, 321,940

@@ -18,19 +18,19 @@ drd_port,wire_length_um,1.17264e+06
 drd_top,bench_drain_beats_per_cycle,1
 drd_top,bench_lowest_resolving_entries,5
 drd_top,bench_sustained_bits_per_cycle,10
-drd_top,cell_area_um2,321018
+drd_top,cell_area_um2,321940
 drd_top,core_area_um2,4.93428e+06
 drd_top,die_area_um2,4.9681e+06
-drd_top,excepted_endpoints,784
+drd_top,excepted_endpoints,778
 drd_top,exceptions,15
-drd_top,hold_slack_ns,0.073204
+drd_top,hold_slack_ns,0.096999
 drd_top,max_delays_ns,12
 drd_top,period_ns,8.037
-drd_top,power_mw,70.5891
-drd_top,setup_slack_ns,0.449254
-drd_top,synth_cells,11937
-drd_top,timed_endpoints,14291
-drd_top,wire_length_um,1.88515e+06
+drd_top,power_mw,70.5214
+drd_top,setup_slack_ns,0.503097
+drd_top,synth_cells,11963
+drd_top,timed_endpoints,14292
+drd_top,wire_length_um,1.90414e+06
 drd_top_eco,bench_drain_beats_per_cycle,1
 drd_top_eco,bench_lowest_resolving_entries,5
 drd_top_eco,bench_sustained_bits_per_cycle,10
