@@ -116,10 +116,11 @@ AHB-Lite
 ~~~~~~~~
 
 The slave decodes ``ahb_haddr[8:0]`` and ignores the higher bits. Transfers
-are 32-bit words only. Every access to a mapped register crosses to the LCLK
+are 32-bit words only. An access to a mapped register crosses to the LCLK
 register bank, so a transfer is extended by wait states (typically 8 to 12
-HCLK cycles). One that gets ERROR for its size, alignment or address gets it
-after one wait state, without crossing. ``ahb_hreadyout`` is high and
+HCLK cycles). One that gets ERROR for its size, alignment or address, or that
+starts while the HCLK side sees the LCLK domain in reset, gets it after one
+wait state, without crossing. ``ahb_hreadyout`` is high and
 ``ahb_hresp`` low in every cycle that is not a data phase of this slave. An
 access gets an ERROR response (two cycles, as AHB-Lite defines) when
 

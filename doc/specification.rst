@@ -583,8 +583,8 @@ thus always runs with one consistent configuration.
 The bank runs on LCLK behind a regional gate, which the LCLK side of the
 bridge opens for the two edges of each access: one for the access itself and
 one to load the top-side boundary registers of ``cfg_*`` from the active set.
-Each access crosses the bridge, which adds the wait states stated in the
-interface.
+An access that the slave does not answer with ERROR at decode crosses the
+bridge, which adds the wait states stated in the interface.
 
 Merge and collision
 ~~~~~~~~~~~~~~~~~~~
